@@ -6,6 +6,8 @@ package psc_pkg;
   localparam int BANK_BITS = $clog2(BANKS);
   localparam int BANK_WORDS = 256;
   localparam int WORD_BITS = 64;
+  localparam int BANK_ADDRESS_BITS = $clog2(BANK_WORDS);
+  localparam int PIXELS = WORD_BITS / 8;
 
   // CREDIT LOOPS
   localparam int UPDATE_CREDITS = 16;

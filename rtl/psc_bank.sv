@@ -1,0 +1,320 @@
+// One pixel bank: a 256x64 SRAM behind its read-modify-write pipeline.
+module psc_bank
+  import psc_pkg::*;
+(
+  input  logic                                   clk,
+  input  logic                                   reset_n,
+  input  logic                                   scan_en,
+  input  logic                                   hold,
+
+  input  logic [1:0]                             update_request,
+  input  logic [1:0][BANK_ADDRESS_BITS-1:0]      update_address,
+  input  logic [1:0][2:0]                        update_pixel,
+  input  logic [1:0][3:0]                        update_level,     // never zero
+  input  logic [1:0][3:0]                        update_rev,
+  output logic [1:0]                             update_grant,
+
+  input  logic                                   readout_request,
+  input  logic [BANK_ADDRESS_BITS-1:0]           readout_address,
+  output logic                                   readout_grant,
+  output logic                                   readout_valid,
+  output logic [4*PIXELS-1:0]                    readout_levels,
+
+  input  logic                                   sweep_request,
+  input  logic [BANK_ADDRESS_BITS-1:0]           sweep_address,
+  output logic                                   sweep_grant,
+  input  logic [3:0]                             sweep_rev,
+  input  logic [14:1][8:0]                       sweep_factor,     // by age
+
+  input  logic                                   test_enable,
+  input  logic                                   test_write,
+  input  logic [BANK_ADDRESS_BITS-1:0]           test_address,
+  input  logic [WORD_BITS-1:0]                   test_data,
+  output logic [WORD_BITS-1:0]                   read_data,
+
+  output logic                                   idle
+);
+
+  typedef struct packed {
+    logic update;
+    logic readout;
+    logic sweep;
+    logic reads;
+    logic writes;
+  } control_t;
+
+  typedef struct packed {
+    logic [BANK_ADDRESS_BITS-1:0] address;
+    logic [2:0]                   pixel;
+    logic [3:0]                   level;
+    logic [3:0]                   rev;
+    logic [3:0]                   forward;    // one-hot distance 1 to 4 of the source operation
+  } payload_t;
+
+  localparam int HALF = PIXELS / 2;
+
+  function automatic control_t advance(input control_t current, input logic cancel);
+    advance = current;
+    advance.writes = current.writes & !cancel;
+  endfunction
+
+  logic gated_clk;
+
+  // STAGE REGISTERS
+  // Each stage is named after what its operation does in the cycle it spends there.
+  control_t read_control;
+  control_t access_control;
+  control_t data_control;
+  control_t factor_control;
+  control_t merge_control;
+  payload_t read_payload;
+  payload_t access_payload;
+  payload_t data_payload;
+  payload_t factor_payload;
+  payload_t merge_payload;
+  logic     write_writes;
+  logic     write_readout;
+  logic [BANK_ADDRESS_BITS-1:0] write_address;
+
+  logic [WORD_BITS-1:0] sram_read_data;
+  logic [WORD_BITS-1:0] data_word;
+  logic [WORD_BITS-1:0] factor_word;
+  logic [WORD_BITS-1:0] merge_word;
+  logic [WORD_BITS-1:0] write_word;
+  logic [2:0][WORD_BITS-1:0] history_word;
+  logic [HALF-1:0][8:0] pixel_factor;
+  logic [HALF-1:0][3:0] pixel_level;
+  logic prefer_lane1;
+
+  // HAZARDS AGAINST IN-FLIGHT OPERATIONS
+  control_t [3:0] flight_control;
+  payload_t [3:0] flight_payload;
+  logic [3:0] flight_valid;
+  logic [3:0] flight_modifies;
+  logic [1:0][3:0] lane_hit;
+  logic [3:0] readout_hit;
+  logic [3:0] sweep_hit;
+
+  assign flight_control = {factor_control, data_control, access_control, read_control};
+  assign flight_payload = {factor_payload, data_payload, access_payload, read_payload};
+
+  always_comb begin
+    for (int d = 0; d < 4; d++) begin
+      flight_valid[d] = flight_control[d].update | flight_control[d].readout | flight_control[d].sweep;
+      flight_modifies[d] = flight_control[d].update | flight_control[d].sweep;
+      lane_hit[0][d] = flight_valid[d] && flight_payload[d].address == update_address[0];
+      lane_hit[1][d] = flight_valid[d] && flight_payload[d].address == update_address[1];
+      readout_hit[d] = flight_valid[d] && flight_payload[d].address == readout_address;
+      sweep_hit[d] = flight_modifies[d] && flight_payload[d].address == sweep_address;
+    end
+  end
+
+  // ARBITER
+  // A read may not go into the cycle in which the merge-stage operation writes. An operation whose
+  // word is already in flight takes it from the forwarding path and needs no read slot.
+  logic slot_free;
+  logic [1:0] lane_ready;
+  logic take_lane0;
+  logic take_lane1;
+  logic readout_ready;
+  logic sweep_ready;
+
+  assign slot_free = !merge_control.writes;
+  assign lane_ready[0] = update_request[0] && ((|lane_hit[0]) || slot_free);
+  assign lane_ready[1] = update_request[1] && ((|lane_hit[1]) || slot_free);
+  assign take_lane1 = lane_ready[1] && (!lane_ready[0] || prefer_lane1);
+  assign take_lane0 = lane_ready[0] && !take_lane1;
+  assign readout_ready = readout_request && ((|readout_hit) || slot_free);
+
+  // A sweep never waits on a forwarded word, so its scaling can run from the read data. Two sweeps
+  // are never granted back to back, so each scaling unit serves one half of a sweep word and then
+  // the other.
+  assign sweep_ready = sweep_request && slot_free && !(|sweep_hit) && !read_control.sweep;
+
+  assign update_grant[0] = !hold && take_lane0;
+  assign update_grant[1] = !hold && take_lane1;
+  assign readout_grant = !hold && !take_lane0 && !take_lane1 && readout_ready;
+  assign sweep_grant = !hold && !take_lane0 && !take_lane1 && !readout_ready && sweep_ready;
+
+  // ISSUE
+  logic issue_update;
+  logic lane;
+  logic [3:0] issue_hit;
+  logic [3:0] cancel;
+  control_t issue_control;
+  payload_t issue_payload;
+
+  assign issue_update = update_grant[0] | update_grant[1];
+  assign lane = take_lane1;
+  assign issue_hit = issue_update ? lane_hit[lane] : (readout_grant ? readout_hit : 4'd0);
+
+  // A younger update carries every older write to its word, so those writes are dropped
+  assign cancel = issue_update ? lane_hit[lane] : 4'd0;
+
+  always_comb begin
+    issue_control.update = issue_update;
+    issue_control.readout = readout_grant;
+    issue_control.sweep = sweep_grant;
+    issue_control.reads = sweep_grant | ((issue_update | readout_grant) & !(|issue_hit));
+    issue_control.writes = issue_update | sweep_grant;
+    issue_payload.address = sweep_address;
+    if (issue_update) begin
+      issue_payload.address = update_address[lane];
+    end else if (readout_grant) begin
+      issue_payload.address = readout_address;
+    end
+    issue_payload.pixel = update_pixel[lane];
+    issue_payload.level = update_level[lane];
+    issue_payload.rev = update_rev[lane];
+    issue_payload.forward = issue_hit & (~issue_hit + 4'd1);
+    if (test_enable) begin
+      issue_control = '0;
+      issue_control.reads = !test_write;
+      issue_payload.address = test_address;
+    end
+  end
+
+  // CLOCK GATE
+  logic gate_enable;
+
+  assign idle = !(|{read_control, access_control, data_control, factor_control, merge_control, write_writes, write_readout});
+  assign gate_enable = test_enable | (|update_request) | readout_request | sweep_request | !idle;
+
+  psc_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .reset       (!reset_n),
+    .gated_clk   (gated_clk)
+  );
+
+  // PIPELINE CONTROL
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
+      read_control <= '0;
+      access_control <= '0;
+      data_control <= '0;
+      factor_control <= '0;
+      merge_control <= '0;
+      write_writes <= 1'b0;
+      write_readout <= 1'b0;
+      prefer_lane1 <= 1'b0;
+    end else begin
+      read_control <= issue_control;
+      access_control <= advance(read_control, cancel[0]);
+      data_control <= advance(access_control, cancel[1]);
+      factor_control <= advance(data_control, cancel[2]);
+      merge_control <= advance(factor_control, cancel[3]);
+      write_writes <= test_enable ? test_write : merge_control.writes;
+      write_readout <= !test_enable && merge_control.readout;
+      if (issue_update) begin
+        prefer_lane1 <= !lane;
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    read_payload <= issue_payload;
+    access_payload <= read_payload;
+    data_payload <= access_payload;
+    factor_payload <= data_payload;
+    merge_payload <= factor_payload;
+    write_address <= test_enable ? test_address : merge_payload.address;
+  end
+
+  // SRAM
+  // The macro runs on the free clock and is gated by its enable alone.
+  psc_sram_256x64 u_sram (
+    .clk        (clk),
+    .enable     (read_control.reads | write_writes),
+    .write      (write_writes),
+    .address    (write_writes ? write_address : read_payload.address),
+    .write_data (write_word),
+    .read_data  (sram_read_data)
+  );
+
+  // FACTOR SELECT
+  // The low half of a sweep word selects its factors in D and the high half in X.
+  logic [8*HALF-1:0] select_pixel;
+  logic [HALF-1:0][3:0] age;
+  logic [15*HALF-1:0] age_select;
+  logic [HALF-1:0][8:0] next_pixel_factor;
+
+  assign select_pixel = data_control.sweep ? data_word[8*HALF-1:0] : factor_word[WORD_BITS-1:8*HALF];
+
+  // Age 0 keeps the level and age 15, which has no select line, clears it
+  always_comb begin
+    for (int k = 0; k < HALF; k++) begin
+      age[k] = sweep_rev - select_pixel[8*k+4 +: 4];
+      age_select[15*k +: 15] = 15'd1 << age[k];
+      next_pixel_factor[k] = age_select[15*k] ? 9'(FACTOR_ONE) : 9'd0;
+      for (int a = 1; a <= 14; a++) begin
+        next_pixel_factor[k] = next_pixel_factor[k] | ({9{age_select[15*k+a]}} & sweep_factor[a]);
+      end
+    end
+  end
+
+  // SCALE
+  // The low half is scaled in X and the high half in Y, from the levels registered with the factors.
+  logic [HALF-1:0][3:0] scaled_level;
+  logic [8*HALF-1:0] low_scaled;
+
+  for (genvar k = 0; k < HALF; k++) begin : g_decay
+    psc_decay u_decay (
+      .level  (pixel_level[k]),
+      .factor (pixel_factor[k]),
+      .scaled (scaled_level[k])
+    );
+
+    assign low_scaled[8*k +: 8] = {factor_word[8*k+4 +: 4], scaled_level[k]};
+  end
+
+  // MERGE STAGE
+  logic [WORD_BITS-1:0] base_word;
+  logic [WORD_BITS-1:0] merged_word;
+  logic [3:0] stored_level;
+  logic [3:0] held_level;
+
+  always_comb begin
+    base_word = ({WORD_BITS{merge_payload.forward[0]}} & write_word)
+              | ({WORD_BITS{merge_payload.forward[1]}} & history_word[0])
+              | ({WORD_BITS{merge_payload.forward[2]}} & history_word[1])
+              | ({WORD_BITS{merge_payload.forward[3]}} & history_word[2])
+              | ({WORD_BITS{!(|merge_payload.forward)}} & merge_word);
+    stored_level = base_word[8*merge_payload.pixel +: 4];
+    held_level = (merge_payload.level > stored_level) ? merge_payload.level : stored_level;
+    merged_word = base_word;
+    if (merge_control.update) begin
+      merged_word[8*merge_payload.pixel +: 8] = {merge_payload.rev, held_level};
+    end
+    if (merge_control.sweep) begin
+      for (int k = 0; k < HALF; k++) begin
+        merged_word[8*(k+HALF) +: 4] = scaled_level[k];
+      end
+    end
+  end
+
+  // DATAPATH
+  always_ff @(posedge gated_clk) begin
+    data_word <= sram_read_data;
+    factor_word <= data_word;
+    pixel_factor <= next_pixel_factor;
+    for (int k = 0; k < HALF; k++) begin
+      pixel_level[k] <= select_pixel[8*k +: 4];
+    end
+    merge_word <= factor_control.sweep ? {factor_word[WORD_BITS-1:8*HALF], low_scaled} : factor_word;
+    write_word <= test_enable ? test_data : merged_word;
+    history_word <= {history_word[1:0], write_word};
+  end
+
+  // OUTPUTS
+  assign read_data = data_word;
+  assign readout_valid = write_readout;
+
+  always_comb begin
+    for (int k = 0; k < PIXELS; k++) begin
+      readout_levels[4*k +: 4] = write_word[8*k +: 4];
+    end
+  end
+
+endmodule
