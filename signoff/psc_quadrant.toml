@@ -1,0 +1,51 @@
+include = "signoff/psc_quadrant.limits.toml"
+design = "designs/psc_quadrant.json"
+
+[files]
+synth = "build/psc_quadrant/results/asap7/psc_quadrant/base/1_2_yosys.v"
+odb = "build/psc_quadrant/results/asap7/psc_quadrant/base/6_final.odb"
+gds = "build/psc_quadrant/results/asap7/psc_quadrant/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/psc_quadrant.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/psc_quadrant.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/views/fakeram_256x64.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan"
+
+[power]
+workload = "test=workload"
+
+[[macro]]
+name = "fakeram7_2048x39"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The partition's own port budgets, derived in the specification: the spine side takes 60% of the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 60]
+output_pct = [0, 60]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4

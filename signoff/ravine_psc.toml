@@ -1,0 +1,42 @@
+include = "signoff/ravine_psc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/ravine_psc/results/asap7/ravine_psc/base/1_2_yosys.v"
+odb = "build/ravine_psc/results/asap7/ravine_psc/base/6_final.odb"
+gds = "build/ravine_psc/results/asap7/ravine_psc/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ravine_psc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ravine_psc.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+lib = { typical = "build/views/fakeram_256x64.lib" }
+
+[[macro]]
+name = "fakeram7_2048x39"
+lib = { typical = "build/views/fakeram7_2048x39.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+lib = { typical = "build/views/fakeram7_256x32.lib" }
+
+[[macro]]
+name = "psc_quadrant"
+lef = "build/psc_quadrant/views/psc_quadrant.lef"
+gds = "build/psc_quadrant/results/asap7/psc_quadrant/base/6_final.gds"
+lib = { slow = "build/psc_quadrant/views/psc_quadrant_slow.lib", fast = "build/psc_quadrant/views/psc_quadrant_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after floorplan"
+
+[power]
+workload = "test=workload"
