@@ -7,12 +7,12 @@ module psc_bank
   input  logic                                   scan_en,
   input  logic                                   hold,
 
-  input  logic [1:0]                             update_request,
-  input  logic [1:0][BANK_ADDRESS_BITS-1:0]      update_address,
+  input  logic                                   update_request,
+  input  logic [BANK_ADDRESS_BITS-1:0]           update_address,
   input  logic [1:0][2:0]                        update_pixel,
-  input  logic [1:0][3:0]                        update_level,     // never zero
-  input  logic [1:0][3:0]                        update_rev,
-  output logic [1:0]                             update_grant,
+  input  logic [1:0][3:0]                        update_level,     // first never zero, second zero for none
+  input  logic [3:0]                             update_rev,
+  output logic                                   update_grant,
 
   input  logic                                   readout_request,
   input  logic [BANK_ADDRESS_BITS-1:0]           readout_address,
@@ -24,6 +24,7 @@ module psc_bank
   input  logic [BANK_ADDRESS_BITS-1:0]           sweep_address,
   output logic                                   sweep_grant,
   input  logic [3:0]                             sweep_rev,
+  input  logic [3:0]                             present_rev,
   input  logic [14:1][8:0]                       sweep_factor,     // by age
 
   input  logic                                   test_enable,
@@ -45,8 +46,8 @@ module psc_bank
 
   typedef struct packed {
     logic [BANK_ADDRESS_BITS-1:0] address;
-    logic [2:0]                   pixel;
-    logic [3:0]                   level;
+    logic [1:0][2:0]              pixel;
+    logic [1:0][3:0]              level;
     logic [3:0]                   rev;
     logic [3:0]                   forward;    // one-hot distance 1 to 4 of the source operation
   } payload_t;
@@ -84,14 +85,13 @@ module psc_bank
   logic [2:0][WORD_BITS-1:0] history_word;
   logic [HALF-1:0][8:0] pixel_factor;
   logic [HALF-1:0][3:0] pixel_level;
-  logic prefer_lane1;
 
   // HAZARDS AGAINST IN-FLIGHT OPERATIONS
   control_t [3:0] flight_control;
   payload_t [3:0] flight_payload;
   logic [3:0] flight_valid;
   logic [3:0] flight_modifies;
-  logic [1:0][3:0] lane_hit;
+  logic [3:0] update_hit;
   logic [3:0] readout_hit;
   logic [3:0] sweep_hit;
 
@@ -102,8 +102,7 @@ module psc_bank
     for (int d = 0; d < 4; d++) begin
       flight_valid[d] = flight_control[d].update | flight_control[d].readout | flight_control[d].sweep;
       flight_modifies[d] = flight_control[d].update | flight_control[d].sweep;
-      lane_hit[0][d] = flight_valid[d] && flight_payload[d].address == update_address[0];
-      lane_hit[1][d] = flight_valid[d] && flight_payload[d].address == update_address[1];
+      update_hit[d] = flight_valid[d] && flight_payload[d].address == update_address;
       readout_hit[d] = flight_valid[d] && flight_payload[d].address == readout_address;
       sweep_hit[d] = flight_modifies[d] && flight_payload[d].address == sweep_address;
     end
@@ -113,43 +112,36 @@ module psc_bank
   // A read may not go into the cycle in which the merge-stage operation writes. An operation whose
   // word is already in flight takes it from the forwarding path and needs no read slot.
   logic slot_free;
-  logic [1:0] lane_ready;
-  logic take_lane0;
-  logic take_lane1;
+  logic update_ready;
   logic readout_ready;
   logic sweep_ready;
 
   assign slot_free = !merge_control.writes;
-  assign lane_ready[0] = update_request[0] && ((|lane_hit[0]) || slot_free);
-  assign lane_ready[1] = update_request[1] && ((|lane_hit[1]) || slot_free);
-  assign take_lane1 = lane_ready[1] && (!lane_ready[0] || prefer_lane1);
-  assign take_lane0 = lane_ready[0] && !take_lane1;
+  assign update_ready = update_request && ((|update_hit) || slot_free);
   assign readout_ready = readout_request && ((|readout_hit) || slot_free);
 
-  // A sweep never waits on a forwarded word, so its scaling can run from the read data. Two sweeps
-  // are never granted back to back, so each scaling unit serves one half of a sweep word and then
-  // the other.
-  assign sweep_ready = sweep_request && slot_free && !(|sweep_hit) && !read_control.sweep;
+  // A sweep never waits on a forwarded word, so its scaling can run from the read data. No sweep follows
+  // a sweep directly, so each scaling unit serves one half of a sweep word and then the other. No sweep
+  // follows an update directly either, because two writes in a row close two read slots in a row and a
+  // new update word would then wait two cycles.
+  assign sweep_ready = sweep_request && slot_free && !(|sweep_hit) && !read_control.writes;
 
-  assign update_grant[0] = !hold && take_lane0;
-  assign update_grant[1] = !hold && take_lane1;
-  assign readout_grant = !hold && !take_lane0 && !take_lane1 && readout_ready;
-  assign sweep_grant = !hold && !take_lane0 && !take_lane1 && !readout_ready && sweep_ready;
+  assign update_grant = !hold && update_ready;
+  assign readout_grant = !hold && !update_ready && readout_ready;
+  assign sweep_grant = !hold && !update_ready && !readout_ready && sweep_ready;
 
   // ISSUE
   logic issue_update;
-  logic lane;
   logic [3:0] issue_hit;
   logic [3:0] cancel;
   control_t issue_control;
   payload_t issue_payload;
 
-  assign issue_update = update_grant[0] | update_grant[1];
-  assign lane = take_lane1;
-  assign issue_hit = issue_update ? lane_hit[lane] : (readout_grant ? readout_hit : 4'd0);
+  assign issue_update = update_grant;
+  assign issue_hit = issue_update ? update_hit : (readout_grant ? readout_hit : 4'd0);
 
   // A younger update carries every older write to its word, so those writes are dropped
-  assign cancel = issue_update ? lane_hit[lane] : 4'd0;
+  assign cancel = issue_update ? update_hit : 4'd0;
 
   always_comb begin
     issue_control.update = issue_update;
@@ -159,13 +151,13 @@ module psc_bank
     issue_control.writes = issue_update | sweep_grant;
     issue_payload.address = sweep_address;
     if (issue_update) begin
-      issue_payload.address = update_address[lane];
+      issue_payload.address = update_address;
     end else if (readout_grant) begin
       issue_payload.address = readout_address;
     end
-    issue_payload.pixel = update_pixel[lane];
-    issue_payload.level = update_level[lane];
-    issue_payload.rev = update_rev[lane];
+    issue_payload.pixel = update_pixel;
+    issue_payload.level = update_level;
+    issue_payload.rev = update_rev;
     issue_payload.forward = issue_hit & (~issue_hit + 4'd1);
     if (test_enable) begin
       issue_control = '0;
@@ -178,7 +170,7 @@ module psc_bank
   logic gate_enable;
 
   assign idle = !(|{read_control, access_control, data_control, factor_control, merge_control, write_writes, write_readout});
-  assign gate_enable = test_enable | (|update_request) | readout_request | sweep_request | !idle;
+  assign gate_enable = test_enable | update_request | readout_request | sweep_request | !idle;
 
   psc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -198,7 +190,6 @@ module psc_bank
       merge_control <= '0;
       write_writes <= 1'b0;
       write_readout <= 1'b0;
-      prefer_lane1 <= 1'b0;
     end else begin
       read_control <= issue_control;
       access_control <= advance(read_control, cancel[0]);
@@ -207,9 +198,6 @@ module psc_bank
       merge_control <= advance(factor_control, cancel[3]);
       write_writes <= test_enable ? test_write : merge_control.writes;
       write_readout <= !test_enable && merge_control.readout;
-      if (issue_update) begin
-        prefer_lane1 <= !lane;
-      end
     end
   end
 
@@ -238,18 +226,28 @@ module psc_bank
   logic [8*HALF-1:0] select_pixel;
   logic [HALF-1:0][3:0] age;
   logic [15*HALF-1:0] age_select;
+  logic [HALF-1:0] keep;
+  logic [HALF-1:0][3:0] lead;
+  logic [3:0] present_lead;
   logic [HALF-1:0][8:0] next_pixel_factor;
 
   assign select_pixel = data_control.sweep ? data_word[8*HALF-1:0] : factor_word[WORD_BITS-1:8*HALF];
 
-  // Age 0 keeps the level and age 15, which has no select line, clears it
+  // Age 0 keeps the level and age 15, which has no select line, clears it. A pixel stamped after the
+  // pass started, up to the present cur_rev, is kept too. An update of the next revolution has age 15
+  // for that pass, and one more revolution back it has age 14, since cur_rev can run ahead of the spoke
+  // being walked.
+  assign present_lead = present_rev - sweep_rev;
+
   always_comb begin
     for (int k = 0; k < HALF; k++) begin
       age[k] = sweep_rev - select_pixel[8*k+4 +: 4];
       age_select[15*k +: 15] = 15'd1 << age[k];
-      next_pixel_factor[k] = age_select[15*k] ? 9'(FACTOR_ONE) : 9'd0;
+      lead[k] = select_pixel[8*k+4 +: 4] - sweep_rev;
+      keep[k] = lead[k] <= present_lead;
+      next_pixel_factor[k] = keep[k] ? 9'(FACTOR_ONE) : 9'd0;
       for (int a = 1; a <= 14; a++) begin
-        next_pixel_factor[k] = next_pixel_factor[k] | ({9{age_select[15*k+a]}} & sweep_factor[a]);
+        next_pixel_factor[k] = next_pixel_factor[k] | ({9{age_select[15*k+a] && !keep[k]}} & sweep_factor[a]);
       end
     end
   end
@@ -272,8 +270,8 @@ module psc_bank
   // MERGE STAGE
   logic [WORD_BITS-1:0] base_word;
   logic [WORD_BITS-1:0] merged_word;
-  logic [3:0] stored_level;
-  logic [3:0] held_level;
+  logic [1:0][3:0] stored_level;
+  logic [1:0][3:0] held_level;
 
   always_comb begin
     base_word = ({WORD_BITS{merge_payload.forward[0]}} & write_word)
@@ -281,11 +279,17 @@ module psc_bank
               | ({WORD_BITS{merge_payload.forward[2]}} & history_word[1])
               | ({WORD_BITS{merge_payload.forward[3]}} & history_word[2])
               | ({WORD_BITS{!(|merge_payload.forward)}} & merge_word);
-    stored_level = base_word[8*merge_payload.pixel +: 4];
-    held_level = (merge_payload.level > stored_level) ? merge_payload.level : stored_level;
     merged_word = base_word;
+    for (int i = 0; i < 2; i++) begin
+      stored_level[i] = base_word[8*merge_payload.pixel[i] +: 4];
+      held_level[i] = (merge_payload.level[i] > stored_level[i]) ? merge_payload.level[i] : stored_level[i];
+    end
+    // The second pixel is never the first one, so the two writes are independent
     if (merge_control.update) begin
-      merged_word[8*merge_payload.pixel +: 8] = {merge_payload.rev, held_level};
+      merged_word[8*merge_payload.pixel[0] +: 8] = {merge_payload.rev, held_level[0]};
+      if (merge_payload.level[1] != 4'd0) begin
+        merged_word[8*merge_payload.pixel[1] +: 8] = {merge_payload.rev, held_level[1]};
+      end
     end
     if (merge_control.sweep) begin
       for (int k = 0; k < HALF; k++) begin

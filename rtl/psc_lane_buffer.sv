@@ -8,7 +8,7 @@ module psc_lane_buffer
   input  logic                  reset_n,
   input  logic                  credit_start,     // returns the initial credits
   input  logic                  in_valid,
-  input  logic                  in_echo,          // the update changes its pixel
+  input  logic                  in_echo,          // the update needs an entry of its own
   input  logic [ENTRY_BITS-1:0] in_entry,
   output logic                  head_valid,
   output logic [ENTRY_BITS-1:0] head_entry,
@@ -27,28 +27,32 @@ module psc_lane_buffer
   logic [POINTER_BITS-1:0] read_pointer;
   logic [STORED_BITS-1:0] stored;
   logic [COUNT_BITS-1:0] owed;
+  logic [ENTRY_BITS-1:0] held_entry;
 
   // ENTRY MOVES
+  // While the head register is empty the arriving entry is offered at once, so an update that finds
+  // its bank queue free loses no cycle here.
+  logic held;
   logic accept;
-  logic head_free;
   logic to_head;
   logic to_storage;
   logic from_storage;
 
   assign accept = in_valid && in_echo;
-  assign head_free = !head_valid || pop;
-  assign to_head = accept && head_free && stored == '0;
-  assign to_storage = accept && !to_head;
-  assign from_storage = head_free && stored != '0;
+  assign head_valid = held || accept;
+  assign head_entry = held ? held_entry : in_entry;
+  assign to_head = accept && (held ? (pop && stored == '0) : !pop);
+  assign to_storage = accept && held && !(pop && stored == '0);
+  assign from_storage = held && pop && stored != '0;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      head_valid <= 1'b0;
+      held <= 1'b0;
       write_pointer <= '0;
       read_pointer <= '0;
       stored <= '0;
     end else begin
-      head_valid <= to_head || from_storage || (head_valid && !pop);
+      held <= to_head || from_storage || (held && !pop);
       if (to_storage) begin
         write_pointer <= (write_pointer == POINTER_BITS'(DEPTH - 1)) ? '0 : write_pointer + 1'b1;
       end
@@ -61,9 +65,9 @@ module psc_lane_buffer
 
   always_ff @(posedge clk) begin
     if (from_storage) begin
-      head_entry <= storage[read_pointer];
+      held_entry <= storage[read_pointer];
     end else if (to_head) begin
-      head_entry <= in_entry;
+      held_entry <= in_entry;
     end
     // Every accepted entry is written at write_pointer, which only advances when the entry stays in
     // storage. This keeps the pop decision off the storage enables.

@@ -205,12 +205,12 @@ module psc_quadrant
   );
 
   // UPDATE LANES
-  logic [BANKS-1:0][1:0] update_request;
-  logic [BANKS-1:0][1:0] update_grant;
-  logic [1:0][BANK_ADDRESS_BITS-1:0] update_address;
-  logic [1:0][2:0] update_pixel;
-  logic [1:0][3:0] update_level;
-  logic [1:0][3:0] update_rev;
+  logic [BANKS-1:0] update_request;
+  logic [BANKS-1:0] update_grant;
+  logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] update_address;
+  logic [BANKS-1:0][1:0][2:0] update_pixel;
+  logic [BANKS-1:0][1:0][3:0] update_level;
+  logic [BANKS-1:0][3:0] update_rev;
 
   psc_update_input u_update_input (
     .clk          (clk),
@@ -285,10 +285,10 @@ module psc_quadrant
       .scan_en         (scan_en),
       .hold            (state != STATE_RUN),
       .update_request  (update_request[b]),
-      .update_address  (update_address),
-      .update_pixel    (update_pixel),
-      .update_level    (update_level),
-      .update_rev      (update_rev),
+      .update_address  (update_address[b]),
+      .update_pixel    (update_pixel[b]),
+      .update_level    (update_level[b]),
+      .update_rev      (update_rev[b]),
       .update_grant    (update_grant[b]),
       .readout_request (readout_request[b]),
       .readout_address (readout_address),
@@ -299,6 +299,7 @@ module psc_quadrant
       .sweep_address   (sweep_address[b]),
       .sweep_grant     (sweep_grant[b]),
       .sweep_rev       (sweep_rev),
+      .present_rev     (cur_rev_q),
       .sweep_factor    (sweep_factor),
       .test_enable     (test_enable),
       .test_write      (test_write),
