@@ -48,13 +48,12 @@ set core [$block getCoreArea]
 
 # UTILIZATION
 # Standard-cell area (taps, scan flops and repair buffers in, fill and decap out) over
-# the core area left by the macros. The core was sized for 52% from the synthesized
-# netlist. Placement then adds 0.073 um2 to every flop for its scan twin (about 6
-# points), the taps (1 point) and the repair buffers, so the placed figure may lie up
-# to 10 points above the target.
+# the core area left by the macros. The core is sized for 52% in the final layout. The
+# clock tree and hold repair still add about 3 points after placement, so a placed
+# database may lie up to 5 points below the target and 3 above it.
 set target 52.0
-set below 2.0
-set above 10.0
+set below 5.0
+set above 3.0
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
