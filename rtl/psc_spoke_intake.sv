@@ -19,6 +19,7 @@ module psc_spoke_intake
   output logic [3:0]    cur_rev,
   output logic [15:0]   saved_count,
   output logic          advance,
+  input  logic          clear_done,
 
   output logic [1:0]    slot_full,
   output logic [23:0]   slot_azimuth,
@@ -79,7 +80,8 @@ module psc_spoke_intake
   logic          compare_valid;
   logic          compare_user;
   logic          compare_last;
-  logic [31:0]   compare_header;
+  logic [15:0]   compare_count;
+  logic [11:0]   compare_azimuth;
   logic [119:0]  compare_above;
 
   always_ff @(posedge clk) begin
@@ -93,7 +95,8 @@ module psc_spoke_intake
   always_ff @(posedge gated_clk) begin
     compare_user <= in_user;
     compare_last <= in_last;
-    compare_header <= {in_data[31:16], 4'b0000, in_data[11:0]};
+    compare_count <= in_data[31:16];
+    compare_azimuth <= in_data[11:0];
     for (int k = 0; k < 8; k++) begin
       for (int t = 0; t < 15; t++) begin
         compare_above[15*k+t] <= in_data[8*k +: 8] >= threshold_copy[8*t +: 8];
@@ -113,8 +116,34 @@ module psc_spoke_intake
     end
   end
 
+  // REVOLUTION RULE
+  // The rule is applied as a header enters the FIFO, against the last header entered, and its result travels
+  // in bit 12 of the entry. Headers leave in the order they enter, so the decision is the same as at the head,
+  // and the count compare stays off the pop path.
+  logic        rule_known;
+  logic [15:0] rule_count;
+  logic        compare_repeated;
+  logic        compare_advances;
+  logic [31:0] compare_word;
+
+  assign compare_repeated = (compare_count == rule_count) | (compare_count == rule_count - 16'd1);
+  assign compare_advances = rule_known & !compare_repeated;
+  assign compare_word = compare_user ? {compare_count, 3'b000, compare_advances, compare_azimuth} : quantized;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rule_known <= 1'b0;
+      rule_count <= '0;
+    end else if (compare_valid & compare_user) begin
+      rule_known <= 1'b1;
+      if (!rule_known | !compare_repeated) begin
+        rule_count <= compare_count;
+      end
+    end
+  end
+
   // BEAT FIFO
-  // Entries hold a header as {count, 4'b0, azimuth} or a data beat as eight levels.
+  // Entries hold a header as {count, 3'b0, advance, azimuth} or a data beat as eight levels.
   logic [33:0]          fifo_data [FIFO_DEPTH];
   logic [FIFO_BITS-1:0] fifo_write_pointer;
   logic [FIFO_BITS-1:0] fifo_read_pointer;
@@ -139,7 +168,7 @@ module psc_spoke_intake
     );
 
     always_ff @(posedge entry_clk) begin
-      entry <= {compare_user, compare_last, compare_user ? compare_header : quantized};
+      entry <= {compare_user, compare_last, compare_word};
     end
 
     assign fifo_data[e] = entry;
@@ -180,17 +209,23 @@ module psc_spoke_intake
 
   assign s_axis_spoke_tready = ready;
 
-  // REVOLUTION RULE
+  // REVOLUTION ADVANCE
   logic        count_known;
-  logic [15:0] header_count;
-  logic        count_repeated;
+  logic        header_advancing;
+  logic        header_held;
+  logic        header_head;
   logic        header_pop;
   logic        header_advance;
+  logic        clear_waiting;
 
-  assign header_count = head_word[31:16];
-  assign count_repeated = (header_count == saved_count) | (header_count == saved_count - 16'd1);
+  assign header_advancing = head_word[12];
+  assign header_head = (fifo_count != '0) & head_user;
   assign header_pop = fifo_pop & head_user;
-  assign header_advance = header_pop & count_known & !count_repeated;
+  assign header_advance = header_pop & header_advancing;
+
+  // A header that would advance cur_rev waits at the head until the clearing pass of the previous advance
+  // has finished. Otherwise a pixel could go from age 14 to age 0 without a pass clearing it at age 15.
+  assign header_held = header_advancing & clear_waiting;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -198,10 +233,12 @@ module psc_spoke_intake
       saved_count <= '0;
       cur_rev <= '0;
       advance <= 1'b0;
+      clear_waiting <= 1'b0;
     end else begin
       advance <= header_advance;
-      if (header_pop & (!count_known | !count_repeated)) begin
-        saved_count <= header_count;
+      clear_waiting <= clear_waiting & !clear_done | header_advance;
+      if (header_pop & (!count_known | header_advancing)) begin
+        saved_count <= head_word[31:16];
       end
       if (header_pop) begin
         count_known <= 1'b1;
@@ -214,7 +251,8 @@ module psc_spoke_intake
 
   // SPOKE ASSEMBLY
   // A spoke ends at its 128th data beat. A tlast before that, or a header inside a spoke, drops the
-  // partial spoke and its slot is written again by the next one.
+  // partial spoke and its slot is written again by the next one. A waiting header restarts the assembly
+  // before it leaves, which keeps the hold off these registers, as no beat behind it can leave first.
   logic       assembling;
   logic       assembly_slot;
   logic [6:0] beat;
@@ -235,14 +273,15 @@ module psc_spoke_intake
   assign write_free = !write_valid | write_now;
   assign beat_writable = assembling & !slot_full[assembly_slot] & write_free;
   assign last_beat = beat == 7'(SPOKE_BEATS - 1);
-  assign fifo_pop = (fifo_count != '0) & (head_user | !assembling | head_last & !last_beat | beat_writable);
+  assign fifo_pop = (fifo_count != '0)
+                  & (head_user ? !header_held : (!assembling | head_last & !last_beat | beat_writable));
 
   always_ff @(posedge clk) begin
     if (reset | bist_busy) begin
       assembling <= 1'b0;
       assembly_slot <= 1'b0;
       beat <= '0;
-    end else if (header_pop) begin
+    end else if (header_head) begin
       assembling <= 1'b1;
       beat <= '0;
     end else if (data_head & assembling & head_last & !last_beat) begin
@@ -257,9 +296,9 @@ module psc_spoke_intake
   end
 
   always_ff @(posedge gated_clk) begin
-    if (header_pop) begin
+    if (header_head) begin
       assembly_azimuth <= head_word[11:0];
-      assembly_rev <= header_advance ? cur_rev + 4'd1 : cur_rev;
+      assembly_rev <= header_advancing ? cur_rev + 4'd1 : cur_rev;
     end
   end
 

@@ -10,6 +10,7 @@ module psc_sweep_control
   input  logic [3:0]       sweep_busy,
   output logic             sweep_start,
   output logic             sweep_clear,
+  output logic             clear_done,
   output logic [15:0]      overruns,
   output logic [3:0][15:0] pass_cycles
 );
@@ -50,6 +51,7 @@ module psc_sweep_control
   // PENDING PASSES
   logic full_pending;
   logic clear_pending;
+  logic clear_serving;
   logic launch;
 
   assign launch = !running & !hold & (full_pending | clear_pending);
@@ -63,6 +65,8 @@ module psc_sweep_control
       clear_pending <= 1'b0;
       sweep_start <= 1'b0;
       sweep_clear <= 1'b0;
+      clear_serving <= 1'b0;
+      clear_done <= 1'b0;
       overruns <= '0;
     end else begin
       for (int q = 0; q < 4; q++) begin
@@ -81,6 +85,15 @@ module psc_sweep_control
       clear_pending <= clear_pending & !launch | clear_request;
       sweep_start <= launch;
       sweep_clear <= !full_pending;
+      // A pass of either kind that starts with a clear request pending serves it. The intake may advance
+      // cur_rev again only after that pass has closed in every quadrant. The banks keep each pixel stamped
+      // up to the present cur_rev, so an earlier advance would save the age-15 pixels not yet swept.
+      if (launch) begin
+        clear_serving <= clear_pending;
+      end else if (!running) begin
+        clear_serving <= 1'b0;
+      end
+      clear_done <= clear_serving & !running;
       if (interval_end & (full_pending | running & running_full) & (overruns != 16'hffff)) begin
         overruns <= overruns + 16'd1;
       end

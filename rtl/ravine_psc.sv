@@ -165,6 +165,8 @@ module ravine_psc
   logic [3:0] sweep_busy_north;
   logic       sweep_start;
   logic       sweep_clear;
+  logic       clear_done;
+  logic       clear_done_spine;
 
   psc_sweep_control u_sweep_control (
     .clk           (clk),
@@ -175,6 +177,7 @@ module ravine_psc
     .sweep_busy    (sweep_busy_north),
     .sweep_start   (sweep_start),
     .sweep_clear   (sweep_clear),
+    .clear_done    (clear_done),
     .overruns      (overruns),
     .pass_cycles   (pass_cycles)
   );
@@ -213,6 +216,7 @@ module ravine_psc
     .cur_rev             (cur_rev),
     .saved_count         (saved_count),
     .advance             (advance),
+    .clear_done        (clear_done_spine),
     .slot_full           (slot_full),
     .slot_azimuth        (slot_azimuth),
     .slot_rev            (slot_rev),
@@ -358,6 +362,7 @@ module ravine_psc
     if (core_reset) begin
       intake_run <= 1'b0;
       advance_north <= 1'b0;
+      clear_done_spine <= 1'b0;
       init_done_north <= 1'b0;
       idle_north <= 1'b0;
       issued_north <= 2'd0;
@@ -367,6 +372,7 @@ module ravine_psc
     end else begin
       intake_run <= enable & init_done_north & !bist_running;
       advance_north <= advance;
+      clear_done_spine <= clear_done;
       init_done_north <= &initialized;
       idle_north <= intake_empty & walker_idle;
       issued_north <= issued;
