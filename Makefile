@@ -50,7 +50,7 @@ early: early-quadrant early-top
 
 include flow/psc_quadrant.mk
 include flow/ravine_psc.mk
--include model/model.mk
+include model/model.mk
 
 # CONTINUOUS INTEGRATION
 test:
