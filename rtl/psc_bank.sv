@@ -52,8 +52,6 @@ module psc_bank
     logic [3:0]                   forward;    // one-hot distance 1 to 4 of the source operation
   } payload_t;
 
-  localparam int HALF = PIXELS / 2;
-
   function automatic control_t advance(input control_t current, input logic cancel);
     advance = current;
     advance.writes = current.writes & !cancel;
@@ -83,8 +81,7 @@ module psc_bank
   logic [WORD_BITS-1:0] merge_word;
   logic [WORD_BITS-1:0] write_word;
   logic [2:0][WORD_BITS-1:0] history_word;
-  logic [HALF-1:0][8:0] pixel_factor;
-  logic [HALF-1:0][3:0] pixel_level;
+  logic [PIXELS-1:0][8:0] pixel_factor;
 
   // HAZARDS AGAINST IN-FLIGHT OPERATIONS
   control_t [3:0] flight_control;
@@ -121,10 +118,12 @@ module psc_bank
   assign readout_ready = readout_request && ((|readout_hit) || slot_free);
 
   // A sweep never waits on a forwarded word, so its scaling can run from the read data. No sweep follows
-  // a sweep directly, so each scaling unit serves one half of a sweep word and then the other. No sweep
-  // follows an update directly either, because two writes in a row close two read slots in a row and a
-  // new update word would then wait two cycles.
-  assign sweep_ready = sweep_request && slot_free && !(|sweep_hit) && !read_control.writes;
+  // an update directly, because its write would land in a read slot that a stream of updates to this bank,
+  // one every second cycle, needs. Sweeps may follow each other, so that a sweep can take the write slot
+  // that a readout leaves empty, but at most three run together. A longer run of writes would hold the
+  // first word of a row walk for longer than its bank queue covers.
+  assign sweep_ready = sweep_request && slot_free && !(|sweep_hit) && !read_control.update
+                       && !(read_control.sweep && access_control.sweep && data_control.sweep);
 
   assign update_grant = !hold && update_ready;
   assign readout_grant = !hold && !update_ready && readout_ready;
@@ -222,49 +221,44 @@ module psc_bank
   );
 
   // FACTOR SELECT
-  // The low half of a sweep word selects its factors in D and the high half in X.
-  logic [8*HALF-1:0] select_pixel;
-  logic [HALF-1:0][3:0] age;
-  logic [15*HALF-1:0] age_select;
-  logic [HALF-1:0] keep;
-  logic [HALF-1:0][3:0] lead;
-  logic [3:0] present_lead;
-  logic [HALF-1:0][8:0] next_pixel_factor;
-
-  assign select_pixel = data_control.sweep ? data_word[8*HALF-1:0] : factor_word[WORD_BITS-1:8*HALF];
-
   // Age 0 keeps the level and age 15, which has no select line, clears it. A pixel stamped after the
   // pass started, up to the present cur_rev, is kept too. An update of the next revolution has age 15
   // for that pass, and one more revolution back it has age 14, since cur_rev can run ahead of the spoke
   // being walked.
+  logic [3:0] present_lead;
+  logic [PIXELS-1:0][8:0] next_pixel_factor;
+
   assign present_lead = present_rev - sweep_rev;
 
   always_comb begin
-    for (int k = 0; k < HALF; k++) begin
-      age[k] = sweep_rev - select_pixel[8*k+4 +: 4];
-      age_select[15*k +: 15] = 15'd1 << age[k];
-      lead[k] = select_pixel[8*k+4 +: 4] - sweep_rev;
-      keep[k] = lead[k] <= present_lead;
-      next_pixel_factor[k] = keep[k] ? 9'(FACTOR_ONE) : 9'd0;
+    for (int k = 0; k < PIXELS; k++) begin
+      logic [3:0] stamp;
+      logic [3:0] age;
+      logic keep;
+      stamp = data_word[8*k+4 +: 4];
+      age = sweep_rev - stamp;
+      keep = 4'(stamp - sweep_rev) <= present_lead;
+      next_pixel_factor[k] = keep ? 9'(FACTOR_ONE) : 9'd0;
       for (int a = 1; a <= 14; a++) begin
-        next_pixel_factor[k] = next_pixel_factor[k] | ({9{age_select[15*k+a] && !keep[k]}} & sweep_factor[a]);
+        next_pixel_factor[k] = next_pixel_factor[k] | ({9{age == 4'(a) && !keep}} & sweep_factor[a]);
       end
     end
   end
 
   // SCALE
-  // The low half is scaled in X and the high half in Y, from the levels registered with the factors.
-  logic [HALF-1:0][3:0] scaled_level;
-  logic [8*HALF-1:0] low_scaled;
+  // Every pixel of a sweep word is scaled in X, so a sweep can follow a sweep.
+  logic [WORD_BITS-1:0] scaled_word;
 
-  for (genvar k = 0; k < HALF; k++) begin : g_decay
+  for (genvar k = 0; k < PIXELS; k++) begin : g_decay
+    logic [3:0] scaled_level;
+
     psc_decay u_decay (
-      .level  (pixel_level[k]),
+      .level  (factor_word[8*k +: 4]),
       .factor (pixel_factor[k]),
-      .scaled (scaled_level[k])
+      .scaled (scaled_level)
     );
 
-    assign low_scaled[8*k +: 8] = {factor_word[8*k+4 +: 4], scaled_level[k]};
+    assign scaled_word[8*k +: 8] = {factor_word[8*k+4 +: 4], scaled_level};
   end
 
   // MERGE STAGE
@@ -291,11 +285,6 @@ module psc_bank
         merged_word[8*merge_payload.pixel[1] +: 8] = {merge_payload.rev, held_level[1]};
       end
     end
-    if (merge_control.sweep) begin
-      for (int k = 0; k < HALF; k++) begin
-        merged_word[8*(k+HALF) +: 4] = scaled_level[k];
-      end
-    end
   end
 
   // DATAPATH
@@ -303,10 +292,7 @@ module psc_bank
     data_word <= sram_read_data;
     factor_word <= data_word;
     pixel_factor <= next_pixel_factor;
-    for (int k = 0; k < HALF; k++) begin
-      pixel_level[k] <= select_pixel[8*k +: 4];
-    end
-    merge_word <= factor_control.sweep ? {factor_word[WORD_BITS-1:8*HALF], low_scaled} : factor_word;
+    merge_word <= factor_control.sweep ? scaled_word : factor_word;
     write_word <= test_enable ? test_data : merged_word;
     history_word <= {history_word[1:0], write_word};
   end

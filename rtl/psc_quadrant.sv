@@ -36,7 +36,10 @@ module psc_quadrant
 
   input  logic                        scan_en,
   input  logic                        test_mode,
+  // Only the scan chains, stitched after synthesis, read scan_in
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [QUADRANT_CHAINS-1:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [QUADRANT_CHAINS-1:0]  scan_out
 );
 
@@ -111,6 +114,7 @@ module psc_quadrant
   logic credit_start;
   logic [BANKS-1:0] bank_idle;
   logic mbist_start;
+  logic mbist_busy;
   logic mbist_done;
 
   assign init_last = state == STATE_INIT && init_address == '1;
@@ -155,7 +159,7 @@ module psc_quadrant
       end else if (state == STATE_RUN) begin
         bist_pending <= 1'b0;
       end
-      if (state == STATE_TEST) begin
+      if (mbist_busy) begin
         after_bist <= 1'b1;
       end else if (init_last) begin
         after_bist <= 1'b0;
@@ -194,7 +198,7 @@ module psc_quadrant
     .clk            (clk),
     .rst_n          (reset_n),
     .start          (mbist_start),
-    .busy           (),
+    .busy           (mbist_busy),
     .done           (mbist_done),
     .fail           (bist_fail),
     .mem_enable     (mbist_enable),

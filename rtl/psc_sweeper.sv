@@ -45,9 +45,8 @@ module psc_sweeper
   end
 
   // PASS
-  // The counters follow the grants one cycle late, which keeps the bank arbiters out of this
-  // logic. A bank never grants a sweep in the cycle after a sweep grant, so the stale request
-  // of that cycle is never taken.
+  // A bank can grant sweeps back to back, so each counter steps on its grant and a bank's request falls in
+  // the cycle after its last grant. The pass closes a cycle later, when every bank is done.
   logic [BANKS-1:0] grant_q;
   logic granted;
   logic restart;
@@ -64,11 +63,11 @@ module psc_sweeper
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      last_grant[b] = grant_q[b] && address[b] == '1;
+      last_grant[b] = grant[b] && address[b] == '1;
     end
   end
 
-  assign finishing = running && &(bank_done | last_grant);
+  assign finishing = running && &bank_done;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -91,7 +90,7 @@ module psc_sweeper
       end
       grant_q <= grant;
       for (int b = 0; b < BANKS; b++) begin
-        if (grant_q[b]) begin
+        if (grant[b]) begin
           address[b] <= address[b] + 1'b1;
         end
       end

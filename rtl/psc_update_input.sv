@@ -40,9 +40,9 @@ module psc_update_input
     logic [3:0]                   rev;
   } single_t;
 
-  // Two entries per bank cover a one-word burst of one update a cycle whose first read waits a cycle,
-  // because a full queue takes an entry in the cycle its head is granted.
-  localparam int QUEUE_DEPTH = 2;
+  // Three entries per bank cover a one-word burst of one update a cycle whose first read waits three
+  // cycles behind a run of sweep writes, because a full queue takes an entry in the cycle its head is granted.
+  localparam int QUEUE_DEPTH = 3;
   localparam int QUEUE_COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
 
   // PAIR MERGE

@@ -1,0 +1,389 @@
+  // COMMON STEPS
+  task automatic power_on(input real length_ns);
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #(length_ns);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_apb_served();
+    wait_init_done("power-on");
+  endtask
+
+  task automatic build_spoke(input logic [11:0] azimuth, input logic [15:0] count, input bit random,
+                             input logic [7:0] amplitude);
+    spoke_words[0] = {32'b0, count, 4'b0, azimuth};
+    for (int beat = 1; beat < SPOKE_WORDS; beat++) begin
+      for (int k = 0; k < 8; k++)
+        spoke_words[beat][8 * k +: 8] = random ? 8'($urandom_range(255)) : amplitude;
+    end
+  endtask
+
+  task automatic send_predicted(input string what);
+    bit dropped;
+    predict_spoke();
+    send_spoke_words(dropped);
+    if (dropped)
+      fail({what, ": spoke dropped"});
+  endtask
+
+  task automatic check_reset_values(input string what);
+    apb_expect(CTRL, '1, 32'h0, what);
+    apb_expect(SWEEP_INTERVAL, '1, 32'h0, what);
+    apb_expect(REVOLUTION, '1, 32'h0, what);
+    apb_expect(TABLE_ADDR, 32'h1fff, 32'h0, what);
+    apb_expect(TABLE_DATA_LO, '1, 32'h0, what);
+    apb_expect(UPDATES, '1, 32'h0, what);
+    apb_expect(WALK_CYCLES, '1, 32'h0, what);
+    apb_expect(SWEEP_OVERRUNS, '1, 32'h0, what);
+    apb_expect(STATUS, 32'h1f, 32'h3, what);
+    for (int k = 0; k < 15; k++)
+      apb_expect(THRESHOLD + 12'(4 * k), 32'hff, 32'(16 * (k + 1)), what);
+    for (int a = 0; a < 16; a++)
+      apb_expect(DECAY_FACTOR + 12'(4 * a), 32'h1ff, FACTOR_ONE, what);
+  endtask
+
+  task automatic compare_prediction_with_file(input string name);
+    frame_from_file(name);
+    check_prediction(name);
+  endtask
+
+  // IMAGE
+  task automatic run_image();
+    logic [31:0] updates;
+    watchdog_cycles = 100000;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+    prepare_case("img", "table");
+    pclk_period = 10.0;
+    run_case("img");
+    compare_prediction_with_file("img_frame.hex");
+    apb_read_check(UPDATES, updates);
+    if (longint'(updates) != updates_model)
+      fail($sformatf("UPDATES reads %0d after the img spokes, the table gives %0d", updates, updates_model));
+  endtask
+
+  // CASES
+  task automatic run_case_alone(input string name, input string table_name, input longint limit);
+    watchdog_cycles = limit;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+    prepare_case(name, table_name);
+    run_case(name);
+  endtask
+
+  task automatic run_revolution();
+    string names [5];
+    bit wanted [INDEX_WORDS];
+    watchdog_cycles = 400000;
+    names = '{"rev_878", "rev_59", "rev_767", "rev_restart", "rev_reset"};
+    pclk_period = pclk_fast;
+    power_on(100.0);
+    for (int s = 0; s < INDEX_WORDS; s++)
+      wanted[s] = 1'b0;
+    foreach (names[i]) begin
+      read_case(names[i]);
+      for (int s = 0; s < INDEX_WORDS; s++)
+        wanted[s] = wanted[s] || spoke_needed[s];
+    end
+    spoke_needed = wanted;
+    load_table("table", 1'b0);
+    foreach (names[i]) begin
+      read_case(names[i]);
+      run_case(names[i]);
+    end
+  endtask
+
+  // STALLS
+  // Both lanes go to bank 0 of one quadrant, so the walk waits for credits and the readout of that bank waits behind
+  // updates, while the raster output stalls at random. Repeated spokes keep the image as it is. The first 256 entries
+  // of the segment are enough to fill both lane buffers many times over.
+  task automatic run_stall();
+    logic [63:0] first [SPOKE_WORDS];
+    logic [63:0] second [SPOKE_WORDS];
+    logic [11:0] azimuth_first;
+    logic [11:0] azimuth_second;
+    logic [31:0] updates;
+    bit dropped;
+    bit repeating;
+    longint repeats;
+    watchdog_cycles = 150000;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+
+    azimuth_first = 12'($urandom_range(511));
+    azimuth_second = 12'($urandom_range(511));
+    need_no_spokes();
+    spoke_needed[octant_spoke(azimuth_first)] = 1'b1;
+    spoke_needed[octant_spoke(azimuth_second)] = 1'b1;
+    load_table("seg_bank0", 1'b0, 256);
+    reset_thresholds_model();
+    clear_model();
+    updates_model = 0;
+    apb_write_check(CTRL, 32'h1);
+    stall_percent = 30;
+    stall_longest = 200;
+    raster_mode = RASTER_STALLS;
+
+    build_spoke(azimuth_first, 16'd7, 1'b1, 8'd0);
+    first = spoke_words;
+    send_predicted("stall first spoke");
+    build_spoke(azimuth_second, 16'd7, 1'b1, 8'd0);
+    second = spoke_words;
+    send_predicted("stall second spoke");
+    wait_idle("stall first walks");
+    wait_cycles(300);
+    frame_from_model();
+
+    repeating = 1'b1;
+    repeats = 0;
+    fork
+      begin
+        while (repeating) begin
+          spoke_words = (repeats % 2 == 0) ? first : second;
+          send_spoke_words(dropped);
+          repeats = repeats + 1;
+          wait_cycles($urandom_range(5000, 2500));
+        end
+      end
+      begin
+        check_frame("stall frame", 200000);
+        repeating = 1'b0;
+      end
+    join
+    wait_idle("stall repeated walks");
+    apb_read_check(UPDATES, updates);
+    if (longint'(updates) != updates_model / 2 * (2 + repeats))
+      fail($sformatf("UPDATES reads %0d after %0d walks of 256 entries", updates, 2 + repeats));
+    $display("stall: %0d repeated walks during the compares", repeats);
+  endtask
+
+  // WORKLOAD
+  // The throughput figures come from the synthetic segments, which load one quadrant at two updates a cycle and make
+  // its passes overrun by design. The power virus then runs on the real table, where the sweep must keep up.
+  task automatic run_workload();
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    logic [31:0] walk_before;
+    logic [31:0] walk_after;
+    logic [31:0] overruns;
+    logic [31:0] span;
+    logic [11:0] azimuth;
+    longint frames_before;
+    longint sent;
+    longint longest_span;
+    bit dropped;
+    watchdog_cycles = 250000;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+
+    // ROTATING SEGMENT
+    read_case("workload");
+    load_table("seg_rotate", 1'b0);
+    write_case_registers();
+    apb_write_check(CTRL, 32'h1);
+    raster_mode = RASTER_FREE;
+    wait_idle("rotating segment start");
+    apb_read_check(UPDATES, updates_before);
+    apb_read_check(WALK_CYCLES, walk_before);
+    for (int n = 0; n < case_spoke_count; n++) begin
+      take_case_spoke(n);
+      send_spoke_words(dropped);
+      if (dropped)
+        fail("rotating segment spoke dropped");
+    end
+    wait_idle("rotating segment end");
+    apb_read_check(UPDATES, updates_after);
+    apb_read_check(WALK_CYCLES, walk_after);
+    if (longint'(updates_after - updates_before) != longint'(case_spoke_count) * 1024)
+      fail($sformatf("UPDATES rose by %0d for %0d spokes of 1,024 entries", updates_after - updates_before,
+                     case_spoke_count));
+    if (walk_after == walk_before)
+      fail("WALK_CYCLES did not rise on the rotating segment");
+    $display("rotating segment: %0d spokes, %0d updates in %0d walk cycles", case_spoke_count,
+             updates_after - updates_before, walk_after - walk_before);
+    $display("FIGURE updates_per_kcycle %0d",
+             longint'(updates_after - updates_before) * 1000 / longint'(walk_after - walk_before));
+    wait_cycles(200);
+    frame_from_checks(0);
+    check_frame("workload checkpoint 0", 30000);
+
+    // BANK 0 AND 1 SEGMENT
+    apb_write_check(CTRL, 32'h0);
+    wait_idle("bank 0 and 1 load");
+    need_no_spokes();
+    for (int n = 0; n < 4; n++)
+      spoke_needed[100 * n + 17] = 1'b1;
+    load_table("seg_bank01", 1'b0);
+    apb_write_check(CTRL, 32'h1);
+    apb_read_check(UPDATES, updates_before);
+    apb_read_check(WALK_CYCLES, walk_before);
+    for (int n = 0; n < 4; n++) begin
+      build_spoke(12'(100 * n + 17), 16'd0, 1'b0, 8'd255);
+      send_spoke_words(dropped);
+      if (dropped)
+        fail("bank 0 and 1 spoke dropped");
+    end
+    wait_idle("bank 0 and 1 walks");
+    apb_read_check(UPDATES, updates_after);
+    apb_read_check(WALK_CYCLES, walk_after);
+    if (updates_after - updates_before != 4 * 1024)
+      fail($sformatf("UPDATES rose by %0d for 4 spokes of 1,024 entries", updates_after - updates_before));
+    $display("FIGURE bank01_updates_per_kcycle %0d",
+             longint'(updates_after - updates_before) * 1000 / longint'(walk_after - walk_before));
+
+    // POWER VIRUS
+    // Back-to-back spokes over the img azimuths, every octant, alternating full scale and zero, at the minimum
+    // sweep interval and with tready held high, for at least three frames.
+    apb_write_check(CTRL, 32'h0);
+    wait_idle("virus table load");
+    read_case("img");
+    load_table("table", 1'b0);
+    core_reset(minimum_reset_ns());
+    wait_apb_served();
+    wait_init_done("virus start");
+    apb_write_check(SWEEP_INTERVAL, MIN_SWEEP_INTERVAL);
+    apb_write_check(CTRL, 32'h1);
+    reset_thresholds_model();
+    clear_model();
+    pclk_period = 10.0;
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    frames_before = frame_starts;
+    sent = 0;
+    while (frame_starts < frames_before + 4 || sent < case_spoke_count) begin
+      azimuth = case_spokes[int'(sent % case_spoke_count) * SPOKE_WORDS][11:0];
+      build_spoke(azimuth, 16'd77, 1'b0, sent % 2 == 0 ? 8'd255 : 8'd0);
+      send_predicted("virus spoke");
+      sent = sent + 1;
+    end
+    wait_idle("virus end");
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    $display("virus: %0d spokes, %0d whole frames", sent, frame_starts - frames_before - 1);
+    for (int q = 0; q < 4; q++) begin
+      apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
+      $display("SWEEP_CYCLES_%0d %0d after the virus", q, span);
+    end
+    apb_read_check(SWEEP_OVERRUNS, overruns);
+    if (overruns != 0)
+      fail($sformatf("SWEEP_OVERRUNS is %0d after the power virus at the minimum sweep interval", overruns));
+    wait_cycles(200);
+    frame_from_model();
+    check_frame("image after the virus", 30000);
+
+    // IDLE PASS
+    raster_mode = RASTER_HELD;
+    wait_cycles(4 * MIN_SWEEP_INTERVAL + 1000);
+    longest_span = 0;
+    for (int q = 0; q < 4; q++) begin
+      apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
+      $display("SWEEP_CYCLES_%0d %0d", q, span);
+      if (span == 0)
+        fail($sformatf("SWEEP_CYCLES_%0d is 0 after several passes", q));
+      if (longint'(span) > longest_span)
+        longest_span = longint'(span);
+    end
+    $display("FIGURE sweep_cycles %0d", longest_span);
+    raster_mode = RASTER_FREE;
+  endtask
+
+  // BIST
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] value;
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    longint start;
+    bit dropped;
+    bit busy_seen;
+    watchdog_cycles = 150000;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+
+    read_case("img");
+    need_no_spokes();
+    for (int n = 0; n < 4; n++)
+      spoke_needed[octant_spoke(case_spokes[n * SPOKE_WORDS][11:0])] = 1'b1;
+    load_table("table", 1'b0);
+    write_case_registers();
+    apb_write_check(CTRL, 32'h1);
+    clear_model();
+    for (int n = 0; n < 4; n++) begin
+      take_case_spoke(n);
+      send_predicted("bist first spokes");
+    end
+    wait_idle("bist first spokes");
+
+    // REFUSED START
+    apb_write_refused(BIST_CTRL, 32'h1, "BIST START while enabled");
+    apb_expect(STATUS, 32'h1c, 32'h0, "after the refused BIST START");
+
+    // RUN
+    apb_write_check(CTRL, 32'h0);
+    wait_idle("before BIST");
+    raster_mode = RASTER_FREE;
+    apb_write_check(BIST_CTRL, 32'h1);
+    start = cycle;
+    busy_seen = 1'b0;
+    forever begin
+      apb_read_check(STATUS, status);
+      if (status[STATUS_BIST_DONE])
+        break;
+      if (!status[STATUS_BIST_BUSY])
+        fail($sformatf("STATUS %02h after BIST START shows neither BIST_BUSY nor BIST_DONE", status[4:0]));
+      if (!status[STATUS_INIT_DONE])
+        fail($sformatf("STATUS %02h during BIST has lost INIT_DONE", status[4:0]));
+      if (!busy_seen) begin
+        busy_seen = 1'b1;
+        apb_write_refused(BIST_CTRL, 32'h1, "BIST START during BIST");
+        apb_write_refused(TABLE_DATA_HI, 32'h0, "table write during BIST");
+        if (spoke_ready !== 1'b0)
+          fail("s_axis_spoke_tready high during BIST");
+      end
+      if (cycle - start > 30000)
+        fail("BIST_DONE not within 30,000 clk cycles of START");
+    end
+    if (!busy_seen)
+      fail("BIST_BUSY never seen");
+    $display("BIST done after %0d clk cycles", cycle - start);
+    if (status[4:0] !== 5'b01011)
+      fail($sformatf("STATUS %02h after BIST, expected INIT_DONE, IDLE and BIST_DONE only", status[4:0]));
+    apb_expect(BIST_FAIL_BANKS, '1, 32'h0, "after BIST");
+    apb_expect(BIST_FAIL_TOP, 32'h3f, 32'h0, "after BIST");
+
+    // IMAGE AND TABLE AFTER BIST
+    frame_zero();
+    check_frame("after BIST", 30000);
+    apb_write_check(CTRL, 32'h1);
+    apb_read_check(UPDATES, updates_before);
+    take_case_spoke(0);
+    send_spoke_words(dropped);
+    wait_idle("spoke on the cleared table");
+    apb_read_check(UPDATES, updates_after);
+    if (updates_after != updates_before)
+      fail($sformatf("a spoke on the table that BIST cleared gave %0d updates", updates_after - updates_before));
+
+    // RELOAD
+    apb_write_check(CTRL, 32'h0);
+    wait_idle("reload");
+    apb_write_check(TABLE_ADDR, 32'd8191);
+    apb_write_check(TABLE_DATA_LO, 32'h5a5a_1234);
+    apb_expect(TABLE_DATA_LO, '1, 32'h5a5a_1234, "TABLE_DATA_LO read back");
+    apb_write_check(TABLE_DATA_HI, 32'h0);
+    apb_expect(TABLE_ADDR, 32'h1fff, 32'h0, "TABLE_ADDR after a commit at word 8191");
+    forget_table();
+    for (int n = 0; n < 16; n++)
+      spoke_needed[octant_spoke(case_spokes[n * SPOKE_WORDS][11:0])] = 1'b1;
+    load_table("table", 1'b0);
+    apb_write_check(CTRL, 32'h1);
+    clear_model();
+    for (int n = 0; n < 16; n++) begin
+      take_case_spoke(n);
+      send_predicted("img spokes after BIST");
+    end
+    wait_idle("img spokes after BIST");
+    wait_cycles(200);
+    frame_from_model();
+    check_frame("16 img spokes after BIST and the reload", 30000);
+    apb_read_check(STATUS, value);
+    if (value[STATUS_INIT_DONE] !== 1'b1 || value[STATUS_BIST_DONE] !== 1'b1 || value[STATUS_BIST_FAIL] !== 1'b0)
+      fail($sformatf("STATUS %02h at the end of the BIST run", value[4:0]));
+  endtask
