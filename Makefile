@@ -23,10 +23,10 @@ views: $(MACRO_VIEWS)
 
 # FUNCTION
 bench-quadrant: views
-	signoff run signoff/psc_quadrant.toml --only lock,design,bench
+	signoff run signoff/psc_quadrant.toml --only lock,design,bench --out build/signoff-bench/psc_quadrant
 
 bench-top: views
-	signoff run signoff/ravine_psc.toml --only lock,design,bench
+	signoff run signoff/ravine_psc.toml --only lock,design,bench --out build/signoff-bench/ravine_psc
 
 bench: bench-quadrant bench-top
 

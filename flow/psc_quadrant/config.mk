@@ -24,15 +24,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # FLOORPLAN
 # Placement of the first floorplan showed 60% utilization, because scan flops, taps and
-# repair buffers add to the synthesized area and the RTL then grew by a bank queue per
-# bank. The core is sized for about 5,850 um2 of final standard cells at 52% of the area
-# left by the eight 702.2 um2 banks: 105.84 um by 159.30 um (1.51:1). Its lower edge sits
-# two rows above the die so that the outer rails keep their vias, and its upper edge lies
-# on a multiple of 2.16 um, where rows and M4 tracks meet, so the north banks stay flush
-# and on track. place_macro puts the south banks 0.036 um above the lower edge, on the M4
-# track grid.
-export DIE_AREA = 0 0 105.84 160.38
-export CORE_AREA = 0 0.54 105.84 159.84
+# repair buffers add about 15% to the synthesized area. The core is sized for about
+# 7,100 um2 of final standard cells (5,806 um2 at synthesis) at 52% of the area left by
+# the eight 702.2 um2 banks: 113.40 um by 170.10 um (1.50:1). Its lower edge sits two
+# rows above the die so that the outer rails keep their vias, and its upper edge lies on
+# a multiple of 2.16 um, where rows and M4 tracks meet, so the north banks stay flush
+# and on track. place_macro puts the south banks 0.036 um above the lower edge, on the
+# M4 track grid.
+export DIE_AREA = 0 0 113.40 171.18
+export CORE_AREA = 0 0.54 113.40 170.64
 export FOOTPRINT_TCL = $(project)/flow/psc_quadrant/pins.tcl
 export MACRO_PLACEMENT_TCL = $(project)/flow/psc_quadrant/macros.tcl
 export MACRO_PLACE_HALO = 0 0

@@ -1,0 +1,118 @@
+=========================
+ravine-psc design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it, and
+only faults that a case could show were kept. A second review of the plan added two cases on the decay. The table
+keeps every finding with its failing case, its severity, the fix now in the specification, and the bench run, model
+check or flow run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A zero echo restamped the pixel. Every in-circle pixel is updated once a revolution, so a pixel hit at 15 was
+       aged only at age 1 and held at 4 with factor 230, a fixed point of round half up.
+     - high
+     - A zero echo leaves the pixel as it is. A non-zero echo gives max(level, echo) and the new stamp.
+     - bench ``+test=decay``
+   * - DR2
+     - With a minimum interval of 512 cycles an idle pass used every bank slot. Readout under the virus load stretched
+       a pass to 546 to 600 cycles, so about 15 passes fitted in 16 intervals.
+     - high
+     - Readout is read-only. The minimum interval is 640 cycles, and the idle pass is measured as its 512-cycle read
+       span.
+     - bench ``+test=workload`` (SWEEP_OVERRUNS, sweep_cycles)
+   * - DR3
+     - A registered ready across the partition edge left 6 to 12 updates in flight against 4 slots. Two lanes into one
+       bank overflowed the queue, and the raster side repeated word 0 and lost word 15 of a row.
+     - high
+     - Both interfaces use credits. Each loop is counted register by register and each buffer holds at least twice
+       its loop.
+     - bench ``+test=stall +seed=1``
+   * - DR4
+     - After an odd number of accesses both toggles were 1. A core reset alone made the core see a new request and
+       replay the held access, and an APB reset alone did the same from the other side.
+     - high
+     - Each reset is synchronized into the other domain and clears that side of the bridge. Accesses during either
+       reset end with ``apb_slverr``. The minimum reset length is four pclk periods.
+     - make model (APB bridge model), bench ``+test=reset_apb``
+   * - DR5
+     - Gate enables reset to idle, so the clock gates stayed closed during reset. Readout counters and the walker's
+       prefetched index kept their state, and a frame restarted mid-image.
+     - high
+     - The clock gate ORs its domain's reset into the enable.
+     - sign-off gate-level bench from random starts, bench ``+test=reset_core``
+   * - DR6
+     - With the M6 reservation as one band over a bank row, those macros were fed through about 25 um of M5, 5 to
+       10 mV against the partition's 3.5 mV share.
+     - high
+     - The reserved third is a 2 um stripe in every 6 um of partition height, so M6 straps cross both bank rows.
+     - sign-off IR run of the placed partition (worst north-row instance), CI floorplan check of the stripes
+   * - DR7
+     - The analysis added the required SRAM power on top of the fakeram clock-pin power, 5.53 mW per bank macro and
+       214 mW in all against the required 99 mW.
+     - high
+     - The flow uses run-time copies of the macro views without internal power.
+     - sign-off power run of the partition (macro_power_mw of 20.0)
+   * - DR8
+     - A bank that served queued updates first returned readout word 1 before word 0, and a FIFO written in return
+       order swapped columns.
+     - medium
+     - The readout requests one word at a time in raster order, and every bank returns a granted word after the same
+       latency, so no word can pass another.
+     - bench ``+test=stall +seed=1``, make model (bank pipeline model)
+   * - DR9
+     - Pairs at x = 0 on rows 0, 1, 8, 9 and so on fell in different banks but always banks 0 and 1, giving 1,000
+       updates per 1,000 cycles. The throughput goal had been set at 1,950, below the required 2,000.
+     - medium
+     - The specification states the bank rule. The goal is 2,000, measured inside 1,024-entry segments that keep the
+       rule, and the bank 0 and 1 rate is recorded.
+     - bench ``+test=workload`` (updates_per_kcycle, bank01_updates_per_kcycle)
+   * - DR10
+     - A late count of 7 after 8 gave age 15 and cleared the pixels of revolution 8. A jump of two skipped the clearing
+       pass, and a core reset restarted the revolution against old stamps.
+     - medium
+     - The engine keeps its own counter, which steps by one at most per header, and each step starts a pass. An
+       initialization pass zeroes every pixel after a core reset.
+     - bench ``+test=revolution``, bench ``+test=reset_core``
+   * - DR11
+     - Choosing BANKS by cell count alone could pick 4, whose pass takes 1,024 cycles with single-macro banks, or 16,
+       which needs 64 macros.
+     - medium
+     - BANKS is the value nearest the estimate among those that keep the requirements. 4 sweeps both macros of a pair
+       in parallel, and 16 needs a new review.
+     - first synthesis record in runs/, bench ``+test=workload`` (sweep_cycles)
+   * - DR12
+     - A cell ceiling at twice the estimate let the size check pass at three times it, and the outline of 91 x 137 um
+       gave 45% utilization.
+     - medium
+     - Cells are locked at 29,400 and 18,700. The outline is about 88 x 132 um and is set again from the first
+       synthesis.
+     - sign-off size check, CI floorplan check of utilization
+   * - DR13
+     - After a core reset alone the saved count restarted at 0. A front end at 40,000 is behind 0 modulo 2^16, so
+       ``cur_rev`` froze for 25,537 revolutions, about 17 hours at 24 rpm, and nothing faded. Saving late counts
+       instead made 7, 6, 7 step twice in one revolution and aged its echoes.
+     - high
+     - The first count after a core reset is loaded without a step. Afterwards only a repeated count or one a step
+       behind is ignored, and any other count is saved and steps ``cur_rev`` once.
+     - bench ``+test=revolution``
+   * - DR14
+     - Each step of ``cur_rev`` also started a full pass. With one revolution per interval and every factor at 128, an
+       untouched pixel went from 8 to 4 at the interval, to 2 at the step and to 1 at the next interval, so trails
+       faded at twice the programmed rate.
+     - medium
+     - A step requests a clear-only pass, which clears age 15 and scales nothing. ``sweep_clear`` tells the partitions
+       the pass type.
+     - bench ``+test=clear``
+
+DR13 and DR14 come from the second review. The first review found the octant mirroring, the quadrant split, the bank
+map, the table capacity, the IR split arithmetic, the SRAM read time and hold, the partition pin count and the port
+budgets sound.

@@ -1,0 +1,882 @@
+=========================
+ravine-psc specification
+=========================
+
+ravine-psc is one PPI scan-converter engine of a marine radar display processor. It converts radar spokes in polar
+form into a 256 x 256 persistence image, keeps the strongest echo of the current revolution on every pixel, ages the
+image with a programmable per-age decay and streams it in raster order to the display pipeline. The processor carries
+four engines, one per radar channel. We build the engine in ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts and
+our own Tcl hooks, at about 102,000 cells and 38 SRAM macros.
+
+The engine has two levels. The partition ``psc_quadrant`` owns one 128 x 128 quadrant of the image. It is hardened
+once and placed four times. The top ``ravine_psc`` holds everything else in a central spine. What the ports and
+registers show is fixed in the interface document, and this document refers to its sections by name.
+
+Data flow
+=========
+
+Normal operation runs from the south end of the spine to the north end.
+
+1. The spoke intake (``psc_spoke_intake``) registers each beat at the pin, quantizes its eight amplitudes against the
+   15 thresholds, and writes the 32-bit word of levels into both spoke buffers. It applies the revolution rule to each
+   header.
+2. The table walker (``psc_table_walker``) reads the spoke's segment of the conversion table, two entries a cycle,
+   mirrors each entry into the spoke's octant, looks up the entry's range cell in its lane's spoke buffer and sends the
+   update to the partition of its quadrant.
+3. Each partition takes up to two updates a cycle into its lane buffers and routes them to eight banks. Each bank
+   applies updates, sweep steps and readout reads to its SRAM in one read-modify-write pipeline.
+4. The raster merge (``psc_raster_merge``) collects each quadrant's readout words in a FIFO per quadrant and puts them
+   out in image raster order.
+5. The register file (``psc_apb_regs``) lives in the core domain. The APB bridge (``psc_apb_bridge``) passes each
+   access across from ``pclk`` with a toggle handshake. The sweep control (``psc_sweep_control``) beside the register
+   file holds the interval timer and starts the passes.
+
+Both flow-controlled interfaces between the spine and the partitions use credits, so pipeline registers can be added
+on the long spine wires without changing any rule.
+
+Spoke intake
+============
+
+The intake registers ``tdata``, ``tuser`` and ``tlast`` at the pins, compares the eight amplitudes against a local
+copy of the thresholds in the next stage, and counts the thresholds passed into a 4-bit level. The local copy keeps
+the wire from the register file off the compare path. Levels and headers then enter an eight-entry beat FIFO.
+
+``s_axis_spoke_tready`` is a register. It is computed from the FIFO count plus every beat already past the pins, so a
+beat that is on its way when the FIFO fills always finds a place.
+
+Each spoke buffer is one ``psc_sram_256x32`` for one update lane. Both buffers receive every beat, at address
+{slot, beat}, with level k of the beat in bits [4k+3:4k]. The two slots work as a ping-pong pair. The intake fills one
+slot while the walker reads the other, and a slot is handed to the walker when its 128th beat is written. The walker's
+lookups have priority on the macros, so a beat write waits while either lane reads. The buffer read data is registered
+next to the macros.
+
+The revolution rule is decided as a header enters the beat FIFO, against the last header that entered, and the result
+travels with the header, which keeps the count compare off the FIFO's pop path. Headers leave in the order they
+enter, so the decision is the one the rule gives at the head. The saved count, ``cur_rev`` and REVOLUTION change as the
+header leaves. The spoke then carries the ``cur_rev`` that the rule gives, whatever the count of the spoke still being
+walked. Why the rule has its form is explained under Revolution count.
+
+Table walker
+============
+
+Table storage
+-------------
+
+The table's 8,192 words sit in four ``psc_sram_2048x39`` macros, word i in macro i mod 4 at address i / 4. Two
+consecutive entries therefore always lie in different macros, and the walker reads both in one cycle. The real table
+holds 6,479 entries in words 512 to 6990, as the reference model's table generator counts them, which leaves 1,201
+words free.
+
+Walk
+----
+
+For each spoke the walker reads the index word of its within-octant spoke, then the entries of the segment two at a
+time. Lane 0 takes the first entry of each pair and lane 1 the second. Each lane maps its entry into the octant,
+reads its own spoke buffer at beat r[9:3] and picks level r[2:0] from the word, and forms the update of column X and
+row Y. The index read for the next spoke takes a table macro that the current pair leaves free, at most one cycle
+later, so segments follow each other without a bubble. An index word with no entries releases its slot at once.
+
+A pair moves through these registers, counted in cycles from its issue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Work before it
+   * - 1
+     - table address
+     - pair issued, both entry addresses formed
+   * - 3
+     - table read data, next to the macros
+     - table macro read in cycle 2
+   * - 4
+     - spoke buffer address
+     - octant mapping of both entries, beat r[9:3]
+   * - 6
+     - spoke buffer read data, next to the macros
+     - spoke buffer read in cycle 5
+   * - 7
+     - update queue of eight pairs
+     - level r[2:0] picked from each word
+   * - 8
+     - walker output, one set of lane registers per partition
+     - credit check for both lanes, send
+   * - 9
+     - partition input register
+     -
+
+The walker issues a pair only while the queue and the pairs already in flight leave room in the queue, so no SRAM
+stage ever stalls. With six pairs in flight and one waiting the queue still has room, and a walk runs at one pair a
+cycle as long as credits last.
+
+Routing
+-------
+
+The quadrant {Y[7], X[7]} selects the partition. The top keeps one credit counter per partition and lane. A pair
+waits in the queue until both of its lanes hold a credit for their partitions, so both lanes stall together and the
+order of each lane holds. A counter holds at 16, so the credits that a partition returns again after BIST leave it
+unchanged. Every other signal to and from a partition passes one top register in the spine, beside the partition's
+own edge register.
+
+Partition
+=========
+
+Pixel storage
+-------------
+
+A 64-bit SRAM word holds eight horizontally adjacent pixels. Pixel k (x[2:0] = k) sits in bits [8k+7:8k] as
+{stamp, level}. A quadrant row is 16 words, and the quadrant is 2,048 words in eight banks of 256. The bank map of the
+interface (Updates and the pixel store, Banks and rate) has three useful properties.
+
+* Raster reads walk the eight banks in turn, since consecutive words of a row differ in c[2:0].
+* A steep spoke changes row at every pixel and therefore changes bank at every pixel.
+* A shallow spoke stays in one word for up to eight pixels, and those updates merge in the bank pipeline.
+
+Each bank (``psc_bank``) contains one ``psc_sram_256x64`` and its own pipeline behind one clock gate.
+
+Update input
+------------
+
+Each lane has a buffer of 16 entries, the update credit count, made of a head register and 15 stored entries
+(``psc_lane_buffer``). The bank map is applied as an update enters, and three cases leave the buffer at once.
+
+* An update with a zero echo changes nothing. It is dropped on arrival and its credit goes back.
+* When both lanes of one cycle carry a non-zero echo to one word, lane 1's update is folded into lane 0's entry as a
+  second pixel, and lane 1's credit goes back. For one pixel the entry keeps the higher echo, since both carry the same
+  stamp. A bank operation therefore carries up to two pixels, and a walk along a row costs one operation a cycle.
+* While a lane's head register is empty, an arriving entry moves straight into its bank's queue when that queue has
+  room, so the buffer adds no cycle.
+
+Each bank has a queue of three entries between the lane heads and its arbiter, enough for a burst on one word whose
+first read waits three cycles behind a run of sweep writes. A lane head moves into its bank's queue
+when the queue has room, which includes the cycle in which the queue's head is granted, and the lanes alternate when
+both want one queue. A lane therefore stalls only when its bank's queue is full, and a bank whose next word waits for
+a read slot does not hold up the lane's later updates to other banks. Each entry that leaves a lane buffer returns one
+credit, and the buffers keep the order of each lane.
+
+Bank pipeline
+-------------
+
+The SRAM is single-ported and takes one read or one write a cycle. Updates and sweep steps read and write their word.
+Readout only reads. Each cycle the bank arbiter grants at most one operation, in the order update, readout, sweep, and
+never when the operation in the merge stage will write in the next cycle, which is the new operation's read cycle.
+Each read-modify-write operation thus closes one grant slot five cycles after its own. A bank can take up to five new
+words in a row, but on average at most one every second cycle.
+
+Every operation then moves one stage a cycle, whatever its kind, with no stall inside the pipeline, so all banks
+return a granted word after the same latency. Cycles count from the cycle in which the partition's input register
+holds the update.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Stage
+     - Register
+     - Work in the cycle
+   * - 0
+     - input
+     - partition input register
+     - bank map, zero echo dropped, pair folded, entry into its bank queue
+   * - 1
+     - bank queue
+     - head of the bank's queue
+     - bank arbiter grants, address compare with the four operations in flight
+   * - 2
+     - R
+     - read stage
+     - SRAM read, skipped when the word is in flight
+   * - 3
+     - A
+     - access stage
+     - macro access
+   * - 4
+     - D
+     - read data, next to the macro
+     - sweep: age and factor of every pixel
+   * - 5
+     - X
+     - scale stage
+     - sweep: every pixel scaled
+   * - 6
+     - Y
+     - merge stage
+     - source word chosen, update applied with max-hold and stamp
+   * - 7
+     - W
+     - write register
+     - SRAM write, readout levels leave the bank
+   * - 8 to 10
+     - history
+     - three copies of the written word
+     - forwarding sources at distances 2 to 4
+
+An update with a free bank therefore reaches its SRAM write in cycle 7, within the 7 cycles that the requirements
+allow. An operation granted in cycle k reads in k + 1 and writes in k + 6.
+
+Forwarding works from the address compare at the grant. An update or readout whose word is in R, A, D or X takes the
+result of the youngest such operation at its merge, from the write register or its history, and needs no read of its
+own. The distance is fixed at the grant, so the merge stage only selects a registered word. A younger update to the word
+cancels the older operations' writes, since its own write carries all of them, and a burst on one word costs one read
+and one write. A readout never cancels a write. Every operation, readout included, therefore sees every operation
+granted before it in its bank.
+
+A sweep step is never granted while an update or sweep step to its word is in R, A, D or X, so its scaling always
+starts from its own read data and never from a forwarded word. That keeps the multiplies out of the forwarding path.
+Nor is it granted in the cycle after an update grant, because its write would land in a grant slot that a stream of
+updates to the bank, one every second cycle, needs. Up to three sweep grants may follow each other, so a sweep can take
+the write slot that a readout leaves empty. A longer run of writes would hold the first word of a row walk for longer
+than its bank queue covers.
+
+Each bank has one factor select and one decay unit per pixel. The selects pick every pixel's factor in D from its
+age, and the decay units scale all eight pixels in X, so a sweep step needs the units for one cycle only.
+
+Decay arithmetic
+----------------
+
+A factor is unsigned fixed point with one integer bit and eight fraction bits (u1.8), so 256 is 1.0 and 511 is the
+largest value. Each decay unit multiplies the 4-bit level by the 9-bit factor into a 13-bit product of at most 15 x 511
+= 7,665, adds 128, keeps bits [12:8] and clamps the result to 15. Adding half of the last kept weight before the cut
+rounds to nearest with ties up. Truncation would turn level 1 at factor 128 into 0 and end every trail early.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Factor
+     - Exact
+     - Product + 128
+     - Result
+     - Truncated
+   * - 15
+     - 230
+     - 13.48
+     - 3,578
+     - 13
+     - 13
+   * - 15
+     - 128
+     - 7.5 (tie)
+     - 2,048
+     - 8
+     - 7
+   * - 1
+     - 128
+     - 0.5 (tie)
+     - 256
+     - 1
+     - 0
+   * - 6
+     - 64
+     - 1.5 (tie)
+     - 512
+     - 2
+     - 1
+   * - 3
+     - 200
+     - 2.34
+     - 728
+     - 2
+     - 2
+   * - 10
+     - 511
+     - 19.96
+     - 5,238
+     - 15 (20 clamped)
+     - 15
+   * - 15
+     - 0
+     - 0
+     - 128
+     - 0
+     - 0
+
+Round half up has fixed points. A level L stays at L under factor f when L x (256 - f) <= 128, so at f = 230 the
+levels 1 to 4 never fall, and at f = 128 only level 1 holds. The age-15 clear removes such a pixel after 15 revolutions,
+and it keeps the 4-bit stamp from ever showing an old pixel as current. A pixel hit once at level 15 and then left
+untouched, with every factor at 230 and one full pass per revolution, takes these levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Age
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11 to 14
+     - 15
+   * - Level
+     - 13
+     - 12
+     - 11
+     - 10
+     - 9
+     - 8
+     - 7
+     - 6
+     - 5
+     - 4
+     - 4
+     - 0
+
+A pass samples ``cur_rev`` with ``sweep_start`` and computes each pixel's age from it. The factor select also takes
+the partition's present ``cur_rev`` and gives 1.0 to every stamp that lies after the pass's value, up to the present
+one. Without that compare, an update of a new revolution that lands ahead of a pass started in the old one would have
+age 15 for that pass and be cleared, which breaks max-hold. At the minimum interval a pass is running at almost every
+revolution step, so the case is common, not rare. The hold on steps under Revolution count lets at most one step fall
+inside a pass, so the window holds at most the one stamp after the pass's own.
+
+Sweep timing
+------------
+
+An idle pass reads one word every second cycle in every bank, all banks in parallel, so its 256 reads fall in cycles
+0, 2 and so on to 510 of the pass. ``sweep_busy`` is high from the cycle after the first read through the second cycle
+after the last, 512 cycles, and the last write lands five cycles after the last read. An update with its own read
+takes two cycles of its bank, its read and its write. A readout takes only its read, and the sweep can use the write
+slot that it leaves empty, because sweep grants may follow each other. Each readout therefore delays the sweep by
+about one cycle.
+
+Under the power-virus load, readout and updates take slots from the sweep.
+
+* While the raster output reads a quadrant's half of the image, that quadrant supplies 16 of every 32 beats, one word
+  every second cycle spread over eight banks. Each bank then serves one readout in 16 cycles, 6.3% of its cycles.
+* The real table holds 6,479 / 512, about 13 entries, per spoke, and a spoke arrives at most every 129 cycles. All of
+  a spoke's updates fall in one quadrant, since an octant lies in one quadrant. That is about 0.1 updates a cycle in the
+  quadrant, or one in 80 cycles per bank at two cycles each, 2.5% of its cycles.
+
+Half of the virus spokes have zero amplitude, and their updates are dropped on arrival, so the real share is lower
+still. The sweep keeps about 91% of each bank's cycles, and a loaded pass spans about 512 / 0.91 = 560 cycles. With
+its write tail and the round trip of ``sweep_start`` and ``sweep_busy`` through the spine, it stays inside the minimum
+interval of 640 cycles, 25% above the idle span, so no pass overruns at the virus load. The derivation averages over
+the banks and leaves out the skew between them, which the pass has to wait for, so the bench's workload run measures
+the loaded pass and counts overruns.
+
+A walk at two updates a cycle is a different load. A 1,024-entry segment that keeps the bank rule gives each bank of
+its quadrant a new word every fourth cycle for 512 cycles, which takes half of the bank's cycles. With the readout as
+above the sweep keeps about 44% of that bank's cycles, and a pass in that quadrant spans about 512 / 0.44 = 1,170
+cycles. Alternating full-scale and zero spokes halve the update share, because zero echoes are dropped on arrival, and
+still give about 512 / 0.69 = 745 cycles. Such walks therefore overrun at the minimum interval under any arbiter that
+serves updates first, and the virus is defined on the real table. The bench measures the idle span, and the goal is at
+most 512 cycles.
+
+The sweeper (``psc_sweeper``) keeps one word counter per bank, stepped on the bank's grant so that the next word is
+offered in the next cycle, and samples ``cur_rev`` and the pass type at ``sweep_start``. A pixel's factor is 1.0 for age
+0 and for the stamps that the keep rule covers, 0 for age 15, the factor of its age for ages 1 to 14, and 1.0 for those
+ages in a clear-only pass. The selects read the partition's live factor copies, so a factor written during a pass
+applies to the words scaled after it.
+
+Readout
+-------
+
+The readout (``psc_readout``) requests the quadrant's words in raster order, rows 0 to 127 and word columns 0 to 15,
+one at a time and one per credit. It requests the next word only after the bank of the current one has granted it. A
+bank that serves updates first delays the readout but cannot reorder it, because every bank returns a granted word
+after the same latency. The words therefore leave in raster order with no reorder buffer. Consecutive words lie in
+different banks, so with credits and free banks the readout gives one word a cycle. It runs whenever it holds a
+credit and the partition is initialized.
+
+Bank rule and update rate
+=========================
+
+A bank takes on average at most one new word every second cycle, so two updates a cycle are sustained when no bank
+receives more than one new word in two cycles. Updates to a word still in flight merge, and the two lanes of one cycle
+that reach one word are one operation, so neither counts as a new word.
+
+* A run of consecutive rows in one word column changes bank at every row. Two lanes give banks b and b + 1 in one
+  cycle and b + 2 and b + 3 in the next, so each bank sees a new word every fourth cycle. That is twice the rule's
+  margin, and the walk runs at two updates a cycle, 2,000 per 1,000 cycles.
+* The same segment walked in an octant that swaps u and v becomes a run along one row. Its eight pixels of a word come
+  as four pairs in four cycles, each pair on one word, so each bank again sees a new word every fourth cycle and the
+  walk keeps two updates a cycle. Taken one lane at a time, the same walk would fall to one update a cycle.
+* Pairs at x = 0 on rows 0, 1, 8, 9, 16, 17 and so on fall in different banks, but always banks 0 and 1. Each of the
+  two banks then takes one new word every second cycle, and the walk runs at one update a cycle, about 1,000 per 1,000
+  cycles. The bench records this rate, measured in runs/.
+
+The locked goal is 2,000 updates per 1,000 cycles on 1,024-entry segments, measured by the bench as
+UPDATES x 1000 / WALK_CYCLES, so a single bubble inside a segment misses it.
+
+Real spokes break the rule only briefly. The lane buffers and credits absorb that, and a segment of the real table is
+short enough that the walk is hidden behind the 129 beats of the next spoke.
+
+Credit loops
+============
+
+Both loops are counted register by register, from the register that a credit leaves to the cycle in which the same
+credit can be used again. Each buffer holds at least twice its loop, so a stream that keeps to the bank rule
+never waits for a credit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Update loop, one lane of one partition
+     - Register
+   * - walker sends the update and spends the credit, walker output register
+     - 1
+   * - partition input register, the entry moves into its bank queue
+     - 2
+   * - lane buffer credit register, ``upd_credit``
+     - 3
+   * - walker credit input register
+     - 4
+   * - credit counter, the credit can be spent again
+     - 5
+
+The update loop is 5 registers, so a credit spent in cycle t can be spent again in cycle t + 5. A lane sends at most
+one update a cycle, so 10 credits would cover twice the loop. The lane buffer holds 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Raster loop, one quadrant
+     - Register
+   * - merge reads a slot and grants its next use, credit register (``ras_credit``)
+     - 1
+   * - spine register
+     - 2
+   * - partition input register, the readout is granted while it holds the credit
+     - 3
+   * - bank stages R, A, D, X, Y and W
+     - 4 to 9
+   * - ``ras_valid`` register
+     - 10
+   * - spine register
+     - 11
+   * - merge FIFO slot, which can be read in the next cycle
+     - 12
+
+A slot read in cycle t can hold its next word, ready to be read, in cycle t + 12 when the bank grants the readout at
+once. Each side FIFO holds 32 slots, more than twice the loop. A quadrant's words are read 16 at a time, one a cycle,
+and the other side then takes 16 cycles, so each FIFO has 16 cycles to refill between its bursts and the loop stays
+hidden even while updates delay some readout grants.
+
+Raster merge
+============
+
+The merge (``psc_raster_merge``) holds two side FIFOs of 32 slots, west for NW and then SW, east for NE and then SE. For
+image row Y it sends 16 words of the west side and then 16 of the east. Only two quadrants feed the output at any time,
+so two FIFOs serve all four, at half the area of one FIFO per quadrant. The rule for granting each slot to the
+quadrant that will fill it is given in the interface (Credit interfaces of the partition, Raster).
+
+A quadrant sends 2,048 words a frame, a multiple of 32, so its j-th word of a frame always lands in slot j mod 32 of its
+side, and one write pointer per quadrant places it. Near the switch from the north to the south half both quadrants
+of a side can write in one cycle, always into different slots. Every word was paid for by a credit, so a write never
+finds its slot full.
+
+The merge keeps the frame position in its own row and column counters and does not use ``ras_sof``. It sets tuser on
+the first beat of a frame and tlast on the last beat of each row. A word is moved into a two-register output stage,
+the output register and a skid register, whenever that stage has room, so ``m_axis_raster_tready`` from the pin loads
+only the two registers' enables.
+
+Revolution count
+================
+
+``cur_rev`` is the engine's own 4-bit counter, and headers only decide when it steps. The rule in the interface
+(Revolution count) has its form for these reasons.
+
+* A late header, one count behind the saved one, must not step ``cur_rev``. Otherwise 7 after 8 steps it, the
+  following 8 steps it again, and two steps in one revolution age that revolution's echoes, which breaks max-hold.
+* A jump or a restart steps ``cur_rev`` by exactly one. A step of more than one would skip the pass that clears age
+  15, and a stamp could then alias into the current revolution.
+* The first count after a core reset is loaded without a step. A saved count that restarted at 0 would otherwise hold
+  a front end at 40,000 behind it, modulo 2^16, for 25,537 revolutions, about 17 hours at 24 rpm, with nothing aging.
+* Only the count one behind is treated as late. A counter that runs backward by more than one is a restart.
+
+Each step also requests a clear-only pass, which clears the pixels that reached age 15 and scales nothing. A full
+pass at each step would age every untouched pixel a second time in the interval in which the step falls, so trails
+would fade at up to twice the programmed rate. A requested full pass serves a waiting clear-only request, because it
+clears age 15 as well.
+
+A step must not come before the clearing of the previous step is complete. Two steps that share one clearing pass take a
+pixel from age 14 to age 0 without clearing it, and it then looks freshly written for 15 more revolutions (counts 5, 9,
+5 on back-to-back spokes while a full pass runs show it). The intake therefore holds a header that would step
+``cur_rev`` until a pass that started after the previous step has closed in all four quadrants. Waiting only for that
+pass to start is not enough. A step during the clearing pass would let the pass's keep rule (Decay arithmetic) take an
+unswept pixel that is 15 revolutions old for a fresh echo of the new revolution, and keep it.
+
+Updates carry the ``cur_rev`` of their spoke's header, and the new value reaches the partitions before the first
+update of the spoke that stepped it. A pixel's first aging waits for the next step after it was hit, so the hold before
+decay starts depends on the pixel's azimuth by up to one revolution.
+
+Sweep control
+=============
+
+The interval timer and the pass requests sit in ``psc_sweep_control`` beside the register file. A full pass and a
+clear-only pass each have one request flag. A pass counts as running from its start until every quadrant's
+``sweep_busy`` has been seen high and then low, so the round trip through the spine needs no fixed guard. When no pass
+runs, the top starts the full pass if it is requested, else the clear-only pass, and clears the flags that the pass
+serves. The interval timer restarts at each interval end and is held, with no pass started, while the partitions
+initialize and while BIST runs. ``SWEEP_CYCLES_q`` counts the cycles in which quadrant q's ``sweep_busy`` is high and
+keeps the count of its last finished pass. When a pass that served a clearing request has closed in all four
+quadrants, the sweep control tells the intake through one spine register, which releases a header held under the
+revolution rule. The sweep control starts passes whatever the intake and ENABLE do, so a held header cannot block the
+pass it waits for.
+
+The step of ``cur_rev`` reaches the partitions through two registers, the intake's and the spine's. The clear-only
+pass that the step requests passes at least four, the request, the pass flag, ``sweep_start`` and the spine register,
+so the pass always samples the new value.
+
+Resets
+======
+
+``rst_n`` and ``presetn`` each pass a two-flop ``psc_sync`` of plain flops in their own domain, and the result is
+registered once more and distributed as a synchronous reset. Each partition registers the core reset once more at its
+edge. In test_mode the reset pin drives the logic directly, through a multiplexer after the distribution register.
+Every other flop has a synchronous reset or none, so no scan flop needs an asynchronous one.
+
+``psc_clock_gate`` ORs its domain's reset into the gate enable. A synchronous reset therefore reaches the flops behind
+a gate that would otherwise stay closed during reset, such as the readout's counters during a raster stall.
+
+Each domain's distributed reset is also synchronized into the other domain and clears that side of the APB bridge
+(``psc_apb_bridge``). The copy is then synchronized back as an echo, and each side stays blocked until the echo of its
+own reset has returned. A side therefore never runs again before the far side has cleared its toggle, both toggles
+return to zero and no access is replayed. While its side is blocked the bridge answers with ``apb_slverr``. The echo
+leaves one condition on the length of a reset. The far side must sample the reset on two clean edges, so that its
+cleared toggle has crossed back before its view of the reset ends. The interface (Resets) counts it and sets the
+minimum length at four pclk periods.
+
+The address, write data and response words cross between the domains without synchronizers. Each is held still from
+before its toggle changes until the other side has answered, so the constraints bound these paths with a maximum
+delay and no hold check.
+
+After a core reset each partition runs an initialization pass that writes zero to every word of every bank. SRAM
+contents and stamps are unknown after power-up and after a reset, and a stale stamp equal to ``cur_rev`` would keep an
+old echo forever. The pass writes one word of every bank a cycle through the banks' test port, 256 cycles in all, and
+only then does the partition return its update credits and start its readout. After BIST the same pass runs again,
+but the credits are not returned a second time and the readout goes on from the word at which BIST paused it.
+
+Test
+====
+
+Scan
+----
+
+Every flop is a plain DFFHQN in the synthesized netlist. Our own odb script swaps each for SDFHx1 and stitches the
+chains by location, because the flow's scan replacement fails on ASAP7. SDFH has only a QN output, so the chains invert
+at every stage. Chains stay inside one clock domain, so no lockup latch is needed, and no chain ends on a synchronizer's
+first stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - Clock
+   * - each partition
+     - 4
+     - ``clk``
+   * - top
+     - 4
+     - ``clk``
+   * - top
+     - 1
+     - ``pclk``
+
+Shift runs at 100 MHz on the clock pins. A scan-shift simulation through every chain checks the stitched netlists.
+
+Clock gating
+------------
+
+``psc_clock_gate`` wraps an ICGx1 with its SE pin on ``scan_en``. We gate each bank pipeline, the readout, the walker
+and the intake, each on its own busy condition, and each of the merge's 64 FIFO slots on its own write, so the 2,048
+slot flops need no hold multiplexer. SRAM read-data registers of the spoke buffers stay on the free clock, so BIST reads
+need no gate.
+
+BIST
+----
+
+``psc_mbist`` runs March C- with solid backgrounds at speed, one operation a cycle, 10 operations per word. One
+controller per partition tests its eight bank macros in parallel with a comparator per macro, 2,560 cycles. At the top
+one controller tests the four table macros, 20,480 cycles, and one tests the two spoke buffers, 2,560 cycles. The
+table macros set the length of a BIST run. Every macro holds zero afterwards, and the partitions run their
+initialization again.
+
+Clocks and timing
+=================
+
+The core clock enters at the spine's south end with the spoke input. ``pclk`` serves only the APB bridge at the north
+end. Timing is checked at SS, 0.63 V, 100 C for setup and at SS and FF for hold, with 30 ps of setup and 8 ps of hold
+uncertainty and 5% OCV derates on cells and nets. The SRAM views are typical only, so they carry 10%.
+
+Clock trees
+-----------
+
+* Each partition has its own tree from its ``clk`` pin. Its largest loads are the eight bank pipelines beside the bank
+  rows, where the macros' M4 pins also face the channels.
+* The top's tree runs up the spine from the south end and serves the intake, the walker between the table macros, the
+  merge and the register file.
+* We estimate clock wires on M5, whose resistance is well below the platform's default estimate for clock nets.
+* Each SRAM clock pin is clocked somewhat earlier than its input registers where the tree allows it. That gives the
+  50 ps of SRAM input hold at every corner with fewer hold buffers, and the channels leave room for up to five buffers
+  an input.
+* Registers on port paths sit within 30 ps of the mean clock arrival.
+
+The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
+timing across the boundary is therefore checked from each level's final netlist and parasitics. Insertion delay and
+skew are measured in runs/.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival at the registers. Every port is driven by a BUFx4 LVT and loaded
+with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - func, in and out
+     - shift, in and out
+   * - spoke input
+     - 355 ps
+     - 3.0 ns
+   * - raster output
+     - 445 ps
+     - 3.0 ns
+   * - APB
+     - 4.5 ns
+     - 3.0 ns
+   * - partition, every port
+     - 60% of the period outside
+     - 60% of the period outside
+
+We give the partition's outside 60% because every partition input is captured by a register at its edge and every
+output leaves one. The outside share covers the spine register and up to 100 um of buffered wire across the channel,
+and the 40% inside covers the port buffer, the wire to the edge register and the uncertainty.
+
+The SRAM read takes 218 ps, 240 ps with the 10% derate, and its data is registered next to the macro.
+
+Vt plan
+-------
+
+Flops and clock buffers are LVT. SLVT is used by repair only and stays at most at 28% of cells, which our own script
+counts.
+
+Floorplan
+=========
+
+Partition
+---------
+
+We size the partition from 0.14 um2 per placed cell. Its 22,000 cells take 3,080 um2 and need 5,920 um2 of free core
+at 52% utilization, where utilization is cell area over core area minus macro area. With 5,618 um2 of bank macros the
+core is about 11,540 um2, which we set as about 88 um east-west by 132 um north-south, 1.5:1. The first synthesis sets
+the figure again.
+
+In the partition's own frame the spine edge is on the west.
+
+* Four bank macros (16.72 x 42 um) run along the north edge and four along the south edge, flush with the east edge,
+  in the order MY, channel, R0, MY, channel, R0. Each pin edge then faces an 8 um channel that holds that bank's
+  registers and hold buffers. A bank row is 82.9 um wide and leaves a west strip of about 5 um.
+* The central band, about 48 um high, holds the input registers, the bank queues, the sweeper, the readout buffer and
+  the BIST controller.
+* Pins sit on M4 and M6 at the west edge of the central band, with the update pins near the middle.
+* One third of the partition's M6 tracks, a 2 um stripe in every 6 um of its height on the M6 track grid, carries no
+  partition metal, signal or supply. The top keeps the stripes free for the chip's buses. A single band over one bank
+  row would leave those macros fed through 25 um of M5.
+* Signals route on M1 to M6.
+
+Top
+---
+
+The die is about 300 um by 280 um.
+
+* NE and SE are placed R0 east of the spine, and NW and SW mirrored (MY) west of it. The channels between the
+  partitions and the spine, and between the two partitions of a side, are at most 12 um wide.
+* The spine is about 100 um wide. The four table macros (20.33 x 166.6 um) stand side by side in its middle as MY,
+  channel, R0, MY, channel, R0, with the walker in their two channels. The 166.6 um macros cannot be stacked in a
+  280 um die.
+* The intake and both spoke buffers sit at the south end, the raster merge and APB at the north end.
+* Long spine paths to the partitions and up to the merge get a pipeline register where the distance needs it.
+* Signals route on M1 to M7. M8 and M9 carry power only.
+
+Power
+=====
+
+Grid
+----
+
+* Partition: M1 and M2 followpins, M5 and M6 straps, and M5 over the macros to join their M4 pins. Its supply pins are
+  its M6 straps between the reserved stripes.
+* Top: M5 and M6 in the spine, and M7, M8 and M9 over the whole die. M7 joins the partitions' M6 pins.
+* Bumps sit on a 50 um grid from (25, 25) um, VDD where the column and row indices add to an even number and VSS where
+  they add to an odd one. They are the only sources of the analysis.
+
+IR split
+--------
+
+Static drop is linear in current, so the required 3% of the supply at 1.25 times the virus power is 2.4% at the virus
+power. We give the top 1.6% and the partition 0.5% of the analysis supply at the virus power, because the two drops
+add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at virus power
+     - At 1.25 times
+   * - partition
+     - 0.5%
+     - 0.63%
+   * - top
+     - 1.6%
+     - 2.0%
+   * - together
+     - 2.1%
+     - 2.6%, against 3%
+
+At the 0.7 V of the typical analysis corner the partition's share is 3.5 mV and the total at 1.25 times is 18.4 mV,
+inside the required 19 mV. Our own script reports the drop scaled by 1.25 per rail and level with the worst instance.
+The measured figures are in runs/.
+
+SRAM power for analysis
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Power each
+     - Total
+   * - fakeram_256x64 (banks)
+     - 32
+     - 2.5 mW
+     - 80 mW
+   * - fakeram7_2048x39 (table)
+     - 4
+     - 4.0 mW
+     - 16 mW
+   * - fakeram7_256x32 (spoke buffers)
+     - 2
+     - 1.5 mW
+     - 3 mW
+
+The sign-off analysis adds these figures to each macro's own Liberty power. The fakeram views already give the clock
+pin 1.345 pJ an edge, 3.03 mW at 1.125 GHz, which would count twice. The flow therefore writes run-time copies of the
+three macro views without internal power, under the macros' library names. The copies keep their timing and stay
+typical only. A partition then carries 20.0 mW of macro power.
+
+Power virus
+-----------
+
+The virus runs on the real table. Spokes follow each other back to back, alternating full-scale and zero amplitude,
+SWEEP_INTERVAL is at its minimum of 640 cycles, and ``m_axis_raster_tready`` is held high, so all four quadrants are
+read continuously. ``SWEEP_OVERRUNS`` must stay at zero. A synthetic segment walked at two updates a cycle raises the
+switching activity further but overruns, as Sweep timing shows, so it serves the throughput figure and not the virus.
+
+Size
+====
+
+The estimate is 22,000 cells a partition and 14,000 at the top, about 102,000 in all with 38 macros (32 banks, four
+tables, two spoke buffers). The locked cell ceilings are 29,400 and 18,700, so that the size check's ceiling of 1.5
+times them is twice the estimates. The synthesized counts are measured in runs/.
+
+BANKS is the sizing parameter, planned at 8. The accepted range is 4 to 16 at constant capacity. BANKS = 4 keeps 38
+macros only if each bank sweeps both macros of its pair in parallel, since a pass would otherwise take 1,024 cycles.
+BANKS = 16 needs 64 macros of 128x64 and would take a new review. We keep 8, which meets the sweep time and the macro
+count.
+
+Model checking
+==============
+
+Two Murphi models check the protocols that the plan depends on. ``make model`` translates each with rumur, compiles
+it with gcc -O2 -mcx16 and runs it with two threads. It fails when a model finds an error or runs past five minutes.
+Each check of both models was seen to fail once on a scratch copy with the rule removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - bank pipeline
+     - 6,733,832
+     - 37,563,116
+     - 127 s
+     - no error found
+   * - APB bridge
+     - 1,605,772
+     - 3,269,944
+     - 36 s
+     - no error found
+
+Bank pipeline model
+-------------------
+
+The model runs one bank cycle by cycle with the stage timing of the bank pipeline table. It has two words, one update
+lane with its credits, a bank queue of two entries, one fewer than the RTL's, a readout with one request at a time, and
+sweep passes over both words. Words are versions rather than pixel values. An update or sweep step makes a new version
+of its word at its merge, and since the pipeline never branches on a pixel value, this covers every value and every
+operation at once. It checks that every merge takes the newest version, that the SRAM holds the newest version whenever
+no write to the word is pending, that readout words leave in grant order, that no read and write share a slot, that an
+operation without a read always finds a forwarding source, that the lane never overflows and credits are conserved, and
+that the bank never idles with a free slot while work waits.
+
+Its counterexamples settle three rules.
+
+* Forwarding must reach three cycles past the write. An update granted five cycles after an update that it hit, and
+  which in turn hit a readout, finds no source if the history ends one cycle after W. The hit window at the grant (R,
+  A, D and X) and the source window at the merge (W and three history words) are therefore the same four distances.
+* The operation in Y is not a hit. Counted as one, a later update skips its read and finds no source ten cycles
+  on. An update to a word in Y reads the SRAM, after the write of that word if Y writes.
+* Only an update grant drops older writes to its word. A readout that dropped them would lose an update's write for
+  good.
+
+Write merge itself is not needed for the data. With a fixed distance from read to write the writes land in grant
+order, so an older write that is kept is overwritten by the younger one. Write merge saves a write slot.
+
+The model leaves out the second lane and the folding of a lane pair into one operation, pixel values, max-hold, stamps
+and decay, reset, initialization, BIST and the hold of the banks, and the bound on how long updates and readouts can
+hold a sweep back. The readout's bypass of a word in flight and the sweep's stalls passed on a scratch copy but are
+not in the model that ``make model`` runs. The 7-cycle update latency follows from the stage table and is not a check
+of the model.
+
+APB bridge model
+----------------
+
+The model runs both sides of the toggle handshake through their synchronizers, with each reset asserted at any time,
+held for whole pclk periods, synchronized into the other domain and echoed back, as the interface (Resets) describes.
+A synchronizer's first flop may catch the old value of a signal that changed at the last edge of the sending clock,
+which stands for metastability, and clk runs 11 or 12 edges per pclk period. It checks that the core makes no access
+without an APB access and none twice, that an access completed without ``apb_slverr`` had its core access, that the
+bridge never sees an acknowledge while idle, that the access phase is bounded, that an access after the resets is
+served, and that every access completes.
+
+Its counterexamples and figures are these.
+
+* Without the clearing of the core side by the APB reset, the core carries out a held access a second time, and
+  without the clearing of the pclk side by the core reset, a later access completes with no core access. These are
+  the failing cases of DR4 in the design review, and both clearings are in the design.
+* With the echo, a reset held for three pclk edges works and one held for two fails, since the cleared toggle and the
+  end of the echo block can then reach the core side in the same clk edge. Four pclk periods leave one period of
+  margin.
+* The reset rules need at least three clk edges per pclk period, and two fail by the same mechanism. At the real
+  clocks there are 11.25. Without resets the handshake works at any ratio, pclk faster than clk included, so a fast
+  pclk serves register loads but not reset runs.
+* An access whose setup phase is sampled at the edge at which the distributed APB reset rises can be carried out and
+  still be answered with ``apb_slverr``. The interface allows that, since such an access takes effect once or not at
+  all.
+* A setup phase that the master starts at the fifth rising pclk edge after the later release is always served, and
+  one started at the fourth can be refused, which the interface's eight periods cover.
+
+The model leaves out addresses, data and the register file, using a 2-bit tag per access, and the register file's
+refusals. Its ``apb_ready`` is combinational, where the RTL registers it, which adds one pclk cycle to the RTL's
+access phase.
+
+Verification
+============
+
+The reference model (``model/``) works at the level of whole spokes and whole passes. The self-checking testbench
+drives the top and compares frames beat by beat with it once the walk and the passes have settled, as the interface
+(Raster output) allows. Each finding of the design review has a bench run, model check or flow run of its own, listed
+in the design review.
