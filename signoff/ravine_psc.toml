@@ -30,7 +30,23 @@ lib = { typical = "build/views/fakeram7_256x32.lib" }
 name = "psc_quadrant"
 lef = "build/psc_quadrant/views/psc_quadrant.lef"
 gds = "build/psc_quadrant/results/asap7/psc_quadrant/base/6_final.gds"
-lib = { slow = "build/psc_quadrant/views/psc_quadrant_slow.lib", fast = "build/psc_quadrant/views/psc_quadrant_fast.lib" }
+lib = { slow = "build/psc_quadrant/views/psc_quadrant_slow.lib", typical = "build/psc_quadrant/views/psc_quadrant_typ.lib", fast = "build/psc_quadrant/views/psc_quadrant_fast.lib" }
+
+# Outside shift mode the scan ports still reach the partitions' scan pins, which their timing models time, so they
+# keep a budget of their own in the functional mode.
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
 
 [[inserted]]
 hold = { scan_en = 0 }
