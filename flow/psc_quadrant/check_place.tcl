@@ -52,6 +52,11 @@ foreach {corner side} {slow max fast min} {
     puts $file "worst $side slack at $corner: $slack ps"
     puts "Placed timing, $mode mode: worst $side slack at $corner $slack ps"
 }
+utl::teeStringBegin
+report_tns -max -digits 1
+set tns [lindex [regexp -inline {tns max (-?[0-9.]+)} [utl::teeStringEnd]] 1]
+puts $file "total negative setup slack: $tns ps"
+puts "Placed timing, $mode mode: total negative setup slack $tns ps"
 
 # Worst setup paths with their logic depth, counted as the cells between the two ends.
 # An ideal clock path runs from the clock port through any clock gate, so the path is
