@@ -145,8 +145,13 @@ module psc_apb_regs
         factors[a] <= 9'(FACTOR_ONE);
       end
     end else begin
-      if (write_access & hit_threshold) begin
-        thresholds[8*word_index +: 8] <= request_write_data[7:0];
+      // Each threshold is written on a compare with its own index, not at a variable offset. Yosys
+      // writes a variable-offset write back as a part-select at a negative base, which Verilator
+      // simulates wrongly.
+      for (int k = 0; k < 15; k++) begin
+        if (write_access && hit_threshold && word_index == 4'(k)) begin
+          thresholds[8*k +: 8] <= request_write_data[7:0];
+        end
       end
       if (write_access & hit_decay_factor) begin
         factors[word_index] <= request_write_data[8:0];

@@ -278,11 +278,17 @@ module psc_bank
       stored_level[i] = base_word[8*merge_payload.pixel[i] +: 4];
       held_level[i] = (merge_payload.level[i] > stored_level[i]) ? merge_payload.level[i] : stored_level[i];
     end
-    // The second pixel is never the first one, so the two writes are independent
+    // The second pixel is never the first one, so the two writes are independent. Each pixel is written
+    // on a compare with its own index, not at a variable offset, because Yosys writes a variable-offset
+    // write back as a part-select at a negative base, which Verilator simulates wrongly.
     if (merge_control.update) begin
-      merged_word[8*merge_payload.pixel[0] +: 8] = {merge_payload.rev, held_level[0]};
-      if (merge_payload.level[1] != 4'd0) begin
-        merged_word[8*merge_payload.pixel[1] +: 8] = {merge_payload.rev, held_level[1]};
+      for (int k = 0; k < PIXELS; k++) begin
+        if (merge_payload.pixel[0] == 3'(k)) begin
+          merged_word[8*k +: 8] = {merge_payload.rev, held_level[0]};
+        end
+        if (merge_payload.pixel[1] == 3'(k) && merge_payload.level[1] != 4'd0) begin
+          merged_word[8*k +: 8] = {merge_payload.rev, held_level[1]};
+        end
       end
     end
   end
