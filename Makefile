@@ -2,7 +2,7 @@ SHELL := /bin/bash
 ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 export TMPDIR := /tmp
 
-.PHONY: all test bench bench-quadrant bench-top early model model-test cases-check floorplan-check signoff clean
+.PHONY: all test bench bench-quadrant bench-top mutants-quadrant mutants-top early model model-test cases-check floorplan-check signoff clean
 all: quadrant-place top-place
 
 # BUILD FOLDER
@@ -29,6 +29,12 @@ bench-top: views
 	signoff run signoff/ravine_psc.toml --only lock,design,bench --out build/signoff-bench/ravine_psc
 
 bench: bench-quadrant bench-top
+
+mutants-quadrant: views
+	signoff run signoff/psc_quadrant.toml -j 4 --only mutants --out build/signoff-mutants/psc_quadrant
+
+mutants-top: views
+	signoff run signoff/ravine_psc.toml -j 4 --only mutants --out build/signoff-mutants/ravine_psc
 
 model-test:
 	$(MAKE) -C model test

@@ -21,6 +21,7 @@
     "rtl/psc_spoke_intake.sv",
     "rtl/psc_table_walker.sv",
     "rtl/psc_raster_merge.sv",
+    "rtl/psc_reset_register.sv",
     "rtl/ravine_psc.sv"
   ],
   "inc": [],

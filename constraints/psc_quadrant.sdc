@@ -1,8 +1,8 @@
 source /opt/signoff/sdc.tcl
 
-# The place and route flow sets no mode and times the functional period with test_mode
-# and scan_en left free, so that shift paths are repaired for hold together with the
-# functional ones. Sign-off names the mode.
+# The place and route flow sets no mode and times the functional period with scan_en
+# left free, so that shift paths are repaired for hold together with the functional
+# ones. Sign-off names the mode.
 set mode implementation
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -19,7 +19,11 @@ set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-if {$mode eq "func"} {
+if {$mode eq "implementation"} {
+    # The flow keeps the mission reset path. rst_n reaches the flops directly only in test mode, where shift runs at
+    # 10 ns and sign-off times it.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "func"} {
     # Functional mode holds the scan multiplexers and the reset bypass in their mission setting.
     set_case_analysis 0 [get_ports test_mode]
     set_case_analysis 0 [get_ports scan_en]

@@ -1,6 +1,6 @@
 # MODE
-# The flow reads this file with no mode. It then times the functional clocks and leaves test_mode and scan_en free,
-# so that placement and repair also see the scan paths.
+# The flow reads this file with no mode. It then times the functional clocks and leaves scan_en free, so that
+# placement and repair also see the scan paths.
 set mode none
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
@@ -21,7 +21,11 @@ set_clock_uncertainty -setup 30 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # CASE ANALYSIS
-if {$mode eq "func"} {
+if {$mode eq "none"} {
+    # The flow keeps the mission reset path. The reset pin reaches every flop directly only in test mode, where
+    # shift runs at 10 ns and sign-off times it.
+    set_case_analysis 0 [get_ports test_mode]
+} elseif {$mode eq "func"} {
     # Mission mode takes the synchronized reset, not the reset pin.
     set_case_analysis 0 [get_ports test_mode]
     # Mission mode selects the functional input of every scan flop.

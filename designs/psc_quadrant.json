@@ -38,6 +38,7 @@
       "rtl/psc_spoke_intake.sv",
       "rtl/psc_table_walker.sv",
       "rtl/psc_raster_merge.sv",
+      "rtl/psc_reset_register.sv",
       "rtl/ravine_psc.sv",
       "tb/ravine_psc_tb.sv"
     ],

@@ -527,8 +527,12 @@ Resets
 ======
 
 ``rst_n`` and ``presetn`` each pass a two-flop ``psc_sync`` of plain flops in their own domain, and the result is
-registered once more and distributed as a synchronous reset. Each partition registers the core reset once more at its
-edge. In test_mode the reset pin drives the logic directly, through a multiplexer after the distribution register.
+registered once more and distributed as a synchronous reset. In the core domain each unit of the top (bridge side,
+register file and sweep control, intake, walker, merge, spine stages) and each partition gets its own distribution
+register (``psc_reset_register``), all fed by the one synchronizer, so that each drives a local tree. A single register
+for all 5,600 flops of the top missed the period by 134 ps at placement. Each partition registers the core reset once
+more at its edge. In test_mode the reset pin drives the logic directly, through a multiplexer after the distribution
+register.
 Every other flop has a synchronous reset or none, so no scan flop needs an asynchronous one.
 
 ``psc_clock_gate`` ORs its domain's reset into the gate enable. A synchronous reset therefore reaches the flops behind

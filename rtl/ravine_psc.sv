@@ -40,8 +40,6 @@ module ravine_psc
   // Each port level passes a two-flop synchronizer and one more register. In test mode the pin drives the
   // logic directly.
   logic core_reset_synced;
-  logic core_reset_distributed;
-  logic core_reset_n;
   logic apb_reset_synced;
   logic apb_reset_distributed;
   logic apb_reset_n;
@@ -52,11 +50,72 @@ module ravine_psc
     .data_out (core_reset_synced)
   );
 
-  always_ff @(posedge clk) begin
-    core_reset_distributed <= core_reset_synced;
-  end
+  // Each unit takes its own copy of the distributed core reset, so that every copy drives a local tree.
+  logic       reset_n_bridge;
+  logic       reset_n_registers;
+  logic       reset_n_intake;
+  logic       reset_n_walker;
+  logic       reset_n_merge;
+  logic       reset_n_spine;
+  logic [3:0] reset_n_quadrant;
 
-  assign core_reset_n = test_mode ? rst_n : core_reset_distributed;
+  psc_reset_register u_reset_bridge (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_bridge)
+  );
+
+  psc_reset_register u_reset_registers (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_registers)
+  );
+
+  psc_reset_register u_reset_intake (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_intake)
+  );
+
+  psc_reset_register u_reset_walker (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_walker)
+  );
+
+  psc_reset_register u_reset_merge (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_merge)
+  );
+
+  psc_reset_register u_reset_spine (
+    .clk       (clk),
+    .synced_n  (core_reset_synced),
+    .test_mode (test_mode),
+    .port_n    (rst_n),
+    .reset_n   (reset_n_spine)
+  );
+
+  for (genvar q = 0; q < 4; q++) begin : g_reset_quadrant
+    psc_reset_register u_reset (
+      .clk       (clk),
+      .synced_n  (core_reset_synced),
+      .test_mode (test_mode),
+      .port_n    (rst_n),
+      .reset_n   (reset_n_quadrant[q])
+    );
+  end
 
   psc_sync u_apb_reset_sync (
     .clk      (pclk),
@@ -72,7 +131,7 @@ module ravine_psc
 
   logic core_reset;
 
-  assign core_reset = !core_reset_n;
+  assign core_reset = !reset_n_spine;
 
   // APB
   logic        request;
@@ -94,7 +153,7 @@ module ravine_psc
     .apb_ready          (apb_ready),
     .apb_slverr         (apb_slverr),
     .clk                (clk),
-    .core_reset_n       (core_reset_n),
+    .core_reset_n       (reset_n_bridge),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -129,7 +188,7 @@ module ravine_psc
 
   psc_apb_regs u_apb_regs (
     .clk                (clk),
-    .rst_n              (core_reset_n),
+    .rst_n              (reset_n_registers),
     .request            (request),
     .request_write      (request_write),
     .request_address    (request_address),
@@ -170,7 +229,7 @@ module ravine_psc
 
   psc_sweep_control u_sweep_control (
     .clk           (clk),
-    .rst_n         (core_reset_n),
+    .rst_n         (reset_n_registers),
     .hold          (!init_done_north | bist_running),
     .interval      (sweep_interval),
     .clear_request (advance_north),
@@ -203,7 +262,7 @@ module ravine_psc
 
   psc_spoke_intake u_spoke_intake (
     .clk                 (clk),
-    .rst_n               (core_reset_n),
+    .rst_n               (reset_n_intake),
     .scan_en             (scan_en),
     .s_axis_spoke_tvalid (s_axis_spoke_tvalid),
     .s_axis_spoke_tready (s_axis_spoke_tready),
@@ -256,7 +315,7 @@ module ravine_psc
 
   psc_table_walker u_table_walker (
     .clk             (clk),
-    .rst_n           (core_reset_n),
+    .rst_n           (reset_n_walker),
     .scan_en         (scan_en),
     .slot_full       (slot_full),
     .slot_azimuth    (slot_azimuth),
@@ -305,7 +364,7 @@ module ravine_psc
     .READ_LATENCY (2)
   ) u_table_bist (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (reset_n_walker),
     .start          (bist_start_spine),
     .busy           (table_bist_busy),
     .done           (table_bist_done),
@@ -324,7 +383,7 @@ module ravine_psc
     .READ_LATENCY (2)
   ) u_buffer_bist (
     .clk            (clk),
-    .rst_n          (core_reset_n),
+    .rst_n          (reset_n_intake),
     .start          (bist_start_spine),
     .busy           (buffer_bist_busy),
     .done           (buffer_bist_done),
@@ -343,7 +402,7 @@ module ravine_psc
 
   psc_raster_merge u_raster_merge (
     .clk                  (clk),
-    .rst_n                (core_reset_n),
+    .rst_n                (reset_n_merge),
     .scan_en              (scan_en),
     .run                  (init_done_north),
     .ras_valid            (ras_valid_spine),
@@ -441,7 +500,7 @@ module ravine_psc
   // QUADRANTS
   psc_quadrant u_quad_nw (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (reset_n_quadrant[0]),
     .upd0_valid  (upd0_valid[0]),
     .upd0_x      (upd0_x[0]),
     .upd0_y      (upd0_y[0]),
@@ -475,7 +534,7 @@ module ravine_psc
 
   psc_quadrant u_quad_ne (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (reset_n_quadrant[1]),
     .upd0_valid  (upd0_valid[1]),
     .upd0_x      (upd0_x[1]),
     .upd0_y      (upd0_y[1]),
@@ -509,7 +568,7 @@ module ravine_psc
 
   psc_quadrant u_quad_sw (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (reset_n_quadrant[2]),
     .upd0_valid  (upd0_valid[2]),
     .upd0_x      (upd0_x[2]),
     .upd0_y      (upd0_y[2]),
@@ -543,7 +602,7 @@ module ravine_psc
 
   psc_quadrant u_quad_se (
     .clk         (clk),
-    .rst_n       (core_reset_n),
+    .rst_n       (reset_n_quadrant[3]),
     .upd0_valid  (upd0_valid[3]),
     .upd0_x      (upd0_x[3]),
     .upd0_y      (upd0_y[3]),

@@ -6,21 +6,42 @@ passed=0
 failed=0
 failures=()
 
-step() {
-    local name=$1
-    shift
+record() {
+    local name=$1 status=$2 seconds=$3
     local log=build/ci/$name.log
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" >"$log" 2>&1; then
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
-        echo "   passed in $((SECONDS - start)) s"
+        echo "== $name: passed in $seconds s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAILED in $((SECONDS - start)) s; last lines of $log:"
+        echo "== $name: FAILED in $seconds s; last lines of $log:"
         tail -n 40 "$log" | sed 's/^/   | /'
     fi
+}
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    "$@" >"build/ci/$name.log" 2>&1
+    record "$name" $? $((SECONDS - start))
+}
+
+# The mutant checks take about ten minutes each on four threads, so they run beside the flow steps.
+background() {
+    local name=$1
+    shift
+    (
+        start=$SECONDS
+        "$@" >"build/ci/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" >"build/ci/$name.status"
+    ) &
+}
+
+collect() {
+    local name=$1
+    record "$name" $(cat "build/ci/$name.status" 2>/dev/null || echo "1 0")
 }
 
 # MODELS AND CASES
@@ -30,6 +51,9 @@ step cases-check make cases-check
 # FUNCTION
 step bench-quadrant make bench-quadrant
 step bench-top make bench-top
+rm -f build/ci/*.status
+background mutants-quadrant make mutants-quadrant
+background mutants-top make mutants-top
 
 # FLOW THROUGH PLACEMENT
 # The partition's placement step fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
@@ -41,6 +65,10 @@ step top-synth make top-synth
 # CONSTRAINTS BEFORE ROUTING
 step early-quadrant make early-quadrant
 step early-top make early-top
+
+wait
+collect mutants-quadrant
+collect mutants-top
 
 echo
 if [ "$failed" -gt 0 ]; then

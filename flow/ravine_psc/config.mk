@@ -22,11 +22,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TOP_VIEWS_DIR)/psc_
 
 # SYNTHESIS
 export SYNTH_HDL_FRONTEND = slang
-# The partition enters as the black box of its Liberty view, so its own files stay out.
-export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/rtl/, \
-    psc_pkg.sv ravine_psc.sv psc_apb_bridge.sv psc_apb_regs.sv psc_sweep_control.sv psc_spoke_intake.sv \
-    psc_table_walker.sv psc_raster_merge.sv psc_mbist.sv psc_sram_2048x39.sv psc_sram_256x32.sv \
-    psc_clock_gate.sv psc_sync.sv)
+# The partition enters as the black box of its Liberty view. Its top, its banks and the bank SRAM wrapper stay out,
+# because the bank macro has no view at this level. Its other units are read and left unused.
+QUADRANT_ONLY_FILES = psc_quadrant.sv psc_bank.sv psc_sram_256x64.sv
+export VERILOG_FILES ?= $(filter-out $(addprefix $(PROJECT_DIR)/rtl/, $(QUADRANT_ONLY_FILES)), \
+    $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 export SYNTH_BLACKBOXES = psc_quadrant
 export SDC_FILE = $(PROJECT_DIR)/constraints/ravine_psc.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 889
