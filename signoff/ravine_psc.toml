@@ -56,3 +56,5 @@ reason = "scan flops are swapped in and stitched by location after floorplan"
 
 [power]
 workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"

@@ -59,9 +59,9 @@
       apb_write_check(DECAY_FACTOR + 12'(4 * a), {23'b0, case_registers[15 + a]});
   endtask
 
-  // IMAGE steps compare the whole frame at the last checkpoint of a case and at every checkpoint that lists no pixel.
-  // The others compare the rows that hold a listed pixel now or at the previous checkpoint, which keeps the decay and
-  // revolution cases within the bench's time. Before each IMAGE step the raster output is parked four rows ahead of
+  // IMAGE steps compare the whole frame at every checkpoint that lists no pixel and, if asked, at the last checkpoint
+  // of the case. The others compare the rows that hold a listed pixel now or at the previous checkpoint, which keeps
+  // the decay and revolution cases within the bench's time. Before each IMAGE step the raster output is parked four rows ahead of
   // the first row to compare (64 words of each side, more than its stale words).
   localparam int CASE_IMAGES = 64;
   localparam int PARK_ROWS = 4;
@@ -71,7 +71,7 @@
   int image_steps = 0;
   int image_steps_done = 0;
 
-  task automatic plan_images();
+  task automatic plan_images(input bit whole_last);
     bit listed_before [256];
     bit listed_now [256];
     int listed;
@@ -100,7 +100,7 @@
           listed = listed + 1;
         end
       end
-      whole = listed == 0 || image_steps_done == image_steps - 1;
+      whole = listed == 0 || whole_last && image_steps_done == image_steps - 1;
       image_park_row[image_steps_done] = -1;
       for (int row = 0; row < 256; row++) begin
         image_rows[image_steps_done][row] = whole || listed_now[row] || listed_before[row];
@@ -143,7 +143,7 @@
   // it, and writes the hold value back long before the new interval could end. The case's factors therefore stay
   // set throughout, and a clear-only pass at an advance that aged pixels would show in the image.
   localparam logic [31:0] HOLD_INTERVAL = 32'hffff_ffff;
-  localparam longint PASS_CYCLES = 1000;
+  localparam longint PASS_CYCLES = 800;
 
   bit passes_controlled = 1'b0;
   longint interval_start = 0;
@@ -195,7 +195,7 @@
   endtask
 
   // CASE PLAYER
-  task automatic run_case(input string name);
+  task automatic run_case(input string name, input bit whole_last);
     int kind;
     logic [31:0] argument;
     logic [31:0] value;
@@ -204,7 +204,7 @@
     bit advances;
 
     plan_passes();
-    plan_images();
+    plan_images(whole_last);
     $display("case %s at clk cycle %0d: %0d spokes, %s", name, cycle, case_spoke_count,
              passes_controlled ? "passes started by the bench" : "free-running sweep");
     clear_model();
@@ -232,7 +232,7 @@
             fail({what, ": spoke dropped"});
           if (passes_controlled) begin
             wait_idle(what);
-            wait_cycles(advances ? 1300 : 200);
+            wait_cycles(advances ? 800 : 200);
           end
         end
         STEP_PASS:

@@ -231,8 +231,7 @@
     apb_transfer(1'b1, TABLE_ADDR, 32'h0, read_data, error, aborted);
     transfer_pclk = int'(pclk_cycle - transfer_start);
     transfer_clk = int'(transfer_pclk * pclk_period / clk_period) + 1;
-    $display("an APB write takes %0d pclk cycles, about %0d clk cycles", transfer_pclk,
-             transfer_clk);
+    $display("an APB write takes %0d pclk cycles, about %0d clk cycles", transfer_pclk, transfer_clk);
 
     apb_reset_sweep(2 * transfer_pclk + 4);
     core_reset_sweep(transfer_clk + 12);

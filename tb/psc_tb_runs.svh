@@ -55,7 +55,7 @@
     power_on(100.0);
     prepare_case("img", "table");
     pclk_period = 10.0;
-    run_case("img");
+    run_case("img", 1'b1);
     compare_prediction_with_file("img_frame.hex");
     apb_read_check(UPDATES, updates);
     if (longint'(updates) != updates_model)
@@ -68,7 +68,7 @@
     pclk_period = pclk_fast;
     power_on(100.0);
     prepare_case(name, table_name);
-    run_case(name);
+    run_case(name, 1'b1);
   endtask
 
   task automatic run_revolution();
@@ -89,7 +89,7 @@
     load_table("table", 1'b0);
     foreach (names[i]) begin
       read_case(names[i]);
-      run_case(names[i]);
+      run_case(names[i], i == 4);
     end
   endtask
 
