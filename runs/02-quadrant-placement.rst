@@ -28,6 +28,7 @@ database from 47% to 55%, since the clock tree and hold repair still add about 3
    Placed timing, func mode: worst min slack at fast -10.5 ps
    Placed timing, shift mode: worst max slack at slow 3662.5 ps
    utilization 48.3% (6609 um2 of cells in 13671 um2 of free core)
+   SLVT cells: 73 of 49073 instances (a count of the placed DEF's components)
    chain scan_in[0] to scan_out[0]: 1890 flops
    check_floorplan: passed
 

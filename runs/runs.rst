@@ -1,0 +1,98 @@
+Runs
+====
+
+Each row is one flow run that decided something. Timing is at SS for setup and FF for hold, with 5% OCV and 30 ps of
+setup uncertainty. Until the clock tree is built, clocks are ideal and hold is read before hold repair. Areas are
+standard-cell areas without the macros. The records beside this table give the cause and the fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - first partition placement
+     - psc_quadrant
+     - 46fce7b
+     - placement
+     - +8.4
+     - 0
+     - -10.9
+     - not routed
+     - not routed
+     - 4,922 (60.3%)
+     - 02
+   * - resized partition
+     - psc_quadrant
+     - 8d07356
+     - placement
+     - -3.8
+     - -27
+     - -10.6
+     - not routed
+     - not routed
+     - 5,547 (49.3%)
+     - 02
+   * - clock tree trial
+     - psc_quadrant
+     - 8d07356
+     - clock tree, stopped in hold repair
+     - -155
+     - -1,442
+     - -100
+     - not routed
+     - not routed
+     - not read
+     - 02
+   * - wider banks
+     - psc_quadrant
+     - 47ba172
+     - placement
+     - -23.1
+     - -170
+     - -10.5
+     - not routed
+     - not routed
+     - 6,609 (48.3%)
+     - 02
+   * - first top placement
+     - ravine_psc
+     - bdc6354
+     - placement
+     - +28.4 (top's own paths)
+     - 0
+     - -13.7
+     - not routed
+     - not routed
+     - not read
+     - 06
+   * - top on the grown partition
+     - ravine_psc
+     - 944810f
+     - placement
+     - -133.7 (top's own paths)
+     - -30,101
+     - -14.0
+     - not routed
+     - not routed
+     - not read
+     - 06
+   * - one reset register a unit
+     - ravine_psc
+     - 2cbcb4b
+     - placement
+     - +25.7 (top's own paths)
+     - 0
+     - -13.7
+     - not routed
+     - not routed
+     - not read
+     - 06
