@@ -88,14 +88,16 @@ check or flow run that covers it.
      - medium
      - BANKS is the value nearest the estimate among those that keep the requirements. 4 sweeps both macros of a pair
        in parallel, and 16 needs a new review.
-     - first synthesis record in runs/, bench ``+test=workload`` (sweep_cycles)
+     - run record "First synthesis of the partition and the choice of BANKS", bench ``+test=workload``
+       (sweep_cycles)
    * - DR12
      - A cell ceiling at twice the estimate let the size check pass at three times it, and the outline of 91 x 137 um
        gave 45% utilization.
      - medium
-     - Cells are locked at 29,400 and 18,700. The outline is about 88 x 132 um and is set again from the first
-       synthesis.
-     - sign-off size check, CI floorplan check of utilization
+     - Cells are locked at 29,400 and 18,700. The outline is set again from synthesis, now 113.40 x 170.10 um for 52%
+       in the final layout.
+     - sign-off size check, CI floorplan check of utilization, run record "Partition placement and the outline for 52%
+       utilization"
    * - DR13
      - After a core reset alone the saved count restarted at 0. A front end at 40,000 is behind 0 modulo 2^16, so
        ``cur_rev`` froze for 25,537 revolutions, about 17 hours at 24 rpm, and nothing faded. Saving late counts
@@ -112,7 +114,37 @@ check or flow run that covers it.
      - A step requests a clear-only pass, which clears age 15 and scales nothing. ``sweep_clear`` tells the partitions
        the pass type.
      - bench ``+test=clear``
+   * - DR15
+     - Two steps of ``cur_rev`` before one clearing pass (counts 5, 9, 5 on back-to-back spokes while a full pass runs)
+       merged into one request. A pixel at age 14 skipped its age-15 clear, wrapped to age 0 and held its level for 15
+       more revolutions.
+     - medium
+     - A header that would step ``cur_rev`` waits at the intake FIFO head until a pass that started after the previous
+       step has closed in all four quadrants.
+     - not yet in the bench; a smoke run outside the repository showed 128 of 128 age-14 pixels cleared with the hold
+       and none without it
+   * - DR16
+     - A pass samples ``cur_rev`` at its start. A step during the pass let echoes of the new revolution land ahead of
+       it, where they read as age 15 and were cleared, which broke max-hold.
+     - high
+     - A pass leaves alone every pixel whose stamp lies after its own ``cur_rev``, up to the present one.
+     - not yet in the bench, which has no step of ``cur_rev`` during a full pass; a partition smoke run outside the
+       repository broke max-hold before the fix and passed after it
+   * - DR17
+     - A readout read cost a bank's sweep two slots, and a readout between two sweeps could hold a bank in a
+       three-cycle pattern, so loaded passes reached 634 cycles and three of the virus load's intervals overran.
+     - high
+     - Each bank scales all eight pixels of a word in one stage, so sweeps can follow each other (at most three in a
+       row). The longest loaded pass is 599 cycles.
+     - bench ``+test=workload`` (SWEEP_OVERRUNS)
+   * - DR18
+     - Two updates in one cycle to one word came from the two lanes in octants 1, 2, 5 and 6, and the bank took one a
+       cycle, so row walks ran at one update a cycle.
+     - medium
+     - Both lanes' updates to one word travel as one two-pixel operation.
+     - bench ``+test=workload`` (updates_per_kcycle), bench ``+test=merge``
 
-DR13 and DR14 come from the second review. The first review found the octant mirroring, the quadrant split, the bank
+DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built and reviewed the same
+way. The first review found the octant mirroring, the quadrant split, the bank
 map, the table capacity, the IR split arithmetic, the SRAM read time and hold, the partition pin count and the port
 budgets sound.

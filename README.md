@@ -11,21 +11,41 @@ registers.
 ![Placed top: four partition copies around the spine](runs/ravine_psc_placed.png)
 
 **Status: not signed off.** The RTL, testbench, models, constraints and the flow through placement exist at both
-levels. Clock trees, routing, GDS and the full sign-off run are the next work. Each figure below names the run record
-that gives its commit and its command.
+levels. Clock trees, routing, GDS and the full sign-off run are the next work. Each figure below names the record in
+`runs/` that gives its commit and its command.
 
 ## Targets and results
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 889 ps at SS 0.63 V 100 C | placed, ideal clocks: partition WNS -23.1 ps (TNS -170 ps), top's own paths +25.7 ps | runs/02, runs/06 |
-| static IR drop per rail, 1.25 x virus power | 3% (partition share 0.5%, top 1.6% at virus power) | partition placed, vectorless estimate: 0.47% VDD, 0.61% VSS at 1x | runs/03 |
-| SLVT share | at most 28% of cells | placed: partition 0.1%, top 7.5%; no final layout yet | runs/02, runs/06 |
-| partition utilization | 52% | 48.3% placed, core sized for 52% after the clock tree and hold repair | runs/02 |
-| channel width | at most 12 um | 10 um by construction of the top floorplan | runs/06 |
-| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | runs/04 |
+| clock | 889 ps at SS 0.63 V 100 C | placed, ideal clocks: partition WNS -23.1 ps (TNS -170 ps), top's own paths +25.7 ps | partition placement, top placement |
+| static IR drop per rail, 1.25 x virus power | 3% (partition share 0.5%, top 1.6% at virus power) | partition placed, vectorless estimate: 0.47% VDD, 0.61% VSS at 1x | early drop of the partition |
+| SLVT share | at most 28% of cells | placed: partition 0.1%, top 7.5%; no final layout yet | partition placement, top placement |
+| partition utilization | 52% | 48.3% placed, core sized for 52% after the clock tree and hold repair | partition placement |
+| channel width | at most 12 um | 10 um by construction of the top floorplan | top placement |
+| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | update rate |
 | idle sweep pass (bench) | at most 512 cycles | 512 | bench `+test=workload` |
-| cells | partition 22,000, top 14,000 (estimates) | partition 45,909, top 20,952 at synthesis (flow counts with buffers) | runs/01, runs/05, runs/06 |
+| cells | partition 22,000, top 14,000 (estimates) | partition 45,909, top 20,952 at synthesis (flow counts with buffers) | first synthesis, top cell count, top placement |
+
+## Closed and open
+
+Closed at the placement stage:
+
+- The bench passes all ten runs at both levels, and the mutant check passes at the top.
+- The bank pipeline and the APB bridge pass their Murphi models (`make model`).
+- Both levels place at 889 ps with ideal clocks within 5% of the period, the top counting its own paths. Paths
+  through the partitions wait for timing models written after the partition's clock tree. The partition's floorplan
+  and scan check and both levels' early sign-off runs pass.
+
+Open:
+
+- The partition's mutant check catches 18 of 30 mutants against 26 (listed in `signoff/pending`). The survivors sit in
+  the per-age factor select, the sweep address, `ras_sof` and the BIST read steps, which the top bench does not see.
+- The bench's runs take about 22 s together against the plan's 20 s.
+- The partition's early drop estimate reads 0.61% on VSS against its 0.5% share, with vectorless activity.
+- A trial clock tree on the partition missed setup at the bank clock-gate enables by 155 ps after repair and did not
+  converge in hold repair on scan paths.
+- No clock tree, routing, GDS, coverage, gate-level, equivalence, timing, power or drop sign-off run exists yet.
 
 ## Build
 
@@ -35,7 +55,7 @@ package `rumur`. `build/` holds every result and may be a link to a cache folder
 
 | command | what it does |
 |---|---|
-| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis, and the early sign-off runs |
+| `make test` | the CI steps: model tests, case check, lock, design, bench and mutant sign-off checks at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis, and the early sign-off runs |
 | `make model` | the two Murphi models (bank pipeline, APB bridge) |
 | `make quadrant-place`, `make quadrant-views` | the partition through placement, and its abstract and timing views |
 | `make top-place` | the top through placement, on the partition's views |
