@@ -87,7 +87,7 @@ puts $summary [format "longest path from a partition output: %.1f ps, %s" $longe
 # WORST SETUP PATHS OF THE TOP'S OWN
 puts $summary "\nslack_ps levels startpoint endpoint"
 set listed 0
-foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+foreach path_end [find_timing_paths -scenes slow -path_delay max -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack] {
     if {[at_partition $path_end]} {
         continue
     }
