@@ -262,12 +262,20 @@ proc scan_loads {net scan_out} {
     return $found
 }
 
-set scan_cell [dict get $config SCAN_FLOP_CELL]
+# Repair may resize a scan flop to another drive, so every cell with a scan input counts. A plain
+# flop left over from synthesis is a flop that no chain can reach.
 set scan_flops 0
+set plain_flops 0
 foreach inst $cells {
-    if {[[$inst getMaster] getName] eq $scan_cell} {
+    set master [$inst getMaster]
+    if {[$master findMTerm SI] ne "NULL"} {
         incr scan_flops
+    } elseif {[string match DFF* [$master getName]]} {
+        incr plain_flops
     }
+}
+if {$plain_flops > 0} {
+    fail "$plain_flops flops were not swapped for scan flops"
 }
 set chains [dict get $config SCAN_CHAINS]
 set visited [dict create]
