@@ -51,3 +51,8 @@ input_pct = [0, 60]
 output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
+
+[[extra_bench]]
+top = "psc_quadrant_tb"
+files = ["tb/psc_quadrant_tb.sv"]
+plusargs = ["+test=decay", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=bist +seed=3"]

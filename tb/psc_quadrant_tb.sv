@@ -1,0 +1,1027 @@
+`timescale 1ns/1ps
+
+module psc_quadrant_tb;
+
+  import psc_pkg::*;
+
+  localparam int SIDE = 128;
+  localparam int ROW_WORDS = SIDE / PIXELS;
+  localparam int FRAME_WORDS = SIDE * ROW_WORDS;
+  localparam int AGES = 16;
+  localparam int FACTOR_ROUNDS = 3;
+
+  // Partition figures of the specification
+  localparam int RESET_CYCLES = 45;
+  localparam int INIT_CYCLES = 256;
+  localparam int INIT_LIMIT = 1000;
+  localparam int IDLE_PASS_CYCLES = 512;
+  localparam int BIST_CYCLES = 2560 + INIT_CYCLES;
+
+  // The reset passes the partition's edge register and clears the output register at the next edge.
+  localparam int RESET_REACH = 3;
+
+  // Beyond its count a BIST run waits for the operations in flight to drain and passes the edge registers.
+  localparam int BIST_SLACK = 32;
+
+  // A readout word granted before bist_start takes effect passes seven registers from the partition's input register
+  // to ras_valid, so no word may leave later than this after bist_start until bist_done.
+  localparam int BIST_LAST_WORD = 12;
+
+  localparam int DRAIN_CYCLES = 32;
+  localparam int PASS_TAIL_CYCLES = 16;
+  localparam int BUSY_RISE_LIMIT = 64;
+  localparam int CREDIT_WAIT_LIMIT = 4000;
+
+  // CLOCK
+  real period_ns = 0.889;
+  logic clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 0.889;
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // PORTS
+  logic rst_n = 1'b0;
+  logic upd0_valid = 1'b0;
+  logic [6:0] upd0_x = '0;
+  logic [6:0] upd0_y = '0;
+  logic [3:0] upd0_level = '0;
+  logic [3:0] upd0_rev = '0;
+  logic upd1_valid = 1'b0;
+  logic [6:0] upd1_x = '0;
+  logic [6:0] upd1_y = '0;
+  logic [3:0] upd1_level = '0;
+  logic [3:0] upd1_rev = '0;
+  logic [1:0] upd_credit;
+  logic [3:0] cur_rev = '0;
+  logic sweep_start = 1'b0;
+  logic sweep_clear = 1'b0;
+  logic sweep_busy;
+  logic cfg_valid = 1'b0;
+  logic [3:0] cfg_addr = '0;
+  logic [8:0] cfg_data = '0;
+  logic ras_valid;
+  logic [31:0] ras_data;
+  logic ras_sof;
+  logic ras_credit = 1'b0;
+  logic bist_start = 1'b0;
+  logic bist_done;
+  logic [BANKS-1:0] bist_fail;
+  logic [QUADRANT_CHAINS-1:0] scan_out;
+
+  psc_quadrant dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .upd0_valid  (upd0_valid),
+    .upd0_x      (upd0_x),
+    .upd0_y      (upd0_y),
+    .upd0_level  (upd0_level),
+    .upd0_rev    (upd0_rev),
+    .upd1_valid  (upd1_valid),
+    .upd1_x      (upd1_x),
+    .upd1_y      (upd1_y),
+    .upd1_level  (upd1_level),
+    .upd1_rev    (upd1_rev),
+    .upd_credit  (upd_credit),
+    .cur_rev     (cur_rev),
+    .sweep_start (sweep_start),
+    .sweep_clear (sweep_clear),
+    .sweep_busy  (sweep_busy),
+    .cfg_valid   (cfg_valid),
+    .cfg_addr    (cfg_addr),
+    .cfg_data    (cfg_data),
+    .ras_valid   (ras_valid),
+    .ras_data    (ras_data),
+    .ras_sof     (ras_sof),
+    .ras_credit  (ras_credit),
+    .bist_start  (bist_start),
+    .bist_done   (bist_done),
+    .bist_fail   (bist_fail),
+    .scan_en     (1'b0),
+    .test_mode   (1'b0),
+    .scan_in     ({QUADRANT_CHAINS{1'b0}}),
+    .scan_out    (scan_out)
+  );
+
+  // FAILURE AND WATCHDOG
+  string run_name = "";
+  longint watchdog_cycles = 400000;
+
+  function automatic void fail(input string message);
+    $display("BENCH FAIL %s: %s at clk cycle %0d", run_name, message, cycle);
+    $error("%s", message);
+    $finish;
+  endfunction
+
+  // SHADOW QUADRANT
+  // Each pixel keeps the set of levels that the specification allows, one bit per level, and its stamp. The set has
+  // more than one member only where the order of an update and a pass step is free, and a compared word narrows it.
+  logic [15:0] levels [SIDE][SIDE];
+  logic [15:0] levels_after_step [SIDE][SIDE];
+  logic [3:0] stamps [SIDE][SIDE];
+  int factor [AGES];
+
+  bit pass_open = 1'b0;
+  bit pass_clear = 1'b0;
+  logic [3:0] pass_rev = '0;
+  logic [3:0] pass_rev_present = '0;
+  logic [3:0] present_rev = '0;
+
+  function automatic int decay(input int level, input int scale);
+    int scaled;
+    scaled = (level * scale + 128) >> 8;
+    return scaled > 15 ? 15 : scaled;
+  endfunction
+
+  function automatic int step_level(input int level, input logic [3:0] stamp);
+    logic [3:0] age;
+    age = pass_rev - stamp;
+    if (age == 0)
+      return level;
+    if (age == 15)
+      return 0;
+    if (pass_clear)
+      return level;
+    return decay(level, factor[age]);
+  endfunction
+
+  // Stamps after the pass's cur_rev up to the present one are kept by the pass.
+  function automatic bit kept(input logic [3:0] stamp, input logic [3:0] present);
+    logic [3:0] ahead;
+    logic [3:0] window;
+    ahead = stamp - pass_rev;
+    window = present - pass_rev;
+    return ahead != 0 && ahead <= window;
+  endfunction
+
+  function automatic logic [15:0] step_set(input logic [15:0] set, input logic [3:0] stamp);
+    logic [15:0] result;
+    if (kept(stamp, pass_rev_present))
+      return set;
+    result = '0;
+    for (int l = 0; l < 16; l++)
+      if (set[l])
+        result[step_level(l, stamp)] = 1'b1;
+    if (kept(stamp, present_rev))
+      result |= set;
+    return result;
+  endfunction
+
+  function automatic logic [15:0] hold_set(input logic [15:0] set, input int echo);
+    logic [15:0] result;
+    result = '0;
+    for (int l = 0; l < 16; l++)
+      if (set[l])
+        result[l > echo ? l : echo] = 1'b1;
+    return result;
+  endfunction
+
+  function automatic void shadow_clear();
+    for (int y = 0; y < SIDE; y++)
+      for (int x = 0; x < SIDE; x++) begin
+        levels[y][x] = 16'h0001;
+        levels_after_step[y][x] = '0;
+        stamps[y][x] = '0;
+      end
+  endfunction
+
+  function automatic void shadow_update(input int x, input int y, input int echo, input logic [3:0] rev);
+    if (echo == 0)
+      return;
+    if (pass_open) begin
+      levels_after_step[y][x] |= step_set(levels[y][x], stamps[y][x]);
+      levels_after_step[y][x] = hold_set(levels_after_step[y][x], echo);
+    end
+    levels[y][x] = hold_set(levels[y][x], echo);
+    stamps[y][x] = rev;
+  endfunction
+
+  function automatic void shadow_open_pass(input bit clear, input logic [3:0] rev);
+    pass_open = 1'b1;
+    pass_clear = clear;
+    pass_rev = rev;
+    pass_rev_present = present_rev;
+    for (int y = 0; y < SIDE; y++)
+      for (int x = 0; x < SIDE; x++)
+        levels_after_step[y][x] = '0;
+  endfunction
+
+  function automatic void shadow_close_pass();
+    for (int y = 0; y < SIDE; y++)
+      for (int x = 0; x < SIDE; x++)
+        levels[y][x] = levels_after_step[y][x] | step_set(levels[y][x], stamps[y][x]);
+    pass_open = 1'b0;
+  endfunction
+
+  function automatic int single_level(input int x, input int y);
+    for (int l = 0; l < 16; l++)
+      if (levels[y][x] == 16'(1 << l))
+        return l;
+    return -1;
+  endfunction
+
+  // MONITOR STATE
+  int returned [2] = '{0, 0};
+  int spent [2] = '{0, 0};
+  int granted = 0;
+  int received = 0;
+  int position = 0;
+  bit tracking = 1'b0;
+  bit in_reset = 1'b0;
+  int reset_age = 0;
+  bit comparing = 1'b0;
+  int compared = 0;
+  int raster_mode = 0;
+  bit pass_started = 1'b0;
+  bit busy_seen = 1'b0;
+  longint pass_start_cycle = 0;
+  int busy_length = 0;
+  int last_busy_length = 0;
+  int passes_closed = 0;
+  bit bist_running = 1'b0;
+  bit bist_fell = 1'b0;
+  bit bist_done_expected = 1'b0;
+  longint bist_start_cycle = 0;
+  int bist_length = 0;
+  int bists_done = 0;
+
+  int updates_sent = 0;
+  int open_pixels_compared = 0;
+  int passes_with_updates = 0;
+  int steps_inside = 0;
+
+  function automatic void compare_word(input int word, input logic [31:0] data);
+    int y;
+    int x;
+    int level;
+    y = word / ROW_WORDS;
+    for (int k = 0; k < PIXELS; k++) begin
+      x = (word % ROW_WORDS) * PIXELS + k;
+      level = int'(data[4*k +: 4]);
+      if (!$onehot(levels[y][x]))
+        open_pixels_compared++;
+      if (!levels[y][x][level])
+        fail($sformatf("pixel x %0d y %0d reads level %0d, expected one of %016b", x, y, level, levels[y][x]));
+      levels[y][x] = 16'(1 << level);
+    end
+    compared++;
+  endfunction
+
+  // MONITOR
+  // Every input is driven just after an edge, so the monitor sees at each edge what the partition samples there.
+  always @(posedge clk) begin
+    cycle++;
+    if (cycle > watchdog_cycles)
+      fail($sformatf("watchdog, the run did not end within %0d clk cycles", watchdog_cycles));
+
+    if (in_reset) begin
+      reset_age++;
+      if (reset_age >= RESET_REACH) begin
+        if (ras_valid || ras_sof || upd_credit != '0 || sweep_busy || bist_done)
+          fail($sformatf("outputs active in reset: ras_valid %b ras_sof %b upd_credit %b sweep_busy %b bist_done %b",
+                         ras_valid, ras_sof, upd_credit, sweep_busy, bist_done));
+      end
+    end else if (tracking) begin
+      // UPDATE CREDITS
+      for (int i = 0; i < 2; i++) begin
+        if (upd_credit[i])
+          returned[i]++;
+        if (returned[i] - spent[i] > UPDATE_CREDITS)
+          fail($sformatf("lane %0d returned %0d credits for %0d updates", i, returned[i], spent[i]));
+      end
+
+      // RASTER
+      if (ras_sof && !ras_valid)
+        fail("ras_sof without ras_valid");
+      if (ras_valid) begin
+        received++;
+        if (received > granted)
+          fail($sformatf("raster word %0d without a credit, %0d granted", received, granted));
+        if (ras_sof != (position == 0))
+          fail($sformatf("ras_sof %b on word %0d of the frame", ras_sof, position));
+        if (comparing)
+          compare_word(position, ras_data);
+        position = (position + 1) % FRAME_WORDS;
+      end
+
+      // SWEEP
+      if (sweep_start) begin
+        if (pass_started)
+          fail("sweep_start sent while a pass runs");
+        pass_started = 1'b1;
+        pass_start_cycle = cycle;
+        busy_length = 0;
+      end
+      if (sweep_busy) begin
+        if (!pass_started)
+          fail("sweep_busy without sweep_start");
+        busy_seen = 1'b1;
+        busy_length++;
+      end else if (busy_seen) begin
+        busy_seen = 1'b0;
+        pass_started = 1'b0;
+        last_busy_length = busy_length;
+        passes_closed++;
+      end
+      if (pass_started && !busy_seen && cycle - pass_start_cycle > BUSY_RISE_LIMIT)
+        fail($sformatf("sweep_busy did not rise within %0d cycles of sweep_start", BUSY_RISE_LIMIT));
+
+      // BIST
+      if (bist_start) begin
+        bist_running = 1'b1;
+        bist_fell = 1'b0;
+        bist_done_expected = 1'b0;
+        bist_start_cycle = cycle;
+      end
+      if (bist_running) begin
+        if (!bist_done)
+          bist_fell = 1'b1;
+        else if (bist_fell) begin
+          bist_running = 1'b0;
+          bist_done_expected = 1'b1;
+          bist_length = int'(cycle - bist_start_cycle);
+          bists_done++;
+        end else if (cycle - bist_start_cycle > 2)
+          fail("bist_done did not fall after bist_start");
+        if (ras_valid && cycle - bist_start_cycle > BIST_LAST_WORD)
+          fail($sformatf("raster word %0d cycles after bist_start", cycle - bist_start_cycle));
+      end else if (bist_done != bist_done_expected)
+        fail($sformatf("bist_done %b outside a BIST run", bist_done));
+      if (bist_done && !bist_running && bist_fail != '0)
+        fail($sformatf("bist_fail %b", bist_fail));
+    end
+  end
+
+  // RASTER CREDITS
+  // Mode 1 grants a credit whenever fewer than RASTER_CREDITS are outstanding, as the merge does with a free output.
+  // Mode 3 grants the credits that single_grants asks for, one a cycle.
+  int single_grants = 0;
+
+  always @(posedge clk) begin
+    if (!in_reset && tracking && raster_mode == 3 && single_grants > 0) begin
+      ras_credit <= 1'b1;
+      granted++;
+      single_grants--;
+    end else if (!in_reset && tracking && (raster_mode == 1 || raster_mode == 2) &&
+                 granted - received < RASTER_CREDITS && (raster_mode == 1 || $urandom_range(2) == 0)) begin
+      ras_credit <= 1'b1;
+      granted++;
+    end else begin
+      ras_credit <= 1'b0;
+    end
+  end
+
+  // DRIVING
+  // Pulses last one cycle, and fields that no valid qualifies get random values.
+  task automatic tick();
+    @(posedge clk);
+    upd0_valid <= 1'b0;
+    upd1_valid <= 1'b0;
+    upd0_x <= 7'($urandom);
+    upd0_y <= 7'($urandom);
+    upd0_level <= 4'($urandom);
+    upd0_rev <= 4'($urandom);
+    upd1_x <= 7'($urandom);
+    upd1_y <= 7'($urandom);
+    upd1_level <= 4'($urandom);
+    upd1_rev <= 4'($urandom);
+    sweep_start <= 1'b0;
+    sweep_clear <= 1'($urandom);
+    cfg_valid <= 1'b0;
+    cfg_addr <= 4'($urandom);
+    cfg_data <= 9'($urandom);
+    bist_start <= 1'b0;
+  endtask
+
+  task automatic ticks(input int count);
+    repeat (count) tick();
+  endtask
+
+  task automatic send_pair(input bit valid0, input int x0, input int y0, input int level0,
+                           input bit valid1, input int x1, input int y1, input int level1,
+                           input logic [3:0] rev);
+    int waited;
+    waited = 0;
+    forever begin
+      tick();
+      if ((!valid0 || returned[0] > spent[0]) && (!valid1 || returned[1] > spent[1]))
+        break;
+      waited++;
+      if (waited > CREDIT_WAIT_LIMIT)
+        fail("no update credit returned");
+    end
+    if (valid0) begin
+      upd0_valid <= 1'b1;
+      upd0_x <= 7'(x0);
+      upd0_y <= 7'(y0);
+      upd0_level <= 4'(level0);
+      upd0_rev <= rev;
+      spent[0]++;
+      updates_sent++;
+      shadow_update(x0, y0, level0, rev);
+    end
+    if (valid1) begin
+      upd1_valid <= 1'b1;
+      upd1_x <= 7'(x1);
+      upd1_y <= 7'(y1);
+      upd1_level <= 4'(level1);
+      upd1_rev <= rev;
+      spent[1]++;
+      updates_sent++;
+      shadow_update(x1, y1, level1, rev);
+    end
+  endtask
+
+  task automatic set_rev(input logic [3:0] rev);
+    tick();
+    cur_rev <= rev;
+    present_rev = rev;
+    tick();
+  endtask
+
+  task automatic write_factor(input int age, input int value);
+    if (pass_open)
+      fail("factor write planned during a pass");
+    tick();
+    cfg_valid <= 1'b1;
+    cfg_addr <= 4'(age);
+    cfg_data <= 9'(value);
+    factor[age] = value;
+  endtask
+
+  task automatic wait_credits();
+    int waited;
+    waited = 0;
+    while (returned[0] - spent[0] != UPDATE_CREDITS || returned[1] - spent[1] != UPDATE_CREDITS) begin
+      tick();
+      waited++;
+      if (waited > CREDIT_WAIT_LIMIT)
+        fail($sformatf("update credits did not return, lane 0 %0d of %0d, lane 1 %0d of %0d",
+                       returned[0], spent[0] + UPDATE_CREDITS, returned[1], spent[1] + UPDATE_CREDITS));
+    end
+  endtask
+
+  task automatic wait_quiet();
+    wait_credits();
+    ticks(DRAIN_CYCLES);
+  endtask
+
+  task automatic stop_raster();
+    int waited;
+    raster_mode = 0;
+    waited = 0;
+    while (received != granted) begin
+      tick();
+      waited++;
+      if (waited > CREDIT_WAIT_LIMIT)
+        fail($sformatf("readout holds %0d credits", granted - received));
+    end
+    ticks(2);
+  endtask
+
+  // RESET
+  task automatic reset_partition(input int length);
+    int waited;
+    tick();
+    rst_n <= 1'b0;
+    in_reset = 1'b1;
+    reset_age = 0;
+    raster_mode = 0;
+    comparing = 1'b0;
+    ticks(length);
+    rst_n <= 1'b1;
+    in_reset = 1'b0;
+    returned = '{0, 0};
+    spent = '{0, 0};
+    granted = 0;
+    received = 0;
+    position = 0;
+    pass_started = 1'b0;
+    busy_seen = 1'b0;
+    pass_open = 1'b0;
+    bist_running = 1'b0;
+    bist_done_expected = 1'b0;
+    for (int a = 0; a < AGES; a++)
+      factor[a] = FACTOR_ONE;
+    shadow_clear();
+    tracking = 1'b1;
+
+    // INITIALIZATION
+    waited = 0;
+    while (returned[0] == 0 && returned[1] == 0) begin
+      tick();
+      waited++;
+      if (waited > INIT_LIMIT)
+        fail("no update credit after reset");
+    end
+    if (waited < INIT_CYCLES)
+      fail($sformatf("first credit %0d cycles after reset, before the initialization pass could end", waited));
+    while (returned[0] != UPDATE_CREDITS || returned[1] != UPDATE_CREDITS) begin
+      tick();
+      waited++;
+      if (waited > INIT_LIMIT)
+        fail($sformatf("credits after reset: lane 0 %0d, lane 1 %0d", returned[0], returned[1]));
+    end
+    if (received != 0)
+      fail("raster word before any raster credit");
+  endtask
+
+  // PASSES
+  task automatic start_pass(input bit clear);
+    tick();
+    sweep_start <= 1'b1;
+    sweep_clear <= clear;
+  endtask
+
+  task automatic wait_pass(input int closed_before);
+    int waited;
+    waited = 0;
+    while (passes_closed == closed_before) begin
+      tick();
+      waited++;
+      if (waited > 20000)
+        fail("pass did not end");
+    end
+  endtask
+
+  task automatic run_idle_pass(input bit clear, input logic [3:0] rev);
+    int closed;
+    wait_quiet();
+    stop_raster();
+    set_rev(rev);
+    shadow_open_pass(clear, rev);
+    closed = passes_closed;
+    start_pass(clear);
+    wait_pass(closed);
+    ticks(PASS_TAIL_CYCLES);
+    shadow_close_pass();
+    if (last_busy_length != IDLE_PASS_CYCLES)
+      fail($sformatf("idle %s pass held sweep_busy %0d cycles", clear ? "clear-only" : "full", last_busy_length));
+  endtask
+
+  // FULL COMPARE
+  task automatic check_image(input string what);
+    int waited;
+    int mode;
+    mode = raster_mode;
+    wait_quiet();
+    if (pass_open || pass_started)
+      fail("compare planned during a pass");
+    compared = 0;
+    comparing = 1'b1;
+    raster_mode = 1;
+    waited = 0;
+    while (compared < FRAME_WORDS) begin
+      tick();
+      waited++;
+      if (waited > 4 * FRAME_WORDS)
+        fail($sformatf("readout gave %0d of %0d words for %s", compared, FRAME_WORDS, what));
+    end
+    comparing = 1'b0;
+    raster_mode = mode;
+    $display("checked %s at clk cycle %0d", what, cycle);
+  endtask
+
+  // BIST
+  task automatic run_bist(input int credits_during);
+    int waited;
+    int done_before;
+    done_before = bists_done;
+    tick();
+    bist_start <= 1'b1;
+    shadow_clear();
+    if (credits_during > 0) begin
+      ticks(100 + int'($urandom_range(2000)));
+      single_grants = credits_during;
+    end
+    waited = 0;
+    while (bists_done == done_before) begin
+      tick();
+      waited++;
+      if (waited > BIST_CYCLES + 1000)
+        fail("bist_done did not rise");
+    end
+    if (bist_length < BIST_CYCLES || bist_length > BIST_CYCLES + BIST_SLACK)
+      fail($sformatf("BIST took %0d cycles from bist_start to bist_done, expected %0d to %0d",
+                     bist_length, BIST_CYCLES, BIST_CYCLES + BIST_SLACK));
+    $display("BIST took %0d cycles", bist_length);
+  endtask
+
+  // DECAY RUN
+  // Each round fills every pixel with a level of 1 to 15 and a stamp, so every bank holds every pair of level and age.
+  // The factors of rounds 1 to 3 are chosen so that each bit of each age's factor, stuck at either value, changes the
+  // result of some level, and no two ages share a factor within a round.
+  int round_factor [FACTOR_ROUNDS][AGES];
+
+  function automatic logic [17:0] factor_reach(input int value);
+    logic [17:0] reach;
+    int flipped;
+    bit differs;
+    reach = '0;
+    for (int k = 0; k < 9; k++) begin
+      flipped = value ^ (1 << k);
+      differs = 1'b0;
+      for (int l = 1; l < 16; l++)
+        if (decay(l, value) != decay(l, flipped))
+          differs = 1'b1;
+      if (differs)
+        reach[2 * k + ((value >> k) & 1)] = 1'b1;
+    end
+    return reach;
+  endfunction
+
+  function automatic void choose_factors();
+    logic [17:0] needed [AGES];
+    bit used [512];
+    int best;
+    int best_count;
+    int value;
+    int count;
+    for (int a = 0; a < AGES; a++)
+      needed[a] = '1;
+    for (int r = 0; r < FACTOR_ROUNDS; r++) begin
+      for (int v = 0; v < 512; v++)
+        used[v] = 1'b0;
+      for (int a = 0; a < AGES; a++) begin
+        best = 0;
+        best_count = -1;
+        for (int i = 0; i < 512; i++) begin
+          value = (i + 37 * a + 101 * r) % 512;
+          count = $countones(factor_reach(value) & needed[a]);
+          if (!used[value] && count > best_count) begin
+            best = value;
+            best_count = count;
+          end
+        end
+        round_factor[r][a] = best;
+        used[best] = 1'b1;
+        needed[a] &= ~factor_reach(best);
+      end
+    end
+  endfunction
+
+  function automatic int fill_level(input int x, input int y, input int round);
+    return 1 + (y * SIDE + x + 3 * round) % 15;
+  endfunction
+
+  // Both pixels of a lane pair share the stamp, as the walker's pairs do.
+  function automatic logic [3:0] fill_stamp(input int x, input int y, input int round);
+    return 4'((y * (SIDE / 2) + x / 2) * 5 + y + round);
+  endfunction
+
+  task automatic fill(input int round);
+    for (int y = 0; y < SIDE; y++)
+      for (int x = 0; x < SIDE; x += 2)
+        send_pair(1'b1, x, y, fill_level(x, y, round), 1'b1, x + 1, y, fill_level(x + 1, y, round),
+                  fill_stamp(x, y, round));
+    tick();
+  endtask
+
+  // Lower, equal and higher echoes on pixels that already hold a level, in every word. One pair per word in each
+  // sweep of the quadrant, so every update reads its word from the SRAM instead of taking it from a word in flight.
+  task automatic hold_sweep(input logic [3:0] rev);
+    int level0;
+    int level1;
+    int x;
+    for (int pair = 0; pair < PIXELS / 2; pair++)
+      for (int y = 0; y < SIDE; y++)
+        for (int word = 0; word < ROW_WORDS; word++) begin
+          x = word * PIXELS + 2 * pair;
+          level0 = single_level(x, y);
+          level1 = single_level(x + 1, y);
+          if (level0 < 0 || level1 < 0)
+            fail("hold sweep planned on an open pixel");
+          level0 = level0 + int'($urandom_range(2)) - 1;
+          level1 = level1 + int'($urandom_range(2)) - 1;
+          level0 = level0 < 0 ? 0 : level0 > 15 ? 15 : level0;
+          level1 = level1 < 0 ? 0 : level1 > 15 ? 15 : level1;
+          send_pair(1'b1, x, y, level0, 1'b1, x + 1, y, level1, rev);
+        end
+    tick();
+  endtask
+
+  task automatic run_decay();
+    logic [3:0] rev;
+    choose_factors();
+    for (int round = 0; round <= FACTOR_ROUNDS; round++) begin
+      reset_partition(RESET_CYCLES);
+      raster_mode = 2;
+      if (round == 0)
+        check_image("zero image after reset");
+
+      // Round 0 keeps the reset factors of 1.0. Ages 0 and 15 get values that no pass may use.
+      if (round > 0)
+        for (int a = 0; a < AGES; a++)
+          write_factor(a, a == 0 || a == 15 ? int'($urandom_range(511)) : round_factor[round - 1][a]);
+
+      fill(round);
+      if (round == 0)
+        check_image("fill");
+      rev = 4'(3 + 5 * round);
+      run_idle_pass(1'b0, rev);
+      raster_mode = 2;
+      check_image($sformatf("full pass of round %0d", round));
+      run_idle_pass(1'b1, rev + 1);
+      raster_mode = 2;
+      check_image($sformatf("clear-only pass of round %0d", round));
+      if (round == 0) begin
+        set_rev(rev + 1);
+        hold_sweep(rev + 1);
+        check_image("lower, equal and higher echoes");
+      end
+    end
+  endtask
+
+  // TRAFFIC
+  int column_row = 0;
+  int column_word = 0;
+  int row_pixel = 0;
+  int row_row = 0;
+
+  function automatic int random_echo(input int x, input int y);
+    int level;
+    int choice;
+    choice = int'($urandom_range(7));
+    if (choice < 2)
+      return 0;
+    level = single_level(x, y);
+    if (choice < 5 && level >= 0) begin
+      level = level + int'($urandom_range(2)) - 1;
+      return level < 0 ? 0 : level > 15 ? 15 : level;
+    end
+    return int'($urandom_range(15));
+  endfunction
+
+  // Patterns: random pixels, one word, one pixel, a column run, one bank from both lanes and a row run.
+  task automatic send_random_pair(input int pattern);
+    int x0;
+    int y0;
+    int x1;
+    int y1;
+    bit valid0;
+    bit valid1;
+    int bank;
+    valid0 = 1'b1;
+    valid1 = 1'b1;
+    x0 = int'($urandom_range(SIDE - 1));
+    y0 = int'($urandom_range(SIDE - 1));
+    x1 = int'($urandom_range(SIDE - 1));
+    y1 = int'($urandom_range(SIDE - 1));
+    case (pattern)
+      0: begin
+        valid0 = 1'($urandom);
+        valid1 = !valid0 || 1'($urandom);
+      end
+      1: begin
+        y1 = y0;
+        x1 = (x0 & ~7) | int'($urandom_range(7));
+      end
+      2: begin
+        x1 = x0;
+        y1 = y0;
+      end
+      3: begin
+        x0 = column_word * PIXELS + int'($urandom_range(7));
+        x1 = column_word * PIXELS + int'($urandom_range(7));
+        y0 = column_row;
+        y1 = (column_row + 1) % SIDE;
+        column_row = (column_row + 2) % SIDE;
+        if (column_row == 0)
+          column_word = (column_word + 1) % ROW_WORDS;
+      end
+      4: begin
+        bank = int'($urandom_range(BANKS - 1));
+        y0 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + bank;
+        y1 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + bank;
+        x0 = int'($urandom_range(PIXELS - 1));
+        x1 = int'($urandom_range(PIXELS - 1));
+      end
+      default: begin
+        x0 = row_pixel;
+        x1 = row_pixel + 1;
+        y0 = row_row;
+        y1 = row_row;
+        row_pixel = (row_pixel + 2) % SIDE;
+        if (row_pixel == 0)
+          row_row = (row_row + 1) % SIDE;
+      end
+    endcase
+    send_pair(valid0, x0, y0, random_echo(x0, y0), valid1, x1, y1, random_echo(x1, y1), present_rev);
+  endtask
+
+  task automatic burst(input int pairs);
+    int pattern;
+    pattern = int'($urandom_range(5));
+    for (int i = 0; i < pairs; i++) begin
+      if ($urandom_range(63) == 0)
+        pattern = int'($urandom_range(5));
+      if ($urandom_range(7) == 0)
+        tick();
+      else
+        send_random_pair(pattern);
+    end
+    tick();
+  endtask
+
+  // A step of cur_rev waits until a pass that started after the previous step has ended, as the top's rule has it.
+  bit step_cleared = 1'b1;
+
+  task automatic busy_pass(input bit clear, input bit step_inside);
+    int closed;
+    int lead;
+    bit stepped;
+    bit after_step;
+    wait_quiet();
+    after_step = !step_cleared;
+    shadow_open_pass(clear, present_rev);
+    lead = int'($urandom_range(40));
+    for (int i = 0; i < lead; i++)
+      send_random_pair(int'($urandom_range(5)));
+    closed = passes_closed;
+    start_pass(clear);
+    stepped = 1'b0;
+    passes_with_updates++;
+    while (passes_closed == closed) begin
+      if (step_inside && !stepped && step_cleared && busy_seen && $urandom_range(99) == 0) begin
+        tick();
+        cur_rev <= present_rev + 1;
+        present_rev = present_rev + 1;
+        step_cleared = 1'b0;
+        stepped = 1'b1;
+        steps_inside++;
+      end else if ($urandom_range(3) == 0)
+        send_random_pair(int'($urandom_range(5)));
+      else
+        tick();
+    end
+    ticks(PASS_TAIL_CYCLES);
+    shadow_close_pass();
+    if (after_step)
+      step_cleared = 1'b1;
+  endtask
+
+  task automatic run_traffic();
+    int factor_writes;
+    reset_partition(RESET_CYCLES);
+    raster_mode = 2;
+    set_rev(4'($urandom));
+    burst(1500);
+    for (int i = 0; i < 18; i++) begin
+      raster_mode = 1 + int'($urandom_range(1));
+      case ($urandom_range(4))
+        0: burst(200 + int'($urandom_range(600)));
+        1: busy_pass(1'b0, 1'b1);
+        2: busy_pass(1'($urandom), 1'b0);
+        3: begin
+          if (step_cleared) begin
+            set_rev(present_rev + 1);
+            step_cleared = 1'b0;
+            busy_pass(1'b1, 1'b0);
+          end else
+            busy_pass(1'b0, 1'b0);
+        end
+        default: begin
+          factor_writes = 1 + int'($urandom_range(15));
+          for (int k = 0; k < factor_writes; k++)
+            write_factor(int'($urandom_range(AGES - 1)), int'($urandom_range(511)));
+          burst(100);
+        end
+      endcase
+      if (i % 4 == 3)
+        check_image($sformatf("traffic step %0d", i));
+    end
+    check_image("traffic end");
+  endtask
+
+  function automatic int word_bank(input int word);
+    return ((word % ROW_WORDS) + (word / ROW_WORDS)) % BANKS;
+  endfunction
+
+  // Stop the readout with no credit in front of a word of the given bank.
+  task automatic park_readout(input int bank);
+    int waited;
+    stop_raster();
+    raster_mode = 3;
+    waited = 0;
+    while (word_bank(position) != bank) begin
+      if (single_grants == 0 && received == granted)
+        single_grants = 1;
+      tick();
+      waited++;
+      if (waited > CREDIT_WAIT_LIMIT)
+        fail("readout did not move to the planned bank");
+    end
+    while (received != granted || single_grants != 0)
+      tick();
+  endtask
+
+  // Credits that arrive during BIST are kept, and the parked word is read only after the re-initialization.
+  task automatic bist_with_parked_readout(input int bank);
+    wait_quiet();
+    park_readout(bank);
+    run_bist(4);
+    raster_mode = 2;
+  endtask
+
+  // BIST RUN
+  task automatic run_bist_cases();
+    int closed;
+    reset_partition(RESET_CYCLES);
+    raster_mode = 2;
+    burst(600);
+
+    // Updates until the partition is idle, with a frame half read
+    wait_quiet();
+    run_bist(0);
+    burst(300);
+    check_image("updates after BIST");
+
+    // A second run while the readout holds credits
+    burst(200);
+    raster_mode = 2;
+    wait_quiet();
+    ticks(int'($urandom_range(40)));
+    run_bist(0);
+    check_image("image after the second BIST");
+
+    // Credits granted during BIST to a readout parked in each bank
+    for (int bank = 0; bank < BANKS; bank++) begin
+      burst(100);
+      bist_with_parked_readout(bank);
+    end
+    check_image("image after BIST with a parked readout");
+
+    // BIST during a pass, which pauses and ends after the re-initialization
+    burst(200);
+    wait_quiet();
+    shadow_open_pass(1'b0, present_rev);
+    closed = passes_closed;
+    start_pass(1'b0);
+    ticks(20 + int'($urandom_range(300)));
+    run_bist(0);
+    if (passes_closed != closed)
+      fail("pass ended during BIST");
+    wait_pass(closed);
+    ticks(PASS_TAIL_CYCLES);
+    shadow_close_pass();
+    check_image("image after a pass paused by BIST");
+
+    // Reset during BIST
+    burst(200);
+    wait_quiet();
+    tick();
+    bist_start <= 1'b1;
+    ticks(100 + int'($urandom_range(2000)));
+    reset_partition(RESET_CYCLES);
+    raster_mode = 2;
+    check_image("zero image after reset during BIST");
+
+    // Reset during updates, readout and a pass
+    burst(300);
+    wait_quiet();
+    shadow_open_pass(1'b0, present_rev);
+    start_pass(1'b0);
+    burst(int'($urandom_range(400)));
+    reset_partition(RESET_CYCLES);
+    raster_mode = 2;
+    burst(200);
+    check_image("image after reset during a pass");
+    run_idle_pass(1'b0, present_rev + 2);
+    check_image("pass after reset");
+  endtask
+
+  // RUN SELECTION
+  initial begin
+    string test;
+    int seed;
+    if ($value$plusargs("test=%s", test) == 0)
+      test = "decay";
+    if ($value$plusargs("seed=%d", seed) != 0)
+      void'($urandom(seed));
+    run_name = test;
+    $display("run %s, clk %0.3f ns", test, period_ns);
+    for (int a = 0; a < AGES; a++)
+      factor[a] = FACTOR_ONE;
+    shadow_clear();
+    ticks(4);
+
+    case (test)
+      "decay":   run_decay();
+      "traffic": run_traffic();
+      "bist":    run_bist_cases();
+      default:   fail($sformatf("unknown run %s", test));
+    endcase
+
+    $display("%0d updates, %0d passes with updates, %0d steps of cur_rev inside a pass, %0d open pixels compared",
+             updates_sent, passes_with_updates, steps_inside, open_pixels_compared);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
