@@ -67,7 +67,10 @@ Before and after
      - 7,194
      - 7,562
 
-Both placements use ideal clocks, placement parasitics, 5% OCV, 10% on the bank SRAM's typical-only view and 30 ps of
+The CI run of commit 319dd8a, on the RTL after the part-select rewrite of the bank's merge stage (see the mutant
+record), placed at -2.2 ps of setup slack (TNS -2.2 ps), 48.5% utilization and 45,922 synthesized cells.
+
+All placements use ideal clocks, placement parasitics, 5% OCV, 10% on the bank SRAM's typical-only view and 30 ps of
 setup uncertainty. At 8d07356 the worst setup paths ran from a bank's D stage into its factor registers (18 logic
 levels). At 47ba172 they run from the update input's address registers through the bank queue room to the lane
 buffers' credit counts (22 to 26 levels), the loop from a bank's grant back to the lane pop. The hold misses are the

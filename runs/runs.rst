@@ -63,6 +63,17 @@ standard-cell areas without the macros. The records beside this table give the c
      - not routed
      - 6,609 (48.3%)
      - 02
+   * - CI run of the landing
+     - psc_quadrant
+     - 319dd8a
+     - placement
+     - -2.2
+     - -2.2
+     - -10.6
+     - not routed
+     - not routed
+     - 6,626 (48.5%)
+     - 02
    * - first top placement
      - ravine_psc
      - bdc6354

@@ -18,14 +18,14 @@ levels. Clock trees, routing, GDS and the full sign-off run are the next work. E
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock | 889 ps at SS 0.63 V 100 C | placed, ideal clocks: partition WNS -23.1 ps (TNS -170 ps), top's own paths +25.7 ps | partition placement, top placement |
+| clock | 889 ps at SS 0.63 V 100 C | placed, ideal clocks: partition WNS -2.2 ps (TNS -2.2 ps), top's own paths +25.7 ps | partition placement, top placement |
 | static IR drop per rail, 1.25 x virus power | 3% (partition share 0.5%, top 1.6% at virus power) | partition placed, vectorless estimate: 0.47% VDD, 0.61% VSS at 1x | early drop of the partition |
 | SLVT share | at most 28% of cells | placed: partition 0.1%, top 7.5%; no final layout yet | partition placement, top placement |
-| partition utilization | 52% | 48.3% placed, core sized for 52% after the clock tree and hold repair | partition placement |
+| partition utilization | 52% | 48.5% placed, core sized for 52% after the clock tree and hold repair | partition placement |
 | channel width | at most 12 um | 10 um by construction of the top floorplan | top placement |
 | update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | update rate |
 | idle sweep pass (bench) | at most 512 cycles | 512 | bench `+test=workload` |
-| cells | partition 22,000, top 14,000 (estimates) | partition 45,909, top 20,952 at synthesis (flow counts with buffers) | first synthesis, top cell count, top placement |
+| cells | partition 22,000, top 14,000 (estimates) | partition 45,922, top 20,952 at synthesis (flow counts with buffers) | first synthesis, top cell count, top placement |
 
 ## Closed and open
 
