@@ -35,7 +35,12 @@ if {$mode eq "implementation"} {
 
 # PORT ELECTRICAL
 set_load 4 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+
+# The timing models for the top are written without port drivers, because the model would count the driver's delay
+# into every arc of the clock port.
+if {![info exists ::env(QUADRANT_TIMING_MODEL)]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -92,5 +97,11 @@ set_output_delay {*}$outside -min 0 [get_ports {bist_done bist_fail*}]
 set test_inputs [get_ports {scan_en test_mode scan_in*}]
 set_input_delay {*}$outside -max $input_max $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
+if {$mode eq "implementation"} {
+    # The flow leaves scan_en free only so that shift paths get hold repair. Its setup at the functional period is
+    # no real path, since shift runs at 10 ns, so it takes no outside share here and the clock gates' SE pins,
+    # clocked early at the root of their branches, do not draw repair.
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 set_output_delay {*}$outside -max $output_max [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

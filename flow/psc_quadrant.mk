@@ -58,12 +58,15 @@ quadrant-check:
 	$(quadrant_checks)
 
 # VIEWS FOR THE TOP
-# The abstract and one timing model for each corner are written from the placed
-# database, each corner in a session of its own.
+# The abstract and one timing model for each corner are written from the routed
+# database with its extracted parasitics, each corner in a session of its own. CI, which
+# stops at placement, writes them from the placed database (QUADRANT_VIEW_SOURCE=3_place).
+QUADRANT_VIEW_SOURCE ?= 6_final
 quadrant-views:
 	for corner in slow typ fast; do \
-	    QUADRANT_VARS=$(QUADRANT_VARS) QUADRANT_ODB=$(QUADRANT_RESULTS)/3_place.odb VIEW_CORNER=$$corner \
-	    QUADRANT_VIEWS=$(QUADRANT_WORK)/views \
+	    QUADRANT_VARS=$(QUADRANT_VARS) QUADRANT_ODB=$(QUADRANT_RESULTS)/$(QUADRANT_VIEW_SOURCE).odb \
+	    QUADRANT_SPEF=$(if $(filter 6_final,$(QUADRANT_VIEW_SOURCE)),$(QUADRANT_RESULTS)/6_final.spef) \
+	    VIEW_CORNER=$$corner QUADRANT_TIMING_MODEL=1 QUADRANT_VIEWS=$(QUADRANT_WORK)/views \
 	    openroad -no_init -exit $(QUADRANT_ROOT)/flow/psc_quadrant/write_views.tcl || exit 1; \
 	done
 

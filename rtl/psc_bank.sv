@@ -169,7 +169,11 @@ module psc_bank
   logic gate_enable;
 
   assign idle = !(|{read_control, access_control, data_control, factor_control, merge_control, write_writes, write_readout});
-  assign gate_enable = test_enable | update_request | readout_request | sweep_request | !idle;
+
+  // The read stage runs on the free clock, so the gate opens one cycle after an issue and its enable comes from
+  // this bank's own stage registers. An enable built from the request logic arrived too late at a gate that
+  // sits at the root of the bank's clock branch.
+  assign gate_enable = test_enable | !idle;
 
   psc_clock_gate u_clock_gate (
     .clk         (clk),
@@ -180,9 +184,16 @@ module psc_bank
   );
 
   // PIPELINE CONTROL
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_control <= '0;
+    end else begin
+      read_control <= issue_control;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_n) begin
       access_control <= '0;
       data_control <= '0;
       factor_control <= '0;
@@ -190,7 +201,6 @@ module psc_bank
       write_writes <= 1'b0;
       write_readout <= 1'b0;
     end else begin
-      read_control <= issue_control;
       access_control <= advance(read_control, cancel[0]);
       data_control <= advance(access_control, cancel[1]);
       factor_control <= advance(data_control, cancel[2]);
@@ -200,8 +210,11 @@ module psc_bank
     end
   end
 
-  always_ff @(posedge gated_clk) begin
+  always_ff @(posedge clk) begin
     read_payload <= issue_payload;
+  end
+
+  always_ff @(posedge gated_clk) begin
     access_payload <= read_payload;
     data_payload <= access_payload;
     factor_payload <= data_payload;

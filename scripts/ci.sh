@@ -59,7 +59,7 @@ background mutants-top make mutants-top
 # The partition's placement step fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
 # or an unconnected supply, and ends with the floorplan and scan check.
 step quadrant-place make quadrant-place
-step quadrant-views make quadrant-views
+step quadrant-views make quadrant-views QUADRANT_VIEW_SOURCE=3_place
 step top-synth make top-synth
 
 # CONSTRAINTS BEFORE ROUTING

@@ -58,6 +58,8 @@ export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(project)/flow/psc_quadrant/place_repair.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(project)/flow/psc_quadrant/clock_wires.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(project)/flow/psc_quadrant/cts.tcl
 export QUADRANT_SDC = $(SDC_FILE)

@@ -14,11 +14,18 @@ foreach lib [dict get $libraries $corner] {
 }
 read_db $::env(QUADRANT_ODB)
 source $::env(SET_RC_TCL)
-read_sdc $::env(SDC_FILE)
 
-# The model would count the port driver into every arc, so the inputs are driven ideally.
-set_drive 0 [all_inputs]
-estimate_parasitics -placement
+# The routed tree sets the port budgets' reference, and the constraints leave the port
+# drivers out for the model (QUADRANT_TIMING_MODEL). A placed database has no tree.
+if {$::env(QUADRANT_SPEF) ne ""} {
+    read_spef $::env(QUADRANT_SPEF)
+    set ::clock_tree_built 1
+    read_sdc $::env(SDC_FILE)
+    set_propagated_clock [all_clocks]
+} else {
+    read_sdc $::env(SDC_FILE)
+    estimate_parasitics -placement
+}
 
 write_timing_model -library_name psc_quadrant_$corner -cell_name psc_quadrant $views/psc_quadrant_$corner.lib
 if {$corner eq "slow"} {
