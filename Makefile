@@ -57,6 +57,13 @@ early: early-quadrant early-top
 include flow/psc_quadrant.mk
 include flow/ravine_psc.mk
 include model/model.mk
+include scripts/checks.mk
+include scripts/scan.mk
+
+# SIGN-OFF
+# Both levels from synthesis to GDS, the signoff command at each level, and the project's own checks.
+signoff:
+	scripts/signoff.sh
 
 # CONTINUOUS INTEGRATION
 test:
