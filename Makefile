@@ -36,6 +36,12 @@ mutants-quadrant: views
 mutants-top: views
 	signoff run signoff/ravine_psc.toml -j 4 --only mutants --out build/signoff-mutants/ravine_psc
 
+coverage-quadrant: views
+	signoff run signoff/psc_quadrant.toml --only coverage --out build/signoff-coverage/psc_quadrant
+
+coverage-top: views
+	signoff run signoff/ravine_psc.toml --only coverage --out build/signoff-coverage/ravine_psc
+
 model-test:
 	$(MAKE) -C model test
 

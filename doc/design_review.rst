@@ -121,15 +121,13 @@ check or flow run that covers it.
      - medium
      - A header that would step ``cur_rev`` waits at the intake FIFO head until a pass that started after the previous
        step has closed in all four quadrants.
-     - not yet in the bench; a smoke run outside the repository showed 128 of 128 age-14 pixels cleared with the hold
-       and none without it
+     - bench ``+test=revolution`` (case rev_595)
    * - DR16
      - A pass samples ``cur_rev`` at its start. A step during the pass let echoes of the new revolution land ahead of
        it, where they read as age 15 and were cleared, which broke max-hold.
      - high
      - A pass leaves alone every pixel whose stamp lies after its own ``cur_rev``, up to the present one.
-     - not yet in the bench, which has no step of ``cur_rev`` during a full pass; a partition smoke run outside the
-       repository broke max-hold before the fix and passed after it
+     - bench ``+test=revolution`` (cases rev_keep and rev_595), partition bench ``+test=traffic``
    * - DR17
      - A readout read cost a bank's sweep two slots, and a readout between two sweeps could hold a bank in a
        three-cycle pattern, so loaded passes reached 634 cycles and three of the virus load's intervals overran.

@@ -72,7 +72,8 @@ class Case:
         self.engine.thresholds = list(self.thresholds)
         self.engine.factors = list(self.factors)
 
-    def spoke(self, azimuth, count, amplitudes):
+    # A step made at once lets the bench go on to the next step without waiting for this walk or pass to end.
+    def spoke(self, azimuth, count, amplitudes, at_once=False):
         engine = self.engine
         advanced = engine.accept_count(count)
         updates = engine.spoke_updates(azimuth, amplitudes)
@@ -84,7 +85,7 @@ class Case:
         if advanced:
             engine.run_pending_pass()
         self.spoke_stream.extend(model.spoke_words(azimuth, count, amplitudes))
-        self.steps.append(STEP_SPOKE << 32)
+        self.steps.append(STEP_SPOKE << 32 | int(at_once))
         self.octant_spokes.add(model.octant_spoke(azimuth))
         return updates
 
@@ -102,10 +103,10 @@ class Case:
         if results[0] != results[1]:
             raise ValueError("%s: spoke result depends on the order of walk and clear-only pass" % self.name)
 
-    def full_pass(self):
+    def full_pass(self, at_once=False):
         self.engine.interval_elapsed()
         self.engine.run_pending_pass()
-        self.steps.append(STEP_PASS << 32)
+        self.steps.append(STEP_PASS << 32 | int(at_once))
 
     def reset(self):
         self.engine.reset()
@@ -161,15 +162,16 @@ def random_amplitudes(generator, thresholds, zero_share):
     return amplitudes
 
 
-def lone_pixel(table, azimuth):
-    first, count = model.unpack_index(table[model.octant_spoke(azimuth)])
-    entries = [model.unpack_entry(table[first + offset]) for offset in range(count)]
+# Pixels of the spoke whose range cell no other pixel of the spoke shares, spread along the spoke.
+def lone_cells(table, azimuth, count):
+    first, count_entries = model.unpack_index(table[model.octant_spoke(azimuth)])
+    entries = [model.unpack_entry(table[first + offset]) for offset in range(count_entries)]
     cells = [entry.cell for entry in entries]
-    candidates = [entry for entry in entries if cells.count(entry.cell) == 1 and entry.u != entry.v]
-    if not candidates:
-        raise ValueError("azimuth %d has no pixel with a range cell of its own" % azimuth)
-    entry = candidates[len(candidates) // 2]
-    return entry.cell, model.mirror(model.octant_of(azimuth), entry.u, entry.v)
+    candidates = [entry.cell for entry in entries if cells.count(entry.cell) == 1 and entry.u != entry.v]
+    if len(candidates) < count:
+        raise ValueError("azimuth %d has %d pixels with a range cell of their own" % (azimuth, len(candidates)))
+    spacing = len(candidates) // count
+    return [candidates[spacing * k + spacing // 2] for k in range(count)]
 
 
 # SYNTHETIC SEGMENTS
@@ -309,21 +311,30 @@ def virus_case(table):
     return case
 
 
+# Four lone pixels of one spoke are hit in four successive revolutions, and zero echoes pass the older ones. An image
+# then shows four successive ages at once, so an image every fourth revolution sees every age and the bench needs
+# fewer whole trips of the raster output round the frame.
+STAGGER = 4
+STAGGERED_REVOLUTIONS = model.CLEAR_AGE + STAGGER
+
+
+def staggered_amplitudes(cells, revolution, amplitude):
+    if revolution < len(cells):
+        return single_cell_amplitudes(cells[revolution], amplitude)
+    return constant_amplitudes(0)
+
+
 def decay_case(table):
     case = Case("decay", table, factors=DECAY_FACTORS)
     azimuth = 2800
-    cell, _ = lone_pixel(table, azimuth)
-    case.spoke(azimuth, 1000, single_cell_amplitudes(cell, 255))
-    case.revolution()
-    case.full_pass()
-    case.image()
-    for revolution in range(1, 17):
-        case.spoke(azimuth, 1000 + revolution, constant_amplitudes(0))
+    cells = lone_cells(table, azimuth, STAGGER)
+    for revolution in range(STAGGERED_REVOLUTIONS):
+        case.spoke(azimuth, 1000 + revolution, staggered_amplitudes(cells, revolution, 255))
         case.revolution()
         if revolution == model.CLEAR_AGE:
             case.image()
         case.full_pass()
-        if revolution < model.CLEAR_AGE or revolution == 16:
+        if revolution % STAGGER == STAGGER - 1 or revolution == STAGGERED_REVOLUTIONS - 1:
             case.image()
     return case
 
@@ -331,18 +342,14 @@ def decay_case(table):
 def clear_case(table):
     case = Case("clear", table, factors=HALF_FACTORS)
     azimuth = 1300
-    cell, _ = lone_pixel(table, azimuth)
-    case.spoke(azimuth, 300, single_cell_amplitudes(cell, 128))
-    case.revolution()
-    case.full_pass()
-    case.image()
-    for age in range(1, 17):
-        case.spoke(azimuth, 300 + age, constant_amplitudes(0))
+    cells = lone_cells(table, azimuth, STAGGER)
+    for revolution in range(STAGGERED_REVOLUTIONS):
+        case.spoke(azimuth, 300 + revolution, staggered_amplitudes(cells, revolution, 128))
         case.revolution()
-        if age in (1, 2, 3, 15):
+        if revolution in (STAGGER - 1, model.CLEAR_AGE):
             case.image()
         case.full_pass()
-        if age in (1, 2, 3, 4, 5, 14, 16):
+        if revolution in (STAGGER - 1, 2 * STAGGER - 1, model.CLEAR_AGE - 1, STAGGERED_REVOLUTIONS - 1):
             case.image()
     return case
 
@@ -389,6 +396,52 @@ def revolution_cases(table):
     ]
 
 
+# Table spoke t walks the pixels with u = 0 along a centre line in every octant. These azimuths turn it onto the
+# horizontal line, where it lies in local row 127 of a north quadrant or local row 0 of a south one.
+def horizontal_azimuths(spoke):
+    return [1023 - spoke, 1024 + spoke, 3071 - spoke, 3072 + spoke]
+
+
+# Counts 5, 9, 5 on back-to-back spokes while a full pass runs. The pixels hit in the first revolution are at age 14
+# when the pass starts, and the step to count 9 makes them age 15, so the clear-only pass of that step must clear them
+# before the step to count 5 makes them look current again. The ramp of 14 steps goes on at once, so every header
+# after the first waits for the clearing pass of the step before it.
+def hold_case(table):
+    case = Case("rev_595", table)
+    hits = horizontal_azimuths(2) + horizontal_azimuths(3)
+    for azimuth in hits:
+        case.spoke(azimuth, 65527, constant_amplitudes(192), at_once=azimuth != hits[-1])
+    ramp = list(range(65528, 65536)) + list(range(0, 6))
+    for count in ramp:
+        case.spoke(hits[0], count, constant_amplitudes(0), at_once=count != ramp[-1])
+    case.revolution()
+    case.image()
+    case.full_pass(at_once=True)
+    case.spoke(horizontal_azimuths(4)[0], 9, constant_amplitudes(144), at_once=True)
+    case.spoke(horizontal_azimuths(4)[3], 5, constant_amplitudes(80))
+    case.revolution()
+    case.image()
+    return case
+
+
+# A step of cur_rev during a full pass. The echoes of the new revolution land ahead of the pass in every quadrant,
+# in the far south rows of the south quadrants and in local row 127 of the north ones, and must keep their level, while
+# the same pass halves the pixels of the revolution before.
+def keep_case(table):
+    case = Case("rev_keep", table, factors=REVOLUTION_FACTORS)
+    old = [1021, 1020, 3074, 3075, 2044, 2051]
+    for azimuth in old:
+        case.spoke(azimuth, 20, constant_amplitudes(192), at_once=azimuth != old[-1])
+    case.spoke(old[0], 21, constant_amplitudes(0))
+    case.full_pass(at_once=True)
+    new = [2045, 2050, 1019, 3076]
+    for azimuth in new:
+        case.spoke(azimuth, 22, constant_amplitudes(160), at_once=azimuth != new[-1])
+    case.revolution()
+    case.image()
+    return case
+
+
 # MAIN
 
 def main():
@@ -422,7 +475,7 @@ def main():
     cases = [image_case(table, generator), merge_case(synthetic["merge_table"][0], generator),
              workload_case(synthetic["seg_rotate"][0], generator), virus_case(table), decay_case(table),
              clear_case(table)]
-    cases += revolution_cases(table)
+    cases += revolution_cases(table) + [hold_case(table), keep_case(table)]
 
     real_spokes = set()
     for case in cases:

@@ -1,3 +1,4 @@
+import copy
 import math
 import os
 import unittest
@@ -334,6 +335,30 @@ class CaseGeneratorTest(unittest.TestCase):
             case.spoke(900, count, make_cases.constant_amplitudes(0))
         with self.assertRaises(ValueError):
             case.spoke(100, 16, make_cases.constant_amplitudes(80))
+
+    # Two steps that share one clearing pass leave the pixels of the first revolution in place at age 0, so the
+    # rev_595 case expects none of them in its last image.
+    def test_steps_sharing_a_clear(self):
+        engine = model.Engine()
+        engine.accept_count(65527)
+        engine.update(200, 127, 12, engine.cur_rev)
+        for count in list(range(65528, 65536)) + list(range(6)):
+            engine.accept_count(count)
+            engine.run_pending_pass()
+        engine.interval_elapsed()
+        engine.run_pending_pass()
+        shared = copy.deepcopy(engine)
+        for count in (9, 5):
+            shared.accept_count(count)
+        shared.run_pending_pass()
+        self.assertEqual(shared.pixel_level(200, 127), 12)
+        for count in (9, 5):
+            engine.accept_count(count)
+            engine.run_pending_pass()
+        self.assertEqual(engine.pixel_level(200, 127), 0)
+        case = make_cases.hold_case(model.real_table())
+        last = [check & 15 for check in case.checks if check >> 24 == case.checkpoints - 1]
+        self.assertEqual(sorted(set(last)), [5, 9])
 
 
 def read_hex(name):

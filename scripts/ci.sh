@@ -28,7 +28,8 @@ step() {
     record "$name" $? $((SECONDS - start))
 }
 
-# The mutant checks take about ten minutes each on four threads, so they run beside the flow steps.
+# The mutant checks take about ten minutes each on four threads and the coverage checks about two, so they run
+# beside the flow steps.
 background() {
     local name=$1
     shift
@@ -54,6 +55,8 @@ step bench-top make bench-top
 rm -f build/ci/*.status
 background mutants-quadrant make mutants-quadrant
 background mutants-top make mutants-top
+background coverage-quadrant make coverage-quadrant
+background coverage-top make coverage-top
 
 # FLOW THROUGH PLACEMENT
 # The partition's placement step fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
@@ -69,6 +72,8 @@ step early-top make early-top
 wait
 collect mutants-quadrant
 collect mutants-top
+collect coverage-quadrant
+collect coverage-top
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -188,6 +188,24 @@
     spoke_last = 1'b0;
   endtask
 
+  // Sends the header and the first data beats of spoke_words, with tlast on the last of them if asked.
+  task automatic send_cut_spoke(input int data_beats, input bit last);
+    for (int beat = 0; beat <= data_beats; beat++) begin
+      @(negedge clk);
+      spoke_valid = 1'b1;
+      spoke_data = spoke_words[beat];
+      spoke_user = beat == 0;
+      spoke_last = last && beat == data_beats;
+      do
+        @(posedge clk);
+      while (spoke_ready !== 1'b1);
+    end
+    @(negedge clk);
+    spoke_valid = 1'b0;
+    spoke_user = 1'b0;
+    spoke_last = 1'b0;
+  endtask
+
   task automatic send_spoke_words(output bit dropped);
     dropped = 1'b0;
     for (int beat = 0; beat < SPOKE_WORDS; beat++) begin

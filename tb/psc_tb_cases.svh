@@ -158,13 +158,14 @@
     end
   endtask
 
-  task automatic run_pass();
+  task automatic run_pass(input bit at_once);
     while (cycle < interval_start + MIN_SWEEP_INTERVAL + 50)
       @(posedge clk);
     apb_write_check(SWEEP_INTERVAL, MIN_SWEEP_INTERVAL);
     interval_start = cycle;
     apb_write_check(SWEEP_INTERVAL, HOLD_INTERVAL);
-    wait_cycles(PASS_CYCLES);
+    if (!at_once)
+      wait_cycles(PASS_CYCLES);
   endtask
 
   // REVOLUTION COUNT
@@ -195,6 +196,8 @@
   endtask
 
   // CASE PLAYER
+  // A SPOKE or PASS step with bit 0 of its argument set goes on to the next step at once, so that the next spoke
+  // arrives while this walk or pass still runs.
   task automatic run_case(input string name, input bit whole_last);
     int kind;
     logic [31:0] argument;
@@ -230,13 +233,13 @@
           send_spoke_words(dropped);
           if (dropped)
             fail({what, ": spoke dropped"});
-          if (passes_controlled) begin
+          if (passes_controlled && !argument[0]) begin
             wait_idle(what);
             wait_cycles(advances ? 800 : 200);
           end
         end
         STEP_PASS:
-          run_pass();
+          run_pass(argument[0]);
         STEP_RESET: begin
           start_case(what);
         end

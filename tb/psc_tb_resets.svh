@@ -237,6 +237,8 @@
     core_reset_sweep(transfer_clk + 12);
     accesses_in_reset();
     overlapping_resets();
+    power_on(minimum_reset_ns());
+    check_unlisted_addresses();
   endtask
 
   // CORE RESET IN TRAFFIC
@@ -258,6 +260,9 @@
   task automatic run_reset_core();
     bit dropped;
     logic [31:0] value;
+    logic [31:0] updates_before;
+    logic [31:0] updates_after;
+    longint updates_predicted;
     watchdog_cycles = 150000;
     pclk_period = 10.0;
     power_on(minimum_reset_ns());
@@ -304,17 +309,31 @@
     restart_after_core_reset("core reset during a raster stall", 1'b1);
 
     // DURING A WALK
+    // After the first cut walk, stray data beats, a spoke that ends with tlast at its 40th data beat, 100 more stray
+    // beats and a spoke that the next header cuts at its 90th must all be dropped, so only the whole spoke after them
+    // is walked. The stray beats would complete the short spoke if its tlast were ignored.
     for (int delay = 0; delay < 2; delay++) begin
       take_case_spoke(5 + delay);
       send_spoke_words(dropped);
       wait_cycles(2 + 6 * delay);
       core_reset_marked(minimum_reset_ns());
       restart_after_core_reset($sformatf("core reset %0d clk cycles after a spoke", 2 + 6 * delay), 1'b0);
-      if (delay == 0)
+      apb_read_check(UPDATES, updates_before);
+      updates_predicted = updates_model;
+      if (delay == 0) begin
         send_stray_beats(20);
+        take_case_spoke(10);
+        send_cut_spoke(40, 1'b1);
+        send_stray_beats(100);
+        send_cut_spoke(90, 1'b0);
+      end
       take_case_spoke(8 + delay);
       send_predicted("spoke after the walk was cut");
       wait_idle("spoke after the walk was cut");
+      apb_read_check(UPDATES, updates_after);
+      if (longint'(updates_after - updates_before) != updates_model - updates_predicted)
+        fail($sformatf("UPDATES rose by %0d for one spoke of %0d entries", updates_after - updates_before,
+                       updates_model - updates_predicted));
       wait_cycles(200);
       frame_from_model();
       check_frame($sformatf("one spoke after the walk was cut %0d", delay), 30000);

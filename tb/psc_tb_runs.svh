@@ -42,6 +42,23 @@
       apb_expect(DECAY_FACTOR + 12'(4 * a), 32'h1ff, FACTOR_ONE, what);
   endtask
 
+  // Unlisted addresses, misaligned ones among them, read 0 and ignore writes without an error. So do writes to the
+  // read-only registers and reads of the write-only ones.
+  task automatic check_unlisted_addresses();
+    logic [11:0] unlisted [9];
+    unlisted = '{12'h001, 12'h01C, 12'h02C, 12'h040, 12'h08C, 12'h102, 12'h13C, 12'h142, 12'h180};
+    foreach (unlisted[i])
+      apb_write_check(unlisted[i], '1);
+    apb_write_check(STATUS, '1);
+    apb_write_check(REVOLUTION, '1);
+    apb_write_check(UPDATES, '1);
+    foreach (unlisted[i])
+      apb_expect(unlisted[i], '1, 32'h0, $sformatf("unlisted address %03h", unlisted[i]));
+    apb_expect(BIST_CTRL, '1, 32'h0, "read of BIST_CTRL");
+    apb_expect(TABLE_DATA_HI, '1, 32'h0, "read of TABLE_DATA_HI");
+    check_reset_values("after writes to unlisted and read-only addresses");
+  endtask
+
   task automatic compare_prediction_with_file(input string name);
     frame_from_file(name);
     check_prediction(name);
@@ -72,10 +89,10 @@
   endtask
 
   task automatic run_revolution();
-    string names [5];
+    string names [7];
     bit wanted [INDEX_WORDS];
     watchdog_cycles = 400000;
-    names = '{"rev_878", "rev_59", "rev_767", "rev_restart", "rev_reset"};
+    names = '{"rev_878", "rev_59", "rev_767", "rev_restart", "rev_reset", "rev_595", "rev_keep"};
     pclk_period = pclk_fast;
     power_on(100.0);
     for (int s = 0; s < INDEX_WORDS; s++)
