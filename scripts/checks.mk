@@ -6,7 +6,7 @@ CHECKS_DIR := $(CHECKS_ROOT)/build/checks
 # The final databases of both levels, the bump sources, and what a full signoff run of each level leaves.
 FINAL_QUADRANT_ODB ?= $(CHECKS_ROOT)/build/psc_quadrant/results/asap7/psc_quadrant/base/6_final.odb
 FINAL_TOP_ODB ?= $(CHECKS_ROOT)/build/ravine_psc/results/asap7/ravine_psc/base/6_final.odb
-TOP_BUMP_SOURCES ?= $(CHECKS_ROOT)/build/ravine_psc/bump_sources.toml
+TOP_BUMP_SOURCES ?= $(CHECKS_ROOT)/signoff/ravine_psc.bumps.toml
 QUADRANT_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/psc_quadrant
 TOP_SIGNOFF_DIR ?= $(CHECKS_ROOT)/build/signoff/ravine_psc
 

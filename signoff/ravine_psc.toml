@@ -1,4 +1,4 @@
-include = "signoff/ravine_psc.limits.toml"
+include = ["signoff/ravine_psc.limits.toml", "signoff/ravine_psc.bumps.toml"]
 design = "design.json"
 
 [files]

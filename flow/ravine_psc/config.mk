@@ -77,5 +77,26 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/place_report.tcl
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 1
 
+# CLOCK TREE
+# The tree builder balances the clock gates' branches against the registers by its delay buffers. The macro
+# clock pins stay off the net until the hook has built the register tree.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
+export TOP_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 5
+
+# ROUTING
+# The partitions' abstracts block M1 to M6 over each copy, and the floorplan adds M6 obstructions over their
+# reserved stripes. Antennas are repaired once global routing is known, in place of the flow's own step.
+export SKIP_ANTENNA_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+
+# FINISH
+# The partition's routed layout is merged into the top's GDS. The fakeram views have no layout of their own.
+export ADDITIONAL_GDS = $(TOP_QUADRANT_GDS)
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
