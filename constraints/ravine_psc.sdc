@@ -132,9 +132,11 @@ set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[20]}]
 # CROSSINGS BETWEEN clk AND pclk
 # The APB bridge holds address and data still from before its request toggles until after the acknowledge returns,
 # and the toggles and both resets cross through two-flop synchronizers. A bound of one core period keeps every
-# crossing inside the two receiving-clock cycles that the synchronizers add before the data is used.
-set_max_delay 889 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# crossing inside the two receiving-clock cycles that the synchronizers add before the data is used. In shift mode
+# both clocks run at 10 ns, and the reset pin's 3 ns budget into the APB side's reset synchronizer needs the bound
+# of that period.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Each crossing ends in a synchronizer or in a register that the handshake holds still, so none has a hold relation.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

@@ -108,19 +108,38 @@ foreach net_name $supply_nets {
 puts "[llength $sources] source points on [dict size $fed] of [llength $bumps] bumps"
 
 # NO OTHER FEED
-# A supply pin of the block would be a feed point beside the bumps.
+# A supply pin of the block must be centred on M9 under a bump pad of its own net (16 um square). Any other pin would be
+# a feed point beside the bumps.
 foreach net_name $supply_nets {
-    set layers {}
+    set stray {}
+    set pad_pins 0
     foreach bterm [[$block findNet $net_name] getBTerms] {
         foreach bpin [$bterm getBPins] {
             foreach box [$bpin getBoxes] {
-                dict incr layers [[$box getTechLayer] getName]
+                set layer [[$box getTechLayer] getName]
+                set on_pad 0
+                foreach bump $bumps {
+                    lassign $bump column row bump_x bump_y bump_net
+                    set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                    set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+                    if {$layer eq "M9" && $bump_net eq $net_name
+                        && abs($centre_x - $bump_x) <= 8.0 && abs($centre_y - $bump_y) <= 8.0} {
+                        set on_pad 1
+                        break
+                    }
+                }
+                if {$on_pad} {
+                    incr pad_pins
+                } else {
+                    dict incr stray $layer
+                }
             }
         }
     }
-    if {[dict size $layers]} {
-        fail "$net_name has block pins, a feed beside the bumps: [join [lmap {layer count} $layers {list $count on $layer}] {, }]"
+    if {[dict size $stray]} {
+        fail "$net_name has block pins off its bump pads, feeds beside the bumps: [join [lmap {layer count} $stray {list $count on $layer}] {, }]"
     }
+    puts "$net_name: $pad_pins pin shapes on its bump pads"
 }
 
 if {$failures} {

@@ -99,4 +99,4 @@ export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
 export ADDITIONAL_GDS = $(TOP_QUADRANT_GDS)
 
 # FINAL REPORT
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/final.tcl
