@@ -133,7 +133,9 @@ interface (Updates and the pixel store, Banks and rate) has three useful propert
 * A steep spoke changes row at every pixel and therefore changes bank at every pixel.
 * A shallow spoke stays in one word for up to eight pixels, and those updates merge in the bank pipeline.
 
-Each bank (``psc_bank``) contains one ``psc_sram_256x64`` and its own pipeline behind one clock gate.
+Each bank (``psc_bank``) contains one ``psc_sram_256x64`` and its own pipeline behind one clock gate. The read
+stage runs on the free clock, and the gate opens while any later stage holds an operation or BIST has the bank, so
+its enable comes from the bank's own registers.
 
 Update input
 ------------
@@ -621,6 +623,10 @@ Clock trees
   50 ps of SRAM input hold at every corner with fewer hold buffers, and the channels leave room for up to five buffers
   an input.
 * Registers on port paths sit within 30 ps of the mean clock arrival.
+* At the top the SRAM and partition clock pins come off the tree builder's net, which would put them on one macro
+  tree and delay the registers against the partitions' insertion delay. Each group gets a branch of its own from the
+  clock port: the SRAMs 60 ps ahead of their input registers, the partitions at the top's mean register arrival less
+  the middle of the insertion delay that the partition's timing model gives.
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
 timing across the boundary is therefore checked from each level's final netlist and parasitics. Insertion delay and

@@ -16,6 +16,9 @@ proc read_extraction {name} {
 }
 
 read_extraction 5_2_route_before_repair
+
+# The route stage loads the design without the flow's list of barred cells.
+set_dont_use $::env(DONT_USE_CELLS)
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
