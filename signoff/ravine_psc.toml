@@ -55,6 +55,41 @@ stage = "layout"
 reason = "scan flops are swapped in and stitched by location after floorplan"
 
 [power]
-workload = "test=workload"
+workload = "test=workload +pclk_ns=10"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
+
+# CROSSINGS
+# The APB bridge and the two resets are the only paths between clk and pclk, as the specification's clocking
+# section describes them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_toggle", "u_apb_bridge.request_toggle"]
+reason = "APB request and acknowledge toggles, each into a two-flop synchronizer of the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "core reset pin, asserted without regard to clk, into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset_sync.stage1"]
+reason = "APB reset pin, asserted without regard to pclk, into its two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_reset_distributed", "u_apb_bridge.u_apb_reset_to_clk.data_out", "u_apb_bridge.u_core_reset_to_pclk.data_out", "u_reset_bridge.distributed_n"]
+reason = "each domain's reset is synchronized into the other domain and clears that side of the bridge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_error_held", "u_apb_bridge.response_read_data_held"]
+reason = "response held in the core domain until the acknowledge toggle, synchronized into pclk, completes the access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.request_address", "u_apb_bridge.request_write", "u_apb_bridge.request_write_data"]
+reason = "request held in the APB domain from before the request toggle until its acknowledge returns"

@@ -189,7 +189,7 @@
     longint sent;
     longint longest_span;
     bit dropped;
-    watchdog_cycles = 250000;
+    watchdog_cycles = pclk_fast > 1.0 ? 2500000 : 250000;
     pclk_period = pclk_fast;
     power_on(100.0);
 

@@ -158,6 +158,10 @@ module ravine_psc_tb;
       test = "image";
     if ($value$plusargs("seed=%d", seed) != 0)
       void'($urandom(seed));
+    // The power run passes +pclk_ns=10 so that pclk never runs faster than its constraint. Without it, table loads
+    // and register accesses take a 1 ns pclk to save simulation time.
+    if ($value$plusargs("pclk_ns=%f", pclk_fast) != 0)
+      $display("pclk for table loads and register accesses: %0.3f ns", pclk_fast);
     run_name = test;
     forget_table();
     need_no_spokes();

@@ -69,4 +69,4 @@ export HOLD_SLACK_MARGIN = 10
 # ROUTING
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export POST_DETAIL_ROUTE_TCL = $(project)/flow/psc_quadrant/route_repair.tcl
+export POST_DETAIL_ROUTE_TCL = $(project)/flow/common/route_repair.tcl

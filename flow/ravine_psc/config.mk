@@ -93,6 +93,11 @@ export HOLD_SLACK_MARGIN = 5
 # reserved stripes. Antennas are repaired once global routing is known, in place of the flow's own step.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+# Detailed routing left 11 markers from its sixth pass to its last (64th), so it stops after ten. The route stage
+# ends with the routed repair, which also buffers test_mode, a constant to the flow but a switching net in test.
+export DETAILED_ROUTE_END_ITERATION = 10
+export POST_DETAIL_ROUTE_TCL = $(TOP_COMMON_DIR)/route_repair.tcl
+export ROUTE_REPAIR_FREE_PORTS = test_mode 0
 
 # FINISH
 # The partition's routed layout is merged into the top's GDS. The fakeram views have no layout of their own.

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] trim_straps.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set problems {}

@@ -1,7 +1,7 @@
 # ROUTED REPAIR
-# The global-route estimate misses a few long nets, which break the slew limit and the
-# setup of the bank factor select once routed. They are repaired here with the routed
-# parasitics, and only the nets whose pins changed are routed again.
+# The global-route estimate misses a few long nets, which break the slew limit and a few
+# setup and hold paths once routed. They are repaired here with the routed parasitics,
+# and only the nets whose pins changed are routed again.
 # Extraction drops the router's patches, so it runs on a copy of the database in a
 # session of its own, and this session reads its parasitics.
 set ::route_repair_dir [file dirname [file normalize [info script]]]
@@ -19,6 +19,14 @@ read_extraction 5_2_route_before_repair
 
 # The route stage loads the design without the flow's list of barred cells.
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Ports held constant by the flow's mode, such as test_mode, are left out of slew repair
+# although their nets switch in another mode. Their case analysis (port and value pairs) is
+# lifted for slew repair alone, since their paths are timed only in that other mode.
+set free_ports {}
+if {[info exists ::env(ROUTE_REPAIR_FREE_PORTS)]} {
+    set free_ports $::env(ROUTE_REPAIR_FREE_PORTS)
+}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
@@ -53,7 +61,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
+foreach {port value} $free_ports {
+    unset_case_analysis [get_ports $port]
+}
 repair_design
+foreach {port value} $free_ports {
+    set_case_analysis $value [get_ports $port]
+}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # HOLD CELLS
@@ -93,4 +107,8 @@ foreach net [routed_nets] {
 }
 puts "Routed repair: $rerouted nets to route again"
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_route_repair_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+detailed_route {*}$route_arguments
