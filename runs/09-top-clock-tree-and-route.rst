@@ -42,10 +42,10 @@ ended with 11 violations that did not move after its sixth iteration:
    3 Lef58EolKeepOut, 3 Metal Spacing, 5 Short, all on M6 at x = 233.32 to 233.34 um, VDD against signal nets
    srcs: net:VDD net:ras_data\[124\]   bbox = (233.3170, 124.8320) - (233.3380, 124.8390) on Layer M6
 
-Each sits where a top M6 VDD strap ends at the west edge of an east partition copy, right beside the partition's
-spine-edge pins on M6. The fix is to stop the top's M5 and M6 straps short of the partition edges by one pin pitch
-in ``flow/ravine_psc/pdn.tcl``, which needs the top run again from its floorplan. The detailed route should also
-stop after about ten iterations once the count is flat.
+Each sits where a top M6 VDD strap ends at the west edge of an east partition copy, 0.1 um from the partition and
+across one of its M6 pins, so no wire can reach the pin. ``flow/ravine_psc/trim_straps.tcl`` now cuts such strap
+ends back by 1 um after the grid is built (eight of them), and the detailed route stops after ten passes, since the
+count was flat from the sixth.
 
 The final stage replaces the grid generator's supply pins at the die edge with pins on each bump's own M9 straps
 (25 VDD and 24 VSS pads), so the bumps are the only feeds that the abstract and the sign-off see.

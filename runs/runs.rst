@@ -107,3 +107,36 @@ standard-cell areas without the macros. The records beside this table give the c
      - not routed
      - not read
      - 06
+   * - partition to GDS, before the routed repair
+     - psc_quadrant
+     - 5ab8d2e
+     - GDS, sign-off FAIL (slack, electrical)
+     - -10.6
+     - -19.5
+     - +3.7
+     - 0
+     - 0
+     - 6,934 (51.4%)
+     - 08
+   * - partition after the routed repair
+     - psc_quadrant
+     - 7e48eb3
+     - GDS, SIGNOFF PASS
+     - +3.6
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,935 (51.4%)
+     - 08
+   * - top to GDS
+     - ravine_psc
+     - 202bacb, f98bc00
+     - GDS, sign-off FAIL
+     - -5.1
+     - -5.1
+     - -8.1
+     - 0
+     - 11 markers
+     - 4,179
+     - 09, 10
