@@ -66,7 +66,7 @@ Own checks
    * - bumps
      - PASS, 98 sources on all 49 bumps, supply pins only on the bump pads
    * - flat timing
-     - FAIL, func setup -5.1 ps at SS and hold -8.1 ps at FF, the top's own misses above
+     - FAIL, setup -5.1 ps at SS in func, hold -8.1 ps at FF in both modes, the top's own misses above
    * - IR at 1.25 times the virus power
      - FAIL, the top's full run has no power figure; by hand 4.17% for the engine on VDD
 

@@ -61,7 +61,7 @@ and runs/10, made by those make targets stage by stage (commits 5ab8d2e to 40045
 | channel width | PASS | 10.068 um |
 | M6 stripes | PASS | both levels |
 | bumps | PASS | 98 sources on all 49 bumps |
-| flat timing | FAIL | the top's own setup -5.1 ps and hold -8.1 ps; no path across a partition edge misses |
+| flat timing | FAIL | setup -5.1 ps at SS in func, hold -8.1 ps at FF in both modes, the top's own misses; shift at SS passes |
 | IR at 1.25 times the virus power | FAIL | 4.17% on VDD for the engine, against 3% |
 
 Our own checks cover what the command does not measure: `scripts/scan_shift.py` (a pattern through every chain of
