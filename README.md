@@ -11,8 +11,8 @@ registers.
 ![Placed top: four partition copies around the spine](runs/ravine_psc_placed.png)
 
 **Status: not signed off.** Both levels reach GDS. The partition is signed off (SIGNOFF PASS in both modes). The top
-is not: its last full sign-off run fails on slew, a few setup and hold paths, routing markers and power, as listed
-under "Open". Each figure below names the record in `runs/` that gives its commit and its command.
+is not: its last full sign-off run fails on its VDD drop, slew, a few setup and hold paths and routing markers at
+M6 strap ends, as listed under "Open". Each figure below names the record in `runs/` that gives its commit and its command.
 
 ## Targets and results
 
@@ -21,7 +21,7 @@ under "Open". Each figure below names the record in `runs/` that gives its commi
 | clock, partition | 889 ps at SS 0.63 V 100 C, hold at FF | setup +3.6 ps at SS, hold +5.4 ps at FF, both modes | partition sign-off (runs/08) |
 | clock, top | 889 ps at SS 0.63 V 100 C, hold at FF | setup -5.1 ps at SS (1 endpoint), hold -8.1 ps at FF (61 endpoints) | top sign-off (runs/10) |
 | static IR drop, partition | 0.5% of 0.7 V at virus power (its share of 3% at 1.25 times) | 0.455% VDD, 0.434% VSS at 38.95 mW | partition sign-off (runs/08) |
-| static IR drop, top | 1.6% at virus power, with the partitions' drop 2.4% | VDD 2.88% (20.2 mV), VSS 1.38% at 182.9 mW; engine on VDD 3.34%, 4.17% at 1.25 times | top sign-off (runs/10) |
+| static IR drop, top | 1.6% at virus power (its share of 3% at 1.25 times) | VDD 2.88% (20.2 mV), VSS 1.38% at 182.9 mW; engine on VDD 3.34%, 4.17% at 1.25 times | top sign-off (runs/10) |
 | SLVT share | at most 28% of cells | 1.70% of the engine (partition 1.17%, top 5.83%) | own check, runs/10 |
 | partition utilization | 52% | 51.44% of the core left by the banks | own check, runs/10 |
 | channel width | at most 12 um | 10.07 um | own check, runs/10 |
