@@ -16,9 +16,10 @@ foreach net_name {VDD VSS} {
 }
 
 # BUMPS
-# Bumps stand on a 50 um grid from (25, 25) um, VDD where the column and row indices add to an even number. Each
-# bump feeds the grid where its 16 um pad lies over M9 straps of its own net, one point on each strap at the bump's
-# row.
+# Bumps stand on a 50 um grid from (25, 25) um, VDD where the column and row indices add to an even number. A bump
+# feeds each M9 strap of its own net over the length of its 16 um pad. The sign-off solver turns a point into a
+# square as wide as the strap, so the points stand one strap width apart and their squares tile the pad's length.
+set pad_half 8.0
 set points {VDD {} VSS {}}
 for {set column 0} {25 + 50 * $column <= [$die xMax] / double($dbu)} {incr column} {
     for {set row 0} {25 + 50 * $row <= [$die yMax] / double($dbu)} {incr row} {
@@ -28,10 +29,17 @@ for {set column 0} {25 + 50 * $column <= [$die xMax] / double($dbu)} {incr colum
         set found 0
         foreach box [dict get $straps $net_name] {
             set centre [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-            if {abs($centre - $x) <= 8.0 && [$box yMin] <= $y * $dbu && [$box yMax] >= $y * $dbu} {
-                dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre $y]
-                incr found
+            set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+            if {abs($centre - $x) > $pad_half || [$box yMin] > ($y - $pad_half) * $dbu
+                    || [$box yMax] < ($y + $pad_half) * $dbu} {
+                continue
             }
+            set count [expr {int(2 * $pad_half / $width)}]
+            set first [expr {$y - $count * $width / 2.0 + $width / 2.0}]
+            for {set i 0} {$i < $count} {incr i} {
+                dict lappend points $net_name [format {["M9", %.3f, %.3f]} $centre [expr {$first + $i * $width}]]
+            }
+            incr found
         }
         if {$found == 0} {
             error "bump ($column, $row) at ($x, $y) um has no $net_name strap on M9 under its pad"
