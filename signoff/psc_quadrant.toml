@@ -55,4 +55,4 @@ load_ff = 4
 [[extra_bench]]
 top = "psc_quadrant_tb"
 files = ["tb/psc_quadrant_tb.sv"]
-plusargs = ["+test=decay", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=bist +seed=3"]
+plusargs = ["+test=decay", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=bist +seed=3", "+test=forward +seed=4"]

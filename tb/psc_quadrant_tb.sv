@@ -361,6 +361,7 @@ module psc_quadrant_tb;
   // RASTER CREDITS
   // Mode 1 grants a credit whenever fewer than RASTER_CREDITS are outstanding, as the merge does with a free output.
   // Mode 3 grants the credits that single_grants asks for, one a cycle.
+  // Mode 4 leaves ras_credit to the forwarding run, which drives each credit in a cycle of its own choice.
   int single_grants = 0;
 
   always @(posedge clk) begin
@@ -372,7 +373,7 @@ module psc_quadrant_tb;
                  granted - received < RASTER_CREDITS && (raster_mode == 1 || $urandom_range(2) == 0)) begin
       ras_credit <= 1'b1;
       granted++;
-    end else begin
+    end else if (raster_mode != 4) begin
       ras_credit <= 1'b0;
     end
   end
@@ -996,6 +997,93 @@ module psc_quadrant_tb;
     check_image("pass after reset");
   endtask
 
+  // FORWARDING RUN
+  // Each probe updates the word in front of the parked readout and then grants one raster credit. The update waits a
+  // cycle in its bank queue and the readout does not, so a credit driven gap + 1 cycles after the update reaches the
+  // bank gap cycles after the update's grant. Gaps 0 to 8 place the readout in every stage of the pipeline behind the
+  // update and past its write. Every probe row reaches each bank twice.
+  localparam int FORWARD_GAPS = 9;
+  localparam int WORD_WAIT_LIMIT = 64;
+
+  int forward_probes = 0;
+
+  function automatic int raised_level(input int x, input int y);
+    int level;
+    level = single_level(x, y);
+    if (level < 0)
+      fail("forwarding probe planned on an open pixel");
+    if (level == 15)
+      return 15;
+    return level + 1 + int'($urandom_range(14 - level));
+  endfunction
+
+  // Word column and row of the word in the same bank whose address differs in bit k
+  task automatic decoy_word(input int column, input int y, input int k, output int decoy_column, output int decoy_y);
+    int bank;
+    bank = (column + y) % BANKS;
+    decoy_y = k == 0 ? y : y ^ (1 << (k - 1));
+    decoy_column = k == 0 ? column ^ BANKS : (column & BANKS) | ((bank - decoy_y) & (BANKS - 1));
+  endtask
+
+  // Kinds: one update of two pixels, a second update of the same word in the next cycle, or an update of a decoy word
+  // of the same bank in the next cycle. The decoy is the youngest operation in flight, so a readout compare that
+  // ignores one address bit takes the decoy's word.
+  task automatic forward_probe(input int gap, input int kind);
+    int y;
+    int column;
+    int x;
+    int pixel;
+    int decoy_column;
+    int decoy_y;
+    int elapsed;
+    int waited;
+    wait_credits();
+    y = position / ROW_WORDS;
+    column = position % ROW_WORDS;
+    x = column * PIXELS;
+    pixel = int'($urandom_range(PIXELS - 1));
+    send_pair(1'b1, x + pixel, y, raised_level(x + pixel, y),
+              1'b1, x + (pixel ^ 1), y, raised_level(x + (pixel ^ 1), y), present_rev);
+    elapsed = 0;
+    if (kind == 1) begin
+      send_pair(1'b1, x + pixel, y, raised_level(x + pixel, y),
+                1'b1, x + (pixel ^ 2), y, raised_level(x + (pixel ^ 2), y), present_rev);
+      elapsed = 1;
+    end else if (kind == 2) begin
+      decoy_word(column, y, column % BANK_ADDRESS_BITS, decoy_column, decoy_y);
+      x = decoy_column * PIXELS;
+      send_pair(1'b1, x + (pixel ^ 2), decoy_y, raised_level(x + (pixel ^ 2), decoy_y),
+                1'b1, x + (pixel ^ 3), decoy_y, raised_level(x + (pixel ^ 3), decoy_y), present_rev);
+      elapsed = 1;
+    end
+    ticks(gap + 1 - elapsed);
+    ras_credit <= 1'b1;
+    granted++;
+    tick();
+    ras_credit <= 1'b0;
+    waited = 0;
+    while (received != granted) begin
+      tick();
+      waited++;
+      if (waited > WORD_WAIT_LIMIT)
+        fail($sformatf("no raster word for the probe of gap %0d", gap));
+    end
+    forward_probes++;
+  endtask
+
+  task automatic run_forward();
+    reset_partition(RESET_CYCLES);
+    set_rev(4'($urandom));
+    comparing = 1'b1;
+    raster_mode = 4;
+    for (int kind = 0; kind < 3; kind++)
+      for (int gap = 0; gap < FORWARD_GAPS; gap++)
+        for (int word = 0; word < ROW_WORDS; word++)
+          forward_probe(gap, kind);
+    $display("%0d forwarding probes", forward_probes);
+    check_image("image after the forwarding probes");
+  endtask
+
   // RUN SELECTION
   initial begin
     string test;
@@ -1015,6 +1103,7 @@ module psc_quadrant_tb;
       "decay":   run_decay();
       "traffic": run_traffic();
       "bist":    run_bist_cases();
+      "forward": run_forward();
       default:   fail($sformatf("unknown run %s", test));
     endcase
 
