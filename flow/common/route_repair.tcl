@@ -20,13 +20,6 @@ read_extraction 5_2_route_before_repair
 # The route stage loads the design without the flow's list of barred cells.
 set_dont_use $::env(DONT_USE_CELLS)
 
-# Ports held constant by the flow's mode, such as test_mode, are left out of slew repair
-# although their nets switch in another mode. Their case analysis (port and value pairs) is
-# lifted for slew repair alone, since their paths are timed only in that other mode.
-set free_ports {}
-if {[info exists ::env(ROUTE_REPAIR_FREE_PORTS)]} {
-    set free_ports $::env(ROUTE_REPAIR_FREE_PORTS)
-}
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
@@ -61,13 +54,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 global_route -start_incremental
-foreach {port value} $free_ports {
-    unset_case_analysis [get_ports $port]
-}
 repair_design
-foreach {port value} $free_ports {
-    set_case_analysis $value [get_ports $port]
-}
 repair_timing -setup -setup_margin 5 -repair_tns 100
 
 # HOLD CELLS

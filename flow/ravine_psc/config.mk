@@ -86,18 +86,22 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
 export TOP_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 5
+# The routed top of the last full run missed setup by 5 ps and hold by 8 ps at FF against its tree-stage repair at
+# 0 and 5 ps. The tree stage now repairs to 15 ps of setup and 20 ps of hold margin, so that routing keeps both
+# positive without a repair after detailed routing.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+# The mode holds test_mode at 0, so no repair step would see its net, which reaches every reset multiplexer and
+# switches in test. Its case analysis (port and value) is lifted for slew repair alone.
+export REPAIR_FREE_PORTS = test_mode 0
 
 # ROUTING
 # The partitions' abstracts block M1 to M6 over each copy, and the floorplan adds M6 obstructions over their
 # reserved stripes. Antennas are repaired once global routing is known, in place of the flow's own step.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
-# Detailed routing left 11 markers from its sixth pass to its last (64th), so it stops after ten. The route stage
-# ends with the routed repair, which also buffers test_mode, a constant to the flow but a switching net in test.
+# Detailed routing left 11 markers from its sixth pass to its last (64th), so it stops after ten.
 export DETAILED_ROUTE_END_ITERATION = 10
-export POST_DETAIL_ROUTE_TCL = $(TOP_COMMON_DIR)/route_repair.tcl
-export ROUTE_REPAIR_FREE_PORTS = test_mode 0
 
 # FINISH
 # The partition's routed layout is merged into the top's GDS. The fakeram views have no layout of their own.

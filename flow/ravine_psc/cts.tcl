@@ -253,6 +253,15 @@ read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# HELD PORTS
+foreach {port value} $::env(REPAIR_FREE_PORTS) {
+    unset_case_analysis [get_ports $port]
+}
+repair_design
+foreach {port value} $::env(REPAIR_FREE_PORTS) {
+    set_case_analysis $value [get_ports $port]
+}
+
 # TIMING REPAIR
 # The platform bars its HB delay cells with every other xp cell. Hold repair takes them back.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
