@@ -717,7 +717,10 @@ Grid
   its M6 straps between the reserved stripes.
 * Top: M5 and M6 in the spine, and M7, M8 and M9 over the whole die. M7 joins the partitions' M6 pins.
 * Bumps sit on a 50 um grid from (25, 25) um, VDD where the column and row indices add to an even number and VSS where
-  they add to an odd one. They are the only sources of the analysis.
+  they add to an odd one. They are the only sources of the analysis. A bump lands on a 16 um pad and feeds the M9
+  straps of its own net under the pad over the pad's whole length.
+* In the spine, each channel between the table macros holds two M5 straps of each net with stacks down to the
+  followpins, clear of the macros' halos.
 
 IR split
 --------

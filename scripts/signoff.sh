@@ -1,45 +1,58 @@
 #!/bin/bash
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/signoff-logs
-passed=0
-failed=0
-failures=()
+logs=build/signoff-logs
+mkdir -p $logs
+rm -f $logs/*.status
 
 step() {
     local name=$1
     shift
     local start=$SECONDS
     echo "== $name: $*"
-    "$@" >"build/signoff-logs/$name.log" 2>&1
+    "$@" >"$logs/$name.log" 2>&1
     local status=$?
     local seconds=$((SECONDS - start))
+    echo "$status" >"$logs/$name.status"
     if [ "$status" -eq 0 ]; then
-        passed=$((passed + 1))
         echo "== $name: passed in $seconds s"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "== $name: FAILED in $seconds s; last lines of build/signoff-logs/$name.log:"
-        tail -n 20 "build/signoff-logs/$name.log" | sed 's/^/   | /'
+        echo "== $name: FAILED in $seconds s; last lines of $logs/$name.log:"
+        tail -n 20 "$logs/$name.log" | sed 's/^/   | /'
     fi
-    grep -h "^SIGNOFF " "build/signoff-logs/$name.log" | tail -n 1
+    grep -h "^SIGNOFF " "$logs/$name.log" | tail -n 1
     return $status
 }
 
+summary() {
+    local passed=0
+    local failures=()
+    for file in $logs/*.status; do
+        if [ "$(cat "$file")" -eq 0 ]; then
+            passed=$((passed + 1))
+        else
+            failures+=("$(basename "$file" .status)")
+        fi
+    done
+    echo "signoff: $passed passed, ${#failures[@]} failed${failures[*]:+ (${failures[*]})}"
+    [ "${#failures[@]}" -eq 0 ]
+}
+
 # PARTITION
-step quadrant-build make quadrant-finish || exit 1
-step quadrant-views make quadrant-views || exit 1
+step quadrant-build make quadrant-finish || { summary; exit 1; }
+step quadrant-views make quadrant-views || { summary; exit 1; }
 step quadrant-signoff signoff run signoff/psc_quadrant.toml
 
 # TOP
-step top-build make top-finish || exit 1
-step top-signoff signoff run signoff/ravine_psc.toml
+step top-build make top-finish || { summary; exit 1; }
+
+# The top's sign-off and the two simulations read only the final databases, so they run side by side.
+step top-signoff signoff run signoff/ravine_psc.toml &
+step scan-shift make scan-shift &
+step reset-x-check make reset-x-check &
+wait
 
 # OWN CHECKS
 step checks make signoff-checks
-step scan-shift make scan-shift
-step reset-x-check make reset-x-check
 
-echo "signoff: $passed passed, $failed failed${failures[*]:+ (${failures[*]})}"
-[ "$failed" -eq 0 ]
+summary
