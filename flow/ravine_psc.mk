@@ -48,7 +48,7 @@ $(TOP_MACRO_VIEWS): $(TOP_ROOT)/build/views/%.lib: $(FLOW_HOME)/platforms/asap7/
 top-views: $(TOP_QUADRANT_VIEWS) $(TOP_MACRO_VIEWS)
 
 # STAGES
-.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-finish
+.PHONY: top-synth top-floorplan top-place top-image top-cts top-route top-eco top-finish
 top-synth: top-views
 	$(TOP_FLOW) synth
 	$(TOP_FLOW) synth-report
@@ -69,7 +69,14 @@ top-route: top-cts
 	$(TOP_FLOW) route
 	$(TOP_FLOW) elapsed
 
-top-finish: top-route $(TOP_VIEWS)/psc_quadrant.gds
+# The routed ECO rewrites the route stage's database once, and the finish stage then starts from it.
+top-eco: top-route $(TOP_RESULTS)/5_4_eco.done
+
+$(TOP_RESULTS)/5_4_eco.done: $(TOP_RESULTS)/5_route.odb $(TOP_ROOT)/flow/ravine_psc/eco.tcl
+	$(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/ravine_psc/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+top-finish: top-eco $(TOP_VIEWS)/psc_quadrant.gds
 	$(TOP_FLOW) TOP_QUADRANT_GDS=$(TOP_VIEWS)/psc_quadrant.gds finish
 	$(TOP_FLOW) elapsed
 
