@@ -140,3 +140,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 11 markers
      - 4,179
      - 09, 10
+   * - top with the pad feed, tree-stage margins and the routed ECO
+     - ravine_psc
+     - 0e958f3, f23a47d, dd2aa71
+     - GDS, sign-off FAIL (electrical, 1 pin)
+     - +8.3
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 4,444
+     - 11, 12
+   * - make signoff from a clean checkout
+     - psc_quadrant
+     - 5325c76
+     - GDS, SIGNOFF PASS; stopped in the top's placement
+     - +1.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,935 (51.4%)
+     - 13

@@ -21,15 +21,16 @@ ravine_psc,bench_sweep_cycles,512
 ravine_psc,bench_updates_per_kcycle,2000
 ravine_psc,bench_virus_end_ns,81180
 ravine_psc,bench_virus_start_ns,59165
-ravine_psc,cell_area_um2,4178.88
+ravine_psc,cell_area_um2,4444.38
 ravine_psc,core_area_um2,122303
 ravine_psc,die_area_um2,122491
 ravine_psc,excepted_endpoints,1758
 ravine_psc,exceptions,10
-ravine_psc,hold_slack_ns,-0.008143
+ravine_psc,hold_slack_ns,0.00023
 ravine_psc,max_delays_ns,10.889
 ravine_psc,period_ns,0.889
-ravine_psc,setup_slack_ns,-0.005074
+ravine_psc,power_mw,183.009
+ravine_psc,setup_slack_ns,0.008255
 ravine_psc,synth_cells,20942
 ravine_psc,timed_endpoints,22225
-ravine_psc,wire_length_um,261918
+ravine_psc,wire_length_um,264901
