@@ -627,6 +627,9 @@ Clock trees
   tree and delay the registers against the partitions' insertion delay. Each group gets a branch of its own from the
   clock port: the SRAMs 60 ps ahead of their input registers, the partitions at the top's mean register arrival less
   the middle of the insertion delay that the partition's timing model gives.
+* Where the partitions' branch alone reaches their registers later than the top's registers, delay buffers go between
+  the port and the register tree's root. The top's registers then arrive with the partitions' registers, so that the
+  top's port reference lies at the mean arrival of every register of the engine.
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
 timing across the boundary is therefore checked from each level's final netlist and parasitics. Insertion delay and

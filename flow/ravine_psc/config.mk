@@ -100,6 +100,7 @@ export REPAIR_FREE_PORTS = test_mode 0
 # reserved stripes. Antennas are repaired once global routing is known, in place of the flow's own step.
 export SKIP_ANTENNA_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/antennas.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/grt_margins.tcl
 # Detailed routing left 11 markers from its sixth pass to its last (64th), so it stops after ten.
 export DETAILED_ROUTE_END_ITERATION = 10
 
