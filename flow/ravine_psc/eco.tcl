@@ -1,6 +1,6 @@
 # ROUTED ECO
-# The last slew and port-register skew misses of the routed top are mended by swapping cells for their SLVT twins.
-# A twin has the same outline and pins, so placement and wires stay as they are.
+# The last slew, port-register skew, setup and hold misses of the routed top are mended by swapping cells between
+# their LVT and SLVT twins. A twin has the same outline and pins, so placement and wires stay as they are.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set block [ord::get_db_block]
@@ -16,23 +16,36 @@ foreach corner $::env(CORNERS) {
 }
 set_propagated_clock [all_clocks]
 
-proc twin {inst} {
+proc twin {inst from to} {
     set master [[$inst getMaster] getName]
-    if {![regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL} faster]} {
+    if {![regsub "_ASAP7_75t_${from}\$" $master "_ASAP7_75t_${to}" other]} {
         return ""
     }
-    return [[ord::get_db] findMaster $faster]
+    return [[ord::get_db] findMaster $other]
 }
 
-proc swap {inst reason} {
-    set faster [twin $inst]
-    if {$faster eq "" || $faster eq "NULL"} {
-        puts "ECO: [$inst getName] ([[$inst getMaster] getName]) has no SLVT twin, $reason"
+proc swap {inst reason {from L} {to SL}} {
+    set other [twin $inst $from $to]
+    if {$other eq "" || $other eq "NULL"} {
+        puts "ECO: [$inst getName] ([[$inst getMaster] getName]) has no $to twin, $reason"
         return 0
     }
-    puts "ECO: [$inst getName] [[$inst getMaster] getName] to [$faster getName], $reason"
-    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [$faster getName]] 0]
+    puts "ECO: [$inst getName] [[$inst getMaster] getName] to [$other getName], $reason"
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [$other getName]] 0]
     return 1
+}
+
+proc unswap {inst from to} {
+    set other [twin $inst $to $from]
+    puts "ECO: [$inst getName] back to [$other getName]"
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells [$other getName]] 0]
+}
+
+# Worst slack of one check over the whole design at one corner, in ps
+proc worst {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    set slacks [lmap end $ends {sta::time_sta_ui [$end slack]}]
+    return [tcl::mathfunc::min {*}$slacks]
 }
 
 # Midway between the early and the late arrival of the rising clk edge at a pin, in seconds, for one scene
@@ -131,6 +144,9 @@ proc late_port_registers {corner margin} {
     return $late
 }
 
+# A faster leaf makes its registers earlier at every corner, which costs the input paths that end on them setup at
+# the slow corner. A swap that takes the worst setup slack below zero is undone.
+set setup_floor [expr {min([worst max slow], 0.0)}]
 foreach corner $::env(CORNERS) {
     set leaves {}
     foreach {name offset} [late_port_registers $corner [expr {0.9 * $limit}]] {
@@ -139,7 +155,108 @@ foreach corner $::env(CORNERS) {
         dict set leaves [get_full_name [get_cells -of_objects $driver]] 1
     }
     foreach leaf [dict keys $leaves] {
-        incr swapped [swap [$block findInst $leaf] "late port registers at $corner"]
+        set inst [$block findInst $leaf]
+        if {![swap $inst "late port registers at $corner"]} {
+            continue
+        }
+        if {[worst max slow] < $setup_floor} {
+            unswap $inst L SL
+        } else {
+            incr swapped
+        }
+    }
+}
+
+# DATA PATHS
+# The data cells of a path, from its end back to the launching register, without the clock network
+proc data_cells {path_end} {
+    set cells {}
+    foreach pin [[$path_end path] pins] {
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            break
+        }
+        lappend cells $inst
+    }
+    return $cells
+}
+
+# Worst slack of one check at one endpoint and corner, in ps. Path ends do not outlive a swap, so each query is new.
+proc endpoint_slack {endpoint delay scene} {
+    set ends [find_timing_paths -to $endpoint -path_delay $delay -scenes $scene]
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+# The swaps below aim at 2 ps of slack, since the sign-off's extraction of the same wires can differ by a little.
+set ::target 2.0
+proc failing_endpoints {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -slack_max $::target -group_path_count 100 \
+        -endpoint_path_count 1]
+    return [lmap end $ends {$end pin}]
+}
+
+# The buffer that drives the clock pin of an endpoint's cell
+proc clock_leaf {endpoint} {
+    set inst [sta::sta_to_db_inst [$endpoint instance]]
+    foreach name {CLK clk} {
+        set iterm [$inst findITerm $name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [list [[[$iterm getNet] getFirstOutput] getInst]]
+        }
+    }
+    return {}
+}
+
+# HOLD
+# A path that misses hold at the fast corner gets the LVT twins of its SLVT data cells, one at a time, and then a
+# faster leaf buffer at its capturing cell's clock pin, while the worst setup slack at the slow corner stays at
+# least where it was or at zero.
+set setup_floor [expr {min([worst max slow], 0.0)}]
+foreach endpoint [failing_endpoints min fast] {
+    set cells [data_cells [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0]]
+    foreach inst [concat $cells [clock_leaf $endpoint]] {
+        if {[endpoint_slack $endpoint min fast] >= $::target} {
+            break
+        }
+        if {[lsearch -exact $cells $inst] >= 0} {
+            lassign {SL L} from to
+        } else {
+            lassign {L SL} from to
+        }
+        if {![string match *_$from [[$inst getMaster] getName]]} {
+            continue
+        }
+        swap $inst "hold at [get_full_name $endpoint]" $from $to
+        if {[worst max slow] < $setup_floor} {
+            unswap $inst $from $to
+        } else {
+            incr swapped
+        }
+    }
+}
+
+# SETUP
+# A path that misses setup at the slow corner gets the SLVT twins of its LVT data cells, one at a time, while the
+# worst hold slack at the fast corner stays at least where it was or at zero.
+set hold_floor [expr {min([worst min fast], 0.0)}]
+foreach endpoint [failing_endpoints max slow] {
+    set cells [data_cells [lindex [find_timing_paths -to $endpoint -path_delay max -scenes slow] 0]]
+    foreach inst $cells {
+        if {[endpoint_slack $endpoint max slow] >= $::target} {
+            break
+        }
+        if {![string match *_L [[$inst getMaster] getName]]} {
+            continue
+        }
+        swap $inst "setup at [get_full_name $endpoint]"
+        if {[worst min fast] < $hold_floor} {
+            unswap $inst L SL
+        } else {
+            incr swapped
+        }
     }
 }
 
@@ -148,7 +265,6 @@ foreach corner $::env(CORNERS) {
     late_port_registers $corner $limit
 }
 report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
-utl::info FLW 971 "Routed ECO: $swapped cells swapped for their SLVT twins."
+puts [format "ECO: worst setup %.1f ps at slow, worst hold %.1f ps at fast" [worst max slow] [worst min fast]]
+utl::info FLW 971 "Routed ECO: $swapped cells swapped for their Vt twins."
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
