@@ -162,3 +162,36 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 6,935 (51.4%)
      - 13
+   * - top tree balanced against the partitions, slew margin after global routing
+     - ravine_psc
+     - e613af0
+     - global route
+     - +15.1
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - not measured
+     - 14
+   * - make signoff from a clean checkout
+     - psc_quadrant
+     - 39e88c4 to 7658668
+     - GDS, SIGNOFF PASS
+     - +1.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,935 (51.4%)
+     - 15
+   * - make signoff from a clean checkout
+     - ravine_psc
+     - 7658668, row removed in 7da88e2
+     - GDS, SIGNOFF FAIL on the stale pending row; PASS on the rerun
+     - +3.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 4,452
+     - 15
