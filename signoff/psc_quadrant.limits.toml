@@ -26,3 +26,8 @@ max = 512
 
 [power]
 macro_mw = { fakeram_256x64 = 2.5 }
+
+# Outline at RTL freeze: 52% utilization of the core left by the eight banks
+[[goal]]
+figure = "die_area_um2"
+max = 19412

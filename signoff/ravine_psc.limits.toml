@@ -71,3 +71,8 @@ min = 2000
 
 [power]
 macro_mw = { fakeram7_2048x39 = 4.0, fakeram7_256x32 = 1.5 }
+
+# Outline at RTL freeze: four partitions, two channels and the spine
+[[goal]]
+figure = "die_area_um2"
+max = 122491
