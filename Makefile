@@ -65,6 +65,7 @@ include flow/ravine_psc.mk
 include model/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
+include flow/handoff.mk
 
 # SIGN-OFF
 # Both levels from synthesis to GDS, the signoff command at each level, and the project's own checks.
