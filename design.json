@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 23,
     "plusargs": [
       "+test=image",
       "+test=merge",
@@ -71,7 +71,9 @@
       "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
       "+test=bist",
-      "+test=workload"
+      "+test=workload",
+      "+test=sweep_bound",
+      "+test=bist_drain"
     ]
   },
   "spec": "doc/specification.rst",

@@ -81,7 +81,7 @@ set_output_delay {*}$outside -max $output_max [get_ports sweep_busy]
 set_output_delay {*}$outside -min 0 [get_ports sweep_busy]
 
 # raster
-set raster_outputs [get_ports {ras_valid ras_data* ras_sof}]
+set raster_outputs [get_ports {ras_valid ras_data*}]
 set_input_delay {*}$outside -max $input_max [get_ports ras_credit]
 set_input_delay {*}$outside -min 0 [get_ports ras_credit]
 set_output_delay {*}$outside -max $output_max $raster_outputs

@@ -275,10 +275,6 @@ Every input of ``psc_quadrant`` is registered at its edge and every output is dr
      - out
      - 32
      - eight levels, lowest column in ``[3:0]``
-   * - ``ras_sof``
-     - out
-     - 1
-     - with word 0 of each quadrant frame
    * - ``ras_credit``
      - in
      - 1
@@ -576,7 +572,7 @@ which breaks max-hold.
 Passes
 ------
 
-* The interval timer requests a full pass at the end of every interval of max(``SWEEP_INTERVAL``, 640) cycles. The
+* The interval timer requests a full pass at the end of every interval of max(``SWEEP_INTERVAL``, 11,264) cycles. The
   first interval begins when the partitions have finished their initialization. BIST holds the timer and starts no
   pass, and a new interval begins when BIST ends. A pass that runs when BIST starts pauses and ends after it.
 * Each advance of ``cur_rev`` requests a clear-only pass.
@@ -590,10 +586,10 @@ Passes
   the next cycle if the count is already past it.
 
 A pass reads and writes every word of the quadrant once. Without updates or readout it holds ``sweep_busy`` high for
-512 cycles in every partition, and ``SWEEP_CYCLES_q`` shows that count for quadrant q's last finished pass. With the
-minimum interval of 640 cycles no pass overruns under the power-virus load of the specification. A walk at two updates
-a cycle into one quadrant slows that quadrant's pass to more than twice the idle span, and overruns at the minimum
-interval are then expected.
+512 cycles in every partition, and ``SWEEP_CYCLES_q`` shows that count for quadrant q's last finished pass. The
+minimum interval of 11,264 cycles covers the longest pass of any valid table, as the specification (Sweep timing)
+derives it, so with a valid table no pass overruns. A synthetic segment shared by every spoke is not a valid table,
+and overruns under its walks are not excluded.
 
 Raster output
 =============
@@ -657,7 +653,7 @@ Register map
      - SWEEP_INTERVAL
      - RW
      - 0
-     - ``[31:0]`` interval in clk cycles, values below 640 act as 640 and read back as written
+     - ``[31:0]`` interval in clk cycles, values below 11,264 act as 11,264 and read back as written
    * - 0x00C
      - REVOLUTION
      - RO
@@ -731,8 +727,9 @@ Register notes
 
 * STATUS.INIT_DONE is 1 once every partition has finished its initialization after the core reset, and stays 1 until
   the next core reset.
-* STATUS.IDLE is 1 when the intake holds no beat, no spoke waits in a spoke-buffer slot and the walker has no segment.
-  A spoke that is partly taken while ENABLE is 0 does not hold IDLE low.
+* STATUS.IDLE is 1 when the intake holds no beat, no spoke waits in a spoke-buffer slot, the walker has no segment and
+  no update that the walker has issued still waits in a partition or in a bank pipeline. A spoke that is partly taken
+  while ENABLE is 0 does not hold IDLE low.
 * STATUS.BIST_DONE rises when BIST and the re-initialization after it have ended, and holds until the next START or
   core reset. STATUS.BIST_FAIL is the OR of every bit of BIST_FAIL_BANKS and BIST_FAIL_TOP, valid with BIST_DONE.
 * UPDATES counts every update the walker issues, zero echoes included.
@@ -762,9 +759,25 @@ then STATUS.BIST_DONE rises. The
 tables must be loaded again before the next spoke. A BIST run takes about 21,000 clk cycles, set by the table macros,
 and a bench allows up to 30,000.
 
-At the partition, ``bist_start`` is a one-cycle pulse that the top sends only while the partition has no traffic.
-``bist_done`` falls with ``bist_start`` and rises after the partition's run and re-initialization. ``bist_fail[b]`` is
-sticky for bank macro b during the run and is valid with ``bist_done``.
+Software starts BIST as follows.
+
+#. Write 0 to CTRL.ENABLE.
+#. Read STATUS until IDLE is 1. IDLE waits for every update of the spokes already taken to be written in its bank.
+#. Write 1 to BIST_CTRL.START. With ENABLE at 0 and no other write in between, this write is accepted. A START written
+   while IDLE is 0 is refused with ``apb_slverr`` and has no effect, as listed under Refused writes.
+#. Read STATUS until BIST_DONE is 1.
+
+Every pixel is then 0. The raster output may still carry words that were read before BIST, at most two in the output
+registers and 32 of each side in the merge FIFOs and on their way to them. Of the beats that leave after a read that
+shows BIST_DONE at 1, the first 66 may therefore show the image from before BIST, and every later beat is 0 for as
+long as ENABLE stays 0.
+
+At the partition, ``bist_start`` is a one-cycle pulse. The top sends it only when the partition holds no update. Every
+update credit has been returned, no bank queue holds an update and every update granted in a bank has made its SRAM
+write. Readout words and sweep steps may be in flight. The partition finishes the granted ones before its run and
+continues the readout and a running pass from their next word after the re-initialization. ``bist_done`` falls with
+``bist_start`` and rises after the partition's run and re-initialization. ``bist_fail[b]`` is sticky for bank macro b
+during the run and is valid with ``bist_done``.
 
 Resets
 ======
@@ -888,6 +901,9 @@ the order is free. A bench that meets a free order accepts every listed outcome.
        order holds.
    * - table load or BIST START while not idle or while enabled
      - ``apb_slverr``, no effect.
+   * - BIST START right after the last spoke of a walk, with ENABLE at 0
+     - ``apb_slverr`` and no effect until IDLE is 1, which waits until every update of the walk has been written in its
+       bank. A START accepted then leaves every pixel at 0.
    * - BIST START or a TABLE_DATA_HI write while BIST runs
      - ``apb_slverr``, no effect.
    * - any APB access during either reset
@@ -927,8 +943,8 @@ The top keeps a credit counter per partition and lane, cleared by the core reset
 returns 16 credits on each lane, at most one per lane per cycle. The top sends an update on lane i to a partition only
 while that counter is non-zero, and each update spends one credit. The partition pulses ``upd_credit[i]`` once for each
 lane i update that leaves its lane buffer, whether it moves into its bank's queue, is dropped for a zero echo or is
-folded into the lane 0 update of the same cycle. The top takes a partition as initialized once it has returned its first
-credit.
+folded into the lane 0 update of the same cycle. A returned credit therefore does not mean that the update has been
+written. The top takes a partition as initialized once it has returned its first credit.
 
 The partition returns its credits only after the initialization that follows the core reset. The initialization
 after BIST returns none, and the top's counters hold at 16 in any case.
@@ -949,8 +965,8 @@ at most one per quadrant per cycle.
   north quadrant of that side if that sequence is below 2048 and to the south quadrant otherwise.
 
 Each ``ras_valid`` word spends one credit. The partition sends its words in the quadrant's raster order, rows 0 to 127
-and word columns 0 to 15, with ``ras_sof`` on word 0 of every quadrant frame, and runs on for as long as it holds
-credits. A quadrant's j-th word of a frame therefore always lands in slot j mod 32 of its side.
+and word columns 0 to 15, and runs on for as long as it holds credits. A quadrant's j-th word of a frame therefore
+always lands in slot j mod 32 of its side.
 
 The readout keeps its position and its credits through BIST and goes on from the same word after the
 re-initialization. Only the core reset sets it back to word 0 with no credits, together with the merge.

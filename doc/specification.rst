@@ -332,9 +332,9 @@ untouched, with every factor at 230 and one full pass per revolution, takes thes
 A pass samples ``cur_rev`` with ``sweep_start`` and computes each pixel's age from it. The factor select also takes
 the partition's present ``cur_rev`` and gives 1.0 to every stamp that lies after the pass's value, up to the present
 one. Without that compare, an update of a new revolution that lands ahead of a pass started in the old one would have
-age 15 for that pass and be cleared, which breaks max-hold. At the minimum interval a pass is running at almost every
-revolution step, so the case is common, not rare. The hold on steps under Revolution count lets at most one step fall
-inside a pass, so the window holds at most the one stamp after the pass's own.
+age 15 for that pass and be cleared, which breaks max-hold. A revolution step can fall inside any pass, whatever the
+interval, so the compare is always needed. The hold on steps under Revolution count lets at most one step fall inside
+a pass, so the window holds at most the one stamp after the pass's own.
 
 Sweep timing
 ------------
@@ -346,34 +346,105 @@ takes two cycles of its bank, its read and its write. A readout takes only its r
 slot that it leaves empty, because sweep grants may follow each other. Each readout therefore delays the sweep by
 about one cycle.
 
-Under the power-virus load, readout and updates take slots from the sweep.
+Updates are served first, so a pass is longest in the bank that updates keep busiest, and the minimum interval has
+to cover that bank for every table that software may load. We bound the pass for any table that keeps to the table
+format of the interface and owns every in-circle pixel once, with the raster output read continuously, spokes in
+azimuth order and each azimuth at most once a revolution, as a rotating antenna sends them. Echoes are taken as
+non-zero, since a zero echo is dropped on arrival and never reaches a bank.
 
-* While the raster output reads a quadrant's half of the image, that quadrant supplies 16 of every 32 beats, one word
-  every second cycle spread over eight banks. Each bank then serves one readout in 16 cycles, 6.3% of its cycles.
-* The real table holds 6,479 / 512, about 13 entries, per spoke, and a spoke arrives at most every 129 cycles. All of
-  a spoke's updates fall in one quadrant, since an octant lies in one quadrant. That is about 0.1 updates a cycle in the
-  quadrant, or one in 80 cycles per bank at two cycles each, 2.5% of its cycles.
+Both octants of a quadrant walk the whole table, so in one revolution a bank receives one update for each entry that
+either octant maps into it, and two for a pixel on the diagonal. The reference model counts at most U = 1,629, in bank
+6 of SE (810 entries through octant 2 and 819 through octant 3) and in bank 0 of NW. A lane pair folded into one
+operation and an update merged in flight only lower the count. A quadrant's spokes come within one quarter of a
+revolution, and its next ones at least 3,072 spokes (396,288 cycles) later, so one pass meets at most U updates in a
+bank.
 
-Half of the virus spokes have zero amplitude, and their updates are dropped on arrival, so the real share is lower
-still. The sweep keeps about 91% of each bank's cycles, and a loaded pass spans about 512 / 0.91 = 560 cycles. With
-its write tail and the round trip of ``sweep_start`` and ``sweep_busy`` through the spine, it stays inside the minimum
-interval of 640 cycles, 25% above the idle span, so no pass overruns at the virus load. The derivation averages over
-the banks and leaves out the skew between them, which the pass has to wait for, so the bench's workload run measures
-the loaded pass and counts overruns.
+In every cycle of a pass's read span the bank either grants the sweep or holds it back for one of the reasons below,
+each of which we count at its most.
 
-A walk at two updates a cycle is a different load. A 1,024-entry segment that keeps the bank rule gives each bank of
-its quadrant a new word every fourth cycle for 512 cycles, which takes half of the bank's cycles. With the readout as
-above the sweep keeps about 44% of that bank's cycles, and a pass in that quadrant spans about 512 / 0.44 = 1,170
-cycles. Alternating full-scale and zero spokes halve the update share, because zero echoes are dropped on arrival, and
-still give about 512 / 0.69 = 745 cycles. Such walks therefore overrun at the minimum interval under any arbiter that
-serves updates first, and the virus is defined on the real table. The bench measures the idle span, and the goal is at
-most 512 cycles.
+.. list-table::
+   :header-rows: 1
+
+   * - Operation in the bank
+     - Cycles taken from the sweep, at most
+   * - sweep step, its grant and the write slot that it closes
+     - 2 for each of the 256 words, 512
+   * - update, its grant, the next cycle (no sweep follows an update grant) and its write slot
+     - 3
+   * - update to the word that the sweep offers next, also while it is in A, D and X
+     - 3 more
+   * - readout, its grant
+     - 1
+   * - fourth sweep step after three in a row
+     - 1 for every three steps, 85
+
+The raster output takes one beat a cycle, each side half of them in runs of 16, and a quadrant holds 32 credits, so
+in L cycles a quadrant reads at most L / 2 + 40 words. Any n of its words in raster order give one bank at most
+n / 8 + 2 of them, so a bank serves at most L / 16 + 7 readouts. The pass therefore spans at most
+
+L <= 512 + 3U + 3U + 85 + L / 16 + 7, so L <= 16 / 15 x 10,378 = 11,070 cycles.
+
+The interval must also hold the round trip of ``sweep_start`` and ``sweep_busy`` through the spine, a few cycles. The
+minimum SWEEP_INTERVAL is therefore 11,264 cycles, the bound rounded up to a multiple of 256, and with it no pass
+overruns under any valid table. A clear-only pass at a revolution step shares the same U updates with the full passes
+around it. Each further pass adds at most 16 / 15 x (512 + 85 + 7) = 645 cycles, so a full pass, the clear-only pass
+and the delayed next full pass together span at most 11,070 + 2 x 645 = 12,360 cycles, inside two intervals.
+
+The former minimum of 640 cycles rested on the real table, whose segments are under 100 entries and whose longest
+loaded pass under the virus was 599 cycles (design review, DR17).
+
+Walks reach the terms of the bound as follows.
+
+* A walk that keeps the lane buffers full of updates to one bank gets a new word into it every second cycle. Update
+  grants and their write slots then take every cycle, and the sweep in that bank stops until the run ends, two cycles
+  for each update.
+* Updates that reach the bank one every third cycle can take three cycles each. The bank then settles into grant,
+  follow and write slot with no cycle left, but only if the updates meet no sweep write on their way in. A sweep step
+  that delays one update by a cycle lets the sweep take every sixth cycle, and the updates cost two cycles again.
+* The extra three cycles for the sweep's own word need each update to arrive as the sweep reaches its word. We have
+  no walk that does this, but the arbitration does not exclude it, so the bound keeps the term.
+
+The bench's sweep bound run (``+test=sweep_bound``) drives the first of these on the bank with U updates. The case
+generator builds a table in which spoke 511 holds the pixels of bank 6 of SE in the order of the two octants, so that
+the walk of azimuth 1535 (octant 2) ends and that of azimuth 1536 (octant 3) begins with a run into that bank. Every
+other pixel belongs to spoke 0. The run starts a full pass as the first walk begins, with SWEEP_INTERVAL at the
+minimum and ``m_axis_raster_tready`` held high. It fails if the pass exceeds the bound, if it stays under 3,500 cycles
+(the walks then did not hold the bank), if SWEEP_OVERRUNS is not zero after the interval in which the pass ran, or if
+the image differs from the reference model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sweep bound run, RTL of commit fcb06b9
+     - SWEEP_CYCLES of SE
+     - SWEEP_OVERRUNS
+   * - SWEEP_INTERVAL 11,264
+     - 3,789
+     - 0
+   * - SWEEP_INTERVAL 640 (``+sweep_interval=640``)
+     - 3,789
+     - 6
+
+A shared synthetic segment, such as the bench's 1,024-entry segment on every spoke, owns each of its pixels 512 times
+and is not a valid table. Its walks are outside the bound and serve the throughput figure only. The bench measures the
+idle span, and the goal is at most 512 cycles.
 
 The sweeper (``psc_sweeper``) keeps one word counter per bank, stepped on the bank's grant so that the next word is
 offered in the next cycle, and samples ``cur_rev`` and the pass type at ``sweep_start``. A pixel's factor is 1.0 for age
 0 and for the stamps that the keep rule covers, 0 for age 15, the factor of its age for ages 1 to 14, and 1.0 for those
 ages in a clear-only pass. The selects read the partition's live factor copies, so a factor written during a pass
 applies to the words scaled after it.
+
+Each bank registers its own copy of the pass's ``cur_rev`` from the sweeper's register, one cycle later. A single
+register that fed the age subtract of all eight banks put its wire and fan-out across the whole partition into the
+factor select, and that path set the partition's worst setup slack. With the copies the sweeper's register drives
+only eight flops, with a whole cycle for the wire, and each copy drives the selects of its own bank.
+
+* The copy lags only in the cycle after a pass start. The sweeper takes a start only when no bank has granted a sweep
+  step in the two cycles before, so no sweep step is in D in that cycle, and D is the only stage that reads the copy.
+* An assertion in the bank checks that the copy equals the sweeper's register in every cycle in which D holds a sweep
+  step.
+* The eight copies have one input, so synthesis would merge them. The register carries a keep attribute.
 
 Readout
 -------
@@ -472,8 +543,8 @@ side, and one write pointer per quadrant places it. Near the switch from the nor
 of a side can write in one cycle, always into different slots. Every word was paid for by a credit, so a write never
 finds its slot full.
 
-The merge keeps the frame position in its own row and column counters and does not use ``ras_sof``. It sets tuser on
-the first beat of a frame and tlast on the last beat of each row. A word is moved into a two-register output stage,
+The merge keeps the frame position in its own row and column counters, so the partitions send no start-of-frame mark.
+It sets tuser on the first beat of a frame and tlast on the last beat of each row. A word is moved into a two-register output stage,
 the output register and a skid register, whenever that stage has room, so ``m_axis_raster_tready`` from the pin loads
 only the two registers' enables.
 
@@ -604,6 +675,67 @@ one controller tests the four table macros, 20,480 cycles, and one tests the two
 table macros set the length of a BIST run. Every macro holds zero afterwards, and the partitions run their
 initialization again.
 
+A partition holds its bank arbiters from the third cycle after ``bist_start`` until its re-initialization has ended.
+Operations already granted finish first, and the BIST controller starts only when every bank pipeline is empty. An
+update that is still in a bank queue at the hold would be granted after the re-initialization and leave a pixel
+that is not zero. A credit comes back when its update enters a bank queue, not when the update is written, so returned
+credits alone do not show that the partition is free of updates. When ``bist_start`` arrives the partition therefore
+requires the following.
+
+* Every update credit is back at the top, so no update is on the wires, in the input register or in a lane buffer.
+* Every bank queue is empty, and every update granted in a bank has made its SRAM write.
+
+Readout words and sweep steps may be in flight. The granted ones finish before the BIST controller starts, and the
+readout and a running pass go on from their next word after the re-initialization, over zeroed words, which they
+leave at zero. A partition asserts that no bank queue holds an update in the cycle after ``bist_start``.
+
+The top meets the requirement through STATUS.IDLE, which a BIST START and a table write need. IDLE also waits until
+every update credit is home and then another 15 cycles (DRAIN_CYCLES in ``ravine_psc``). The worst case is counted
+from cycle t, in which the last update leaves its lane buffer for its bank queue.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - t
+     - last update enters its bank queue, its credit pulse is formed
+   * - t + 1
+     - ``upd_credit`` register
+   * - t + 2
+     - walker credit input register
+   * - t + 3
+     - every credit counter at 16, the drain counter starts at 15
+   * - t + 8
+     - latest grant of a queued update
+   * - t + 14
+     - its SRAM write
+   * - t + 18
+     - drain counter at 0
+   * - t + 19
+     - IDLE register, a START request in the register file is accepted
+   * - t + 20
+     - ``bist_start`` register of the register file
+   * - t + 21
+     - spine register, ``bist_start`` at the partitions
+
+A bank queue holds at most three entries. While an update waits at its head, the arbiter grants nothing else that
+writes, because updates come first and a sweep needs a free slot. A slot is closed only by a write granted five cycles
+before it, and only writes granted in cycles t - 4 to t can close slots t + 1 to t + 5. Counting every pattern of such
+writes, the three entries are granted by cycle t + 8 at the latest, for example in t + 6, t + 7 and t + 8 after five
+closed slots. The write of the last update lands in t + 14, seven cycles before ``bist_start`` reaches the partition.
+Without the drain counter ``bist_start`` could arrive in t + 6, before that write, and the banks would be held from
+t + 9, one cycle after the last grant.
+
+Seen from the APB side, a START request that the bridge hands to the register file in cycle k sets the register file's
+``bist_start`` in k + 1. The pulse reaches the partitions in k + 2, and their banks are held from k + 5.
+
+The walker counts a partition's credits as outstanding only once all eight counters have been full. The partitions
+return their first credits one a cycle after the initialization, and no update is sent before the counters are full,
+because a spoke is taken only after the initialization and its walk starts after its 128 beats. An assertion in the
+walker checks that no update is sent before then. IDLE therefore stays as it was while the partitions initialize, and
+a table load right after the core reset is not refused.
+
 Clocks and timing
 =================
 
@@ -614,26 +746,84 @@ uncertainty and 5% OCV derates on cells and nets. The SRAM views are typical onl
 Clock trees
 -----------
 
-* Each partition has its own tree from its ``clk`` pin. Its largest loads are the eight bank pipelines beside the bank
-  rows, where the macros' M4 pins also face the channels.
-* The top's tree runs up the spine from the south end and serves the intake, the walker between the table macros, the
-  merge and the register file.
-* We estimate clock wires on M5, whose resistance is well below the platform's default estimate for clock nets.
-* Each SRAM clock pin is clocked somewhat earlier than its input registers where the tree allows it. That gives the
-  50 ps of SRAM input hold at every corner with fewer hold buffers, and the channels leave room for up to five buffers
-  an input.
-* Registers on port paths sit within 30 ps of the mean clock arrival.
-* At the top the SRAM and partition clock pins come off the tree builder's net, which would put them on one macro
-  tree and delay the registers against the partitions' insertion delay. Each group gets a branch of its own from the
-  clock port: the SRAMs 60 ps ahead of their input registers, the partitions at the top's mean register arrival less
-  the middle of the insertion delay that the partition's timing model gives.
-* Where the partitions' branch alone reaches their registers later than the top's registers, delay buffers go between
-  the port and the register tree's root. The top's registers then arrive with the partitions' registers, so that the
-  top's port reference lies at the mean arrival of every register of the engine.
+Each level builds its own tree. The figures below are those of runs/15.
+
+* Each partition has its own tree from its ``clk`` pin, on M4 in the middle of its pin edge. The tree builder uses
+  BUFx12f and estimates clock wires on M5, whose resistance is well below the platform's default estimate for clock
+  nets.
+* The tree's largest loads are the eight bank pipelines. Each sits behind its own clock gate, which stands at the
+  root of its branch, ahead of the bank's registers. Its enable therefore comes from the bank's own stage registers,
+  as Pixel storage describes.
+* The bank SRAMs sit on the tree builder's macro tree, whose delay buffers bring each SRAM clock pin ahead of its
+  input registers. That gives the 50 ps of SRAM input hold at every corner with fewer hold buffers, and the channels
+  leave room for up to five buffers an input.
+* The partition's registers see a mean clock arrival of 256.5 ps at SS and 156.4 ps at FF, with 64.2 ps of skew. Its
+  timing model gives the insertion delay from its ``clk`` pin as 183.9 to 293.5 ps at SS and 121.0 to 181.4 ps at FF.
+* The top's tree runs up the spine from the clock port at the south end and serves the intake, the walker between the
+  table macros, the merge, the register file and the spine registers. The tree builder uses BUFx12 and BUFx16f under a
+  BUFx24 root, with sink clustering.
+* The SRAM and partition clock pins leave the clock net before the tree is built (``flow/ravine_psc/cts_prepare.tcl``),
+  because the builder would put them on one macro tree and delay the registers against the partitions' insertion
+  delay. The tree hook (``flow/ravine_psc/cts.tcl``) then gives each group, tables, spoke buffers and partitions, a
+  branch of its own from the clock port: a BUFx24 root at the port, a BUFx16f trunk at the centre of the group's pins
+  and a BUFx16f leaf at each pin. All three branches are built and legalized before any arrival is read.
+* The partitions' target is the top's mean register arrival less the middle of the model's insertion delay, so that
+  the partitions' registers arrive with the top's. Where the bare partition branch comes late, BUFx4 delay cells go
+  between the port and the register tree's root until the top's registers meet the partitions' registers. The top's
+  port reference then lies at the mean arrival of every register of the engine.
+* Each SRAM group's target is 60 ps ahead of the mean arrival of the registers that drive its inputs. Each group then
+  takes the number of BUFx4 delay cells at the port that brings it nearest its target.
+
+.. list-table:: Top tree at the tree stage, placement parasitics (runs/15)
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Target at SS
+     - Arrival at SS
+     - Arrival at FF
+     - Pins ahead of the top's registers at FF
+     - Delay cells
+   * - registers
+     - 5,087
+     -
+     - 506.7 ps
+     - 326.8 ps
+     -
+     - 1
+   * - table macros
+     - 4
+     - 413.2 ps
+     - 413.2 ps
+     - 264.1 ps
+     - 62.7 ps
+     - 8
+   * - spoke buffers
+     - 2
+     - 424.1 ps
+     - 412.2 ps
+     - 248.1 ps
+     - 78.6 ps
+     - 12
+   * - partitions
+     - 4
+     - 268.0 ps
+     - 268.4 ps
+     - 192.7 ps
+     - 134.1 ps
+     - 1
+
+The hook balances at SS only. There the partitions' registers arrive 0.4 ps after the top's. At FF they come 17 ps
+after them, because the model's insertion delay shrinks less from SS to FF than the top's tree does. The register
+tree's delay cell and the nearest-count rule came in when the partitions' bare branch was found 28 ps late (runs/14). On the routed top
+the sign-off reads the mean arrival at the top's registers as 468.2 ps at SS and 310.3 ps at FF, with 116.7 ps of skew.
+``pclk`` has a small tree of its own to the APB bridge at the north end, 78.6 ps at SS.
+
+Registers on port paths sit within 5% of the period, 44.45 ps, of the mean clock arrival at every corner, the
+sign-off's rule for the kit. The top's worst is 43.3 ps at FF (runs/15).
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
-timing across the boundary is therefore checked from each level's final netlist and parasitics. Insertion delay and
-skew are measured in runs/.
+timing across the boundary is therefore checked from each level's final netlist and parasitics by our own script.
 
 Port budgets
 ------------
@@ -678,37 +868,61 @@ Floorplan
 Partition
 ---------
 
-We size the partition from 0.14 um2 per placed cell. Its 22,000 cells take 3,080 um2 and need 5,920 um2 of free core
-at 52% utilization, where utilization is cell area over core area minus macro area. With 5,618 um2 of bank macros the
-core is about 11,540 um2, which we set as about 88 um east-west by 132 um north-south, 1.5:1. The first synthesis sets
-the figure again.
+The plan sized the partition from 0.14 um2 a cell and the estimate of 22,000 cells. The first synthesis and placement
+replaced those numbers (runs/01, runs/02). Scan flops, taps and repair buffers add about 15% to the synthesized area,
+so the core is sized for about 7,100 um2 of final standard cells (5,806 um2 at synthesis) at 52% of the area that the
+eight banks of 702.2 um2 leave. That gives a core of 113.40 um east-west by 170.10 um north-south, 1.50:1, in a die
+of 113.40 x 171.18 um (19,412 um2). The core starts two rows above the die so that the outer rails keep their vias,
+and its upper edge lies on a multiple of 2.16 um, where rows and M4 tracks meet. Utilization is cell area, taps
+included and fill and decap left out, over core area minus macro area. In runs/15 it is 51.44%, 7,032 um2 of 52,477
+cells in 13,671 um2.
 
-In the partition's own frame the spine edge is on the west.
+In the partition's own frame the spine edge is on the west (``flow/psc_quadrant/macros.tcl``).
 
-* Four bank macros (16.72 x 42 um) run along the north edge and four along the south edge, flush with the east edge,
-  in the order MY, channel, R0, MY, channel, R0. Each pin edge then faces an 8 um channel that holds that bank's
-  registers and hold buffers. A bank row is 82.9 um wide and leaves a west strip of about 5 um.
-* The central band, about 48 um high, holds the input registers, the bank queues, the sweeper, the readout buffer and
-  the BIST controller.
-* Pins sit on M4 and M6 at the west edge of the central band, with the update pins near the middle.
-* One third of the partition's M6 tracks, a 2 um stripe in every 6 um of its height on the M6 track grid, carries no
-  partition metal, signal or supply. The top keeps the stripes free for the chip's buses. A single band over one bank
-  row would leave those macros fed through 25 um of M5.
-* Signals route on M1 to M6.
+* Banks 0 to 3 (16.72 x 42.0 um each) form the north row and banks 4 to 7 the south row, flush with the east edge.
+  From west to east a row is MY, channel, R0, MY, channel, R0, at x = 30.52, 55.24, 71.96 and 96.68 um. Each pin
+  edge then faces an 8 um channel for that bank's registers and hold buffers, and the two middle banks stand back to
+  back. The south row lies at y = 0.576 um, on the M4 track grid, and the north row at 128.64 um, flush with the
+  core's upper edge.
+* A bank row is 82.88 um wide and leaves a west strip of 30.52 um. The central band between the rows is 86.06 um high.
+  In runs/15 the placer put the update input, the readout and the BIST controller in the west strip, near the pins,
+  and the sweeper across the strip and the band.
+* All 126 signal pins sit on the west edge of the central band, at least 2 um clear of both bank rows
+  (``flow/psc_quadrant/pins.tcl``). The slots are every fourth M4 track and every third M6 track, 0.192 um apart on
+  each layer, and the M6 slots keep 0.1 um clear of the reserved stripes. The pins spread evenly over the slots, from
+  south to north in the order test, BIST, decay, update lane 0, ``clk`` and ``rst_n``, update lane 1 with the
+  credits, and raster. They span 44.2 to 127.1 um and are 0.3 um long.
+* One third of the partition's M6 tracks, a 2 um stripe in every 6 um of its height with its edges on the M6 track
+  grid, carries no partition metal, signal or supply. The 28 stripes hold 875 of the 2,674 M6 tracks. Each is also a
+  routing obstruction in the partition, and the top keeps the stripes free for the chip's buses. A single band over
+  one bank row would leave those macros fed through 25 um of M5.
+* Signals route on M2 to M6.
 
 Top
 ---
 
-The die is about 300 um by 280 um.
+The top follows from the partition's abstract (``flow/ravine_psc/config.mk``). It is two partitions, two 10 um
+channels and the 100 um spine wide, and two partitions and a 10 um channel high, rounded up to whole sites and rows,
+with one row above and one below the core. The die is 346.842 x 353.16 um (122,491 um2).
 
-* NE and SE are placed R0 east of the spine, and NW and SW mirrored (MY) west of it. The channels between the
-  partitions and the spine, and between the two partitions of a side, are at most 12 um wide.
-* The spine is about 100 um wide. The four table macros (20.33 x 166.6 um) stand side by side in its middle as MY,
-  channel, R0, MY, channel, R0, with the walker in their two channels. The 166.6 um macros cannot be stacked in a
-  280 um die.
-* The intake and both spoke buffers sit at the south end, the raster merge and APB at the north end.
-* Long spine paths to the partitions and up to the merge get a pipeline register where the distance needs it.
-* Signals route on M1 to M7. M8 and M9 carry power only.
+* NE and SE are placed R0 east of the spine, and NW and SW mirrored (MY) west of it, in the corners of the core
+  (``flow/ravine_psc/macro_place.tcl``). Each copy's lower edge lies on a multiple of 0.192 um, where the partition's
+  M4 and M6 tracks fall on the top's, at y = 0.384 um for the south pair and 181.632 um for the north pair. In runs/15
+  the channels measure 10.000 um west of the spine, 10.042 um east of it and 10.068 um between the two copies of a
+  side, against at most 12 um.
+* The spine runs from x = 123.4 to 223.4 um. The four table macros (20.33 x 166.6 um) stand side by side in it as MY,
+  R0, MY, R0 at x = 123.4, 153.07, 173.4 and 203.07 um, centred in the height from 93.312 to 259.912 um. Each pair
+  faces a 9.34 um walker channel with its pin edges, and the two middle tables stand back to back. The 166.6 um
+  macros cannot be stacked in the die.
+* Each spoke buffer (8.36 x 42.0 um) sits 4 um under the outer table of its side, at (135.37, 47.28) um in MY and
+  (203.07, 47.28) um in R0, with its pin edge in line with the mouth of a walker channel.
+* In runs/15 the placer put the intake at the south end beside the spoke buffers, the raster merge and the APB bridge
+  at the north end, and the register file and the sweep control in the channels beside the tables.
+* The spoke input, ``clk``, ``rst_n`` and the test ports are on M5 at the south edge, the raster output and APB on M5
+  at the north edge, all between the partitions' pin edges (``flow/ravine_psc/pins.tcl``).
+* Every signal to and from a partition passes one register in the spine beside the partition's own edge register.
+* The floorplan places an M6 obstruction over each reserved stripe of each copy, 112 in all.
+* Signals route on M2 to M7. M8 and M9 carry power only.
 
 Power
 =====
@@ -784,21 +998,162 @@ Power virus
 -----------
 
 The virus runs on the real table. Spokes follow each other back to back, alternating full-scale and zero amplitude,
-SWEEP_INTERVAL is at its minimum of 640 cycles, and ``m_axis_raster_tready`` is held high, so all four quadrants are
-read continuously. ``SWEEP_OVERRUNS`` must stay at zero. A synthetic segment walked at two updates a cycle raises the
-switching activity further but overruns, as Sweep timing shows, so it serves the throughput figure and not the virus.
+SWEEP_INTERVAL is at its minimum of 11,264 cycles as Sweep timing derives it, and ``m_axis_raster_tready`` is held
+high, so all four quadrants are read continuously. The virus lasts at least two minimum intervals, so that its power
+window holds a whole interval with its pass. ``SWEEP_OVERRUNS`` must stay at zero.
+
+A synthetic segment walked at two updates a cycle raises the switching activity further, but it is not a valid table
+and its passes lie outside the bound of Sweep timing, so it serves the throughput figure and not the virus.
 
 Size
 ====
 
-The estimate is 22,000 cells a partition and 14,000 at the top, about 102,000 in all with 38 macros (32 banks, four
-tables, two spoke buffers). The locked cell ceilings are 29,400 and 18,700, so that the size check's ceiling of 1.5
-times them is twice the estimates. The synthesized counts are measured in runs/.
+The requirements estimate 22,000 cells a partition and 14,000 at the top, about 102,000 in all with 38 macros (32
+banks, four tables, two spoke buffers). The locked cell ceilings are 29,400 and 18,700, so that the size check's
+ceiling of 1.5 times them is twice the estimates.
 
 BANKS is the sizing parameter, planned at 8. The accepted range is 4 to 16 at constant capacity. BANKS = 4 keeps 38
-macros only if each bank sweeps both macros of its pair in parallel, since a pass would otherwise take 1,024 cycles.
-BANKS = 16 needs 64 macros of 128x64 and would take a new review. We keep 8, which meets the sweep time and the macro
-count.
+macros only if each bank sweeps both macros of its pair in parallel, since a pass would otherwise take 1,024 cycles,
+and four banks that each take a new word every second cycle would give every slot to two updates a cycle, leaving
+none to the sweep and the readout during a walk. BANKS = 16 needs 64 macros of 128x64 and would take a new review. We
+keep 8, the only value that keeps the requirements (runs/01).
+
+With BANKS = 8 the engine is about twice the estimate, and the partitions carry most of the difference.
+
+.. list-table:: Cell counts without the macros (runs/15)
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Logic cells, buffers and ties aside
+     - Size check ceiling
+     - Placed
+   * - psc_quadrant
+     - 22,000
+     - 46,207
+     - 42,790
+     - 44,100
+     - 49,152
+   * - ravine_psc
+     - 14,000
+     - 20,942
+     - 18,786
+     - 28,050
+     - 27,804
+   * - engine with four partitions
+     - 102,000
+     - 205,770
+     - 189,946
+     -
+     - 224,412
+
+Placement adds the clock trees, hold buffers and repair buffers to the synthesized count. Taps, fill and decap are
+counted in neither.
+
+The flow synthesizes each level flat, so its report gives no count per unit. We synthesized the RTL of runs/15 again
+in a build folder of our own, with the flow's settings and ``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0`` on its
+command line, which keeps every module, and added up the cells of each module per unit. No optimization crosses a
+module boundary there, so the totals come out 7.0% and 5.6% above the flat counts. The registers are the same, and
+the same command without those two settings gives exactly the run's flat counts.
+
+.. list-table:: Partition cells per unit, hierarchical synthesis of the RTL of runs/15
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - What needs it
+   * - bank pipelines, eight, each with its clock gate
+     - 26,918
+     - 5,640
+     - read-modify-write of each bank, forwarding and write merge in one cycle, two pixels an operation
+   * - decay units, eight a bank
+     - 11,002
+     -
+     - aging of a word's eight pixels in one cycle, rounded to nearest
+   * - lane buffers, two
+     - 4,698
+     - 862
+     - 16 entries a lane, more than twice the update credit loop
+   * - update input
+     - 3,964
+     - 648
+     - bank map, zero-echo drop, pair folding, eight bank queues of three entries
+   * - sweeper
+     - 1,265
+     - 215
+     - word counters and pass control
+   * - memory BIST
+     - 756
+     - 42
+     - March C- on the eight banks
+   * - readout, with its clock gate
+     - 500
+     - 70
+     - raster reads against credits
+   * - edge registers
+     - 342
+     - 85
+     - the input registers at the edge and the reset register
+   * - total
+     - 49,445
+     - 7,562
+     -
+
+.. list-table:: Top cells per unit, hierarchical synthesis of the RTL of runs/15
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flops
+     - What needs it
+   * - raster merge, with its 64 slot clock gates
+     - 8,004
+     - 2,225
+     - two side FIFOs of 32 slots, more than twice the raster credit loop, and the output skid stage
+   * - table walker, with 9 clock gates
+     - 4,171
+     - 999
+     - two entries a cycle, octant mapping, the update queue of eight pairs and the credit counters
+   * - spoke intake, with 9 clock gates
+     - 4,077
+     - 826
+     - threshold copy, eight quantizers of 15 compares, the beat FIFO
+   * - register file
+     - 3,093
+     - 453
+     - thresholds, 16 decay factors, counters and the table load port
+   * - sweep control
+     - 1,109
+     - 227
+     - interval timer, pass requests and the four pass counters
+   * - APB bridge, with its 6 synchronizers
+     - 532
+     - 127
+     - toggle handshake and reset echo
+   * - memory BIST of the tables and spoke buffers
+     - 581
+     - 76
+     - March C- on six macros
+   * - spine registers and reset distribution
+     - 540
+     - 244
+     - a register on every partition signal, a reset register for each unit
+   * - total
+     - 22,107
+     - 5,177
+     -
+
+The eight bank pipelines and their decay units take 37,920 cells, 77% of the partition, or 4,740 a bank. Each bank
+holds 705 flops: the read data, factor, merge and write words and three history words of 64 bits each, 72 bits of
+pixel factors, and 30 bits of address and pixels in each of five stages. The stage table of the bank pipeline sets
+these registers. The forwarding needs its history three cycles past the write, and the sweep step scales all eight
+pixels in one cycle so that a pass keeps to 512 cycles. At the top the raster merge's two FIFOs hold 2,112 of its
+2,225 flops, after the merge went from one FIFO per quadrant to one per side (runs/05).
+
+Every count above is logic of the unit that the table names. No spare cell is counted, and the size check leaves
+buffers and ties out.
 
 Model checking
 ==============

@@ -256,6 +256,71 @@ def banks_used(segment, octant):
     return banks
 
 
+# SWEEP BOUND
+# The quadrant bank that one revolution's walk loads most. Both octants of a quadrant walk the whole table, so each
+# entry counts once for each octant that maps it into the bank, and a diagonal pixel counts twice.
+def quadrant_bank_loads(entries):
+    loads = {}
+    for pair in range(4):
+        for octant in (2 * pair, 2 * pair + 1):
+            for entry in entries:
+                _, bank, _, _ = model.pixel_location(*model.mirror(octant, entry.u, entry.v))
+                loads[pair, bank] = loads.get((pair, bank), 0) + 1
+    return loads
+
+
+def bound_bank(entries):
+    loads = quadrant_bank_loads(entries)
+    pair, bank = max(sorted(loads), key=lambda key: loads[key])
+    return pair, bank, loads[pair, bank]
+
+
+# Word by word, so that two updates of one word are never close enough to merge in flight.
+def spread_over_words(entries, octant):
+    def place(entry):
+        _, _, address, offset = model.pixel_location(*model.mirror(octant, entry.u, entry.v))
+        return offset, address
+    return sorted(entries, key=place)
+
+
+# Spoke 511 is walked by the last azimuth of the even octant and the first of the odd one, back to back. Its
+# segment starts with the pixels that only the odd octant maps into the bank, then those that both map there, then
+# those that only the even octant maps there. The even walk ends and the odd walk begins with a run into the bank, so
+# the bank takes one new word every second cycle from both walks in one stretch, with the lane buffers full. Every
+# other pixel belongs to spoke 0, which the case never walks.
+def bound_table(entries):
+    pair, bank, load = bound_bank(entries)
+    even, odd = 2 * pair, 2 * pair + 1
+
+    def in_bank(octant, entry):
+        return model.pixel_location(*model.mirror(octant, entry.u, entry.v))[1] == bank
+
+    both = spread_over_words([entry for entry in entries if in_bank(even, entry) and in_bank(odd, entry)], even)
+    even_only = spread_over_words([entry for entry in entries if in_bank(even, entry) and not in_bank(odd, entry)],
+                                  even)
+    odd_only = spread_over_words([entry for entry in entries if in_bank(odd, entry) and not in_bank(even, entry)],
+                                 odd)
+    segment = odd_only + both + even_only
+    rest = [entry for entry in entries if not in_bank(even, entry) and not in_bank(odd, entry)]
+    if sorted(segment + rest) != sorted(entries):
+        raise ValueError("sweep bound table does not own every pixel once")
+    segments = [[] for _ in range(model.OCTANT_SPOKES)]
+    segments[model.OCTANT_SPOKES - 1] = segment
+    segments[0] = rest
+    azimuths = (even * model.OCTANT_SPOKES + model.OCTANT_SPOKES - 1, odd * model.OCTANT_SPOKES)
+    return model.build_table(segments), azimuths, bank, load
+
+
+# Both walks at full scale with one count, at an interval that the bench sets. Every factor is 1.0, so the image
+# does not depend on when the passes run.
+def bound_case(table, azimuths):
+    case = Case("bound", table)
+    for azimuth in azimuths:
+        case.spoke(azimuth, 9, constant_amplitudes(255), at_once=True)
+    case.image()
+    return case
+
+
 # CASES
 
 def walked_azimuths(table, octant):
@@ -317,6 +382,12 @@ def virus_case(table):
 STAGGER = 4
 STAGGERED_REVOLUTIONS = model.CLEAR_AGE + STAGGER
 
+# A full pass costs the bench a whole minimum sweep interval, so the decay and clear cases run one only after these
+# revolutions. Wherever the images differed from the model's with a pass after every revolution, under a one-bit change
+# of a factor, one age's factor taken for another's or a clear-only pass that scales, they still differ.
+DECAY_PASSES = (2, 4, 7, 8, 9, 12, 13, 14, 15)
+CLEAR_PASSES = (4, 8, 12, 14)
+
 
 def staggered_amplitudes(cells, revolution, amplitude):
     if revolution < len(cells):
@@ -333,7 +404,8 @@ def decay_case(table):
         case.revolution()
         if revolution == model.CLEAR_AGE:
             case.image()
-        case.full_pass()
+        if revolution in DECAY_PASSES:
+            case.full_pass()
         if revolution % STAGGER == STAGGER - 1 or revolution == STAGGERED_REVOLUTIONS - 1:
             case.image()
     return case
@@ -348,7 +420,8 @@ def clear_case(table):
         case.revolution()
         if revolution in (STAGGER - 1, model.CLEAR_AGE):
             case.image()
-        case.full_pass()
+        if revolution in CLEAR_PASSES:
+            case.full_pass()
         if revolution in (STAGGER - 1, 2 * STAGGER - 1, model.CLEAR_AGE - 1, STAGGERED_REVOLUTIONS - 1):
             case.image()
     return case
@@ -477,6 +550,10 @@ def main():
              clear_case(table)]
     cases += revolution_cases(table) + [hold_case(table), keep_case(table)]
 
+    bound_words, bound_azimuths, _, _ = bound_table(model.octant_entries())
+    bound = bound_case(bound_words, bound_azimuths)
+    cases.append(bound)
+
     real_spokes = set()
     for case in cases:
         if case.engine.table == table:
@@ -487,6 +564,8 @@ def main():
                 "Conversion table, %d entries." % (used - model.INDEX_WORDS))
     for name, (words, what) in synthetic.items():
         write_table(directory, name, words, segment_addresses(words, range(model.OCTANT_SPOKES)), what)
+    write_table(directory, "seg_bound", bound_words, segment_addresses(bound_words, bound.octant_spokes),
+                "Table that loads one bank most in one revolution, every pixel owned once.")
 
     for name in ("img", "workload", "virus"):
         case = next(case for case in cases if case.name == name)

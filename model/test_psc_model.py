@@ -360,6 +360,33 @@ class CaseGeneratorTest(unittest.TestCase):
         last = [check & 15 for check in case.checks if check >> 24 == case.checkpoints - 1]
         self.assertEqual(sorted(set(last)), [5, 9])
 
+    # The bound of the specification's Sweep timing rests on the largest load of one bank in one revolution.
+    def test_bound_bank_load(self):
+        entries = model.octant_entries()
+        loads = make_cases.quadrant_bank_loads(entries)
+        self.assertEqual(sum(loads.values()), 8 * len(entries))
+        self.assertEqual(max(loads.values()), 1629)
+        self.assertEqual(make_cases.bound_bank(entries), (1, 6, 1629))
+
+    def test_bound_table(self):
+        entries = model.octant_entries()
+        table, azimuths, bank, load = make_cases.bound_table(entries)
+        owned = []
+        for spoke in range(model.OCTANT_SPOKES):
+            first, count = model.unpack_index(table[spoke])
+            owned.extend(model.unpack_entry(table[first + offset]) for offset in range(count))
+        self.assertEqual(sorted((entry.u, entry.v) for entry in owned), sorted((entry.u, entry.v) for entry in entries))
+        self.assertEqual([model.octant_spoke(azimuth) for azimuth in azimuths], [511, 511])
+        buffer = model.buffer_words([15] * model.RANGE_CELLS)
+        runs = []
+        for azimuth in azimuths:
+            hits = [model.pixel_location(update.x, update.y)[:2] == (3, bank)
+                    for update in model.walk(table, azimuth, buffer, 0)]
+            runs.append(hits)
+        self.assertEqual(sum(map(sum, runs)), load)
+        self.assertTrue(all(runs[0][-sum(runs[0]):]))
+        self.assertTrue(all(runs[1][:sum(runs[1])]))
+
 
 def read_hex(name):
     path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", name)

@@ -233,6 +233,31 @@ module psc_bank
     .read_data  (sram_read_data)
   );
 
+  // PASS REVOLUTION
+  // Each bank registers its own copy of the sweeper's pass revolution, so that the factor selects hang off a
+  // local register and not off one register that drives all eight banks. The copy lags by one cycle. That is
+  // safe because the sweeper takes a pass start only when no bank has granted a sweep step in the two cycles
+  // before, so no step is in D in the cycle after the pass revolution changes. The eight copies share one
+  // input, and synthesis would merge them back into one register without the keep.
+  logic [3:0] local_sweep_rev;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    local_sweep_rev <= sweep_rev;
+  end
+
+  // Checked only after the first reset, because some bench runs start from random flop values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen)
+                   !data_control.sweep || local_sweep_rev == sweep_rev);
+
   // FACTOR SELECT
   // Age 0 keeps the level and age 15, which has no select line, clears it. A pixel stamped after the
   // pass started, up to the present cur_rev, is kept too. An update of the next revolution has age 15
@@ -241,7 +266,7 @@ module psc_bank
   logic [3:0] present_lead;
   logic [PIXELS-1:0][8:0] next_pixel_factor;
 
-  assign present_lead = present_rev - sweep_rev;
+  assign present_lead = present_rev - local_sweep_rev;
 
   always_comb begin
     for (int k = 0; k < PIXELS; k++) begin
@@ -249,8 +274,8 @@ module psc_bank
       logic [3:0] age;
       logic keep;
       stamp = data_word[8*k+4 +: 4];
-      age = sweep_rev - stamp;
-      keep = 4'(stamp - sweep_rev) <= present_lead;
+      age = local_sweep_rev - stamp;
+      keep = 4'(stamp - local_sweep_rev) <= present_lead;
       next_pixel_factor[k] = keep ? 9'(FACTOR_ONE) : 9'd0;
       for (int a = 1; a <= 14; a++) begin
         next_pixel_factor[k] = next_pixel_factor[k] | ({9{age == 4'(a) && !keep}} & sweep_factor[a]);

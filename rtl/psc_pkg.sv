@@ -14,7 +14,7 @@ package psc_pkg;
   localparam int RASTER_CREDITS = 32;
 
   // DECAY
-  localparam int MIN_SWEEP_INTERVAL = 640;
+  localparam int MIN_SWEEP_INTERVAL = 11264;
   localparam int FACTOR_ONE = 256;
 
   // SCAN

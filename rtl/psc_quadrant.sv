@@ -27,7 +27,6 @@ module psc_quadrant
 
   output logic                        ras_valid,
   output logic [31:0]                 ras_data,
-  output logic                        ras_sof,
   input  logic                        ras_credit,
 
   input  logic                        bist_start,
@@ -234,6 +233,18 @@ module psc_quadrant
     .grant        (update_grant)
   );
 
+  // An update still queued when BIST holds the banks would land after the re-initialization. The check
+  // starts with the first reset, because some bench runs start from random flop values.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_n || !reset_seen) !bist_start_q || update_request == '0);
+
   // SWEEPER
   logic [BANKS-1:0] sweep_request;
   logic [BANKS-1:0][BANK_ADDRESS_BITS-1:0] sweep_address;
@@ -277,8 +288,7 @@ module psc_quadrant
     .bank_valid  (readout_valid),
     .bank_levels (readout_levels),
     .ras_valid   (ras_valid),
-    .ras_data    (ras_data),
-    .ras_sof     (ras_sof)
+    .ras_data    (ras_data)
   );
 
   // BANKS

@@ -13,8 +13,7 @@ module psc_readout
   input  logic [BANKS-1:0]                       bank_valid,
   input  logic [BANKS-1:0][4*PIXELS-1:0]         bank_levels,
   output logic                                   ras_valid,
-  output logic [4*PIXELS-1:0]                    ras_data,
-  output logic                                   ras_sof
+  output logic [4*PIXELS-1:0]                    ras_data
 );
 
   localparam int CREDIT_BITS = $clog2(RASTER_CREDITS + 1);
@@ -25,7 +24,6 @@ module psc_readout
   logic [BANKS-1:0] next_bank;
   logic [BANKS-1:0] request_bank;
   logic [CREDIT_BITS-1:0] credits;
-  logic [10:0] delivered_words;
 
   // ISSUE
   // Every bank has the same latency from grant to its write stage, so words come back in issue order.
@@ -69,9 +67,7 @@ module psc_readout
       request_bank <= BANKS'(1);
       address <= '0;
       credits <= '0;
-      delivered_words <= '0;
       ras_valid <= 1'b0;
-      ras_sof <= 1'b0;
     end else begin
       if (issued) begin
         row <= next_row;
@@ -80,9 +76,7 @@ module psc_readout
         address <= {next_row, next_column[3:BANK_BITS]};
       end
       credits <= credits + CREDIT_BITS'(credit_in) - CREDIT_BITS'(issued);
-      delivered_words <= delivered_words + 11'(delivered);
       ras_valid <= delivered;
-      ras_sof <= delivered && delivered_words == '0;
     end
   end
 

@@ -31,6 +31,7 @@ module psc_table_walker
   output logic [3:0][3:0]   upd1_rev,
   input  logic [3:0][1:0]   upd_credit,
   output logic [3:0]        initialized,
+  output logic              credits_home,
 
   output logic              idle,
   output logic [1:0]        issued,
@@ -510,6 +511,43 @@ module psc_table_walker
       end
     end
   end
+
+  // CREDITS HOME
+  // The partitions hand out their first credits one a cycle after the initialization, so a counter below 16
+  // means an update in a partition only once every counter has been full. No update is sent before that,
+  // because a spoke is taken only after the initialization and the walk starts after its 128 beats.
+  logic credits_full;
+  logic credits_filled;
+
+  always_comb begin
+    credits_full = 1'b1;
+    for (int q = 0; q < 4; q++) begin
+      for (int l = 0; l < 2; l++) begin
+        credits_full = credits_full & (credit_count[q][l] == CREDIT_BITS'(UPDATE_CREDITS));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      credits_filled <= 1'b0;
+    end else if (credits_full) begin
+      credits_filled <= 1'b1;
+    end
+  end
+
+  assign credits_home = credits_full | !credits_filled;
+
+  // Checked only after the first reset, because some bench runs start from random flop values
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset || !reset_seen) !send || credits_filled);
 
   // PARTITION OUTPUTS
   always_ff @(posedge clk) begin

@@ -303,6 +303,7 @@ module ravine_psc
   logic [3:0][3:0]   upd1_rev;
   logic [3:0][1:0]   upd_credit;
   logic [3:0]        initialized;
+  logic              credits_home;
   logic              walker_idle;
   logic [1:0]        issued;
   logic              issued_first;
@@ -339,6 +340,7 @@ module ravine_psc
     .upd1_rev        (upd1_rev),
     .upd_credit      (upd_credit),
     .initialized     (initialized),
+    .credits_home    (credits_home),
     .idle            (walker_idle),
     .issued          (issued),
     .issued_first    (issued_first),
@@ -415,6 +417,27 @@ module ravine_psc
     .m_axis_raster_tlast  (m_axis_raster_tlast)
   );
 
+  // UPDATE DRAIN
+  // IDLE rises only DRAIN_CYCLES after the last update credit has come home. The credit leaves the partition when
+  // its update enters a bank queue, and the update may still wait there and pass the bank pipeline. A BIST start
+  // that came sooner would hold it in the queue and let it land after the re-initialization.
+  localparam int DRAIN_CYCLES = 15;
+
+  logic [3:0] drain_count;
+  logic       drained;
+
+  assign drained = drain_count == '0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      drain_count <= '0;
+    end else if (!credits_home) begin
+      drain_count <= 4'(DRAIN_CYCLES);
+    end else if (!drained) begin
+      drain_count <= drain_count - 4'd1;
+    end
+  end
+
   // SPINE STAGES
   // One register on every run between the north end, the south end and the middle of the spine.
   always_ff @(posedge clk) begin
@@ -433,7 +456,7 @@ module ravine_psc
       advance_north <= advance;
       clear_done_spine <= clear_done;
       init_done_north <= &initialized;
-      idle_north <= intake_empty & walker_idle;
+      idle_north <= intake_empty & walker_idle & drained;
       issued_north <= issued;
       issued_first_north <= issued_first;
       bist_start_spine <= bist_start;
@@ -461,10 +484,6 @@ module ravine_psc
   logic [3:0]            sweep_busy;
   logic [3:0]            ras_valid;
   logic [3:0][31:0]      ras_data;
-  // The merge keeps the frame position itself and needs no start-of-frame marks.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [3:0]            ras_sof;
-  /* verilator lint_on UNUSEDSIGNAL */
   logic [3:0]            bist_done;
   logic [3:0][BANKS-1:0] bist_fail;
 
@@ -521,7 +540,6 @@ module ravine_psc
     .cfg_data    (cfg_data_spine[0]),
     .ras_valid   (ras_valid[0]),
     .ras_data    (ras_data[0]),
-    .ras_sof     (ras_sof[0]),
     .ras_credit  (ras_credit_spine[0]),
     .bist_start  (bist_start_quadrant[0]),
     .bist_done   (bist_done[0]),
@@ -555,7 +573,6 @@ module ravine_psc
     .cfg_data    (cfg_data_spine[1]),
     .ras_valid   (ras_valid[1]),
     .ras_data    (ras_data[1]),
-    .ras_sof     (ras_sof[1]),
     .ras_credit  (ras_credit_spine[1]),
     .bist_start  (bist_start_quadrant[1]),
     .bist_done   (bist_done[1]),
@@ -589,7 +606,6 @@ module ravine_psc
     .cfg_data    (cfg_data_spine[2]),
     .ras_valid   (ras_valid[2]),
     .ras_data    (ras_data[2]),
-    .ras_sof     (ras_sof[2]),
     .ras_credit  (ras_credit_spine[2]),
     .bist_start  (bist_start_quadrant[2]),
     .bist_done   (bist_done[2]),
@@ -623,7 +639,6 @@ module ravine_psc
     .cfg_data    (cfg_data_spine[3]),
     .ras_valid   (ras_valid[3]),
     .ras_data    (ras_data[3]),
-    .ras_sof     (ras_sof[3]),
     .ras_credit  (ras_credit_spine[3]),
     .bist_start  (bist_start_quadrant[3]),
     .bist_done   (bist_done[3]),

@@ -141,7 +141,8 @@
   // A case with PASS steps holds SWEEP_INTERVAL at its largest value, so no interval ends on its own. A PASS step ends
   // the running interval by writing the minimum, which starts one full pass at once because the count is already past
   // it, and writes the hold value back long before the new interval could end. The case's factors therefore stay
-  // set throughout, and a clear-only pass at an advance that aged pixels would show in the image.
+  // set throughout, and a clear-only pass at an advance that aged pixels would show in the image. The count must first
+  // pass the minimum, so PASS steps lie at least one minimum interval apart, as the design allows no closer.
   localparam logic [31:0] HOLD_INTERVAL = 32'hffff_ffff;
   localparam longint PASS_CYCLES = 800;
 

@@ -186,6 +186,7 @@
     logic [31:0] span;
     logic [11:0] azimuth;
     longint frames_before;
+    longint virus_start;
     longint sent;
     longint longest_span;
     bit dropped;
@@ -250,7 +251,8 @@
 
     // POWER VIRUS
     // Back-to-back spokes over the img azimuths, every octant, alternating full scale and zero, at the minimum
-    // sweep interval and with tready held high, for at least three frames.
+    // sweep interval and with tready held high, for at least three frames. The virus also lasts two minimum intervals,
+    // so that its window holds at least one whole interval with its pass.
     apb_write_check(CTRL, 32'h0);
     wait_idle("virus table load");
     read_case("img");
@@ -264,9 +266,11 @@
     clear_model();
     pclk_period = 10.0;
     $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    virus_start = cycle;
     frames_before = frame_starts;
     sent = 0;
-    while (frame_starts < frames_before + 4 || sent < case_spoke_count) begin
+    while (frame_starts < frames_before + 4 || sent < case_spoke_count ||
+           cycle < virus_start + 2 * MIN_SWEEP_INTERVAL) begin
       azimuth = case_spokes[int'(sent % case_spoke_count) * SPOKE_WORDS][11:0];
       build_spoke(azimuth, 16'd77, 1'b0, sent % 2 == 0 ? 8'd255 : 8'd0);
       send_predicted("virus spoke");
@@ -274,7 +278,8 @@
     end
     wait_idle("virus end");
     $display("FIGURE virus_end_ns %0d", longint'($realtime));
-    $display("virus: %0d spokes, %0d whole frames", sent, frame_starts - frames_before - 1);
+    $display("virus: %0d spokes, %0d whole frames, %0d clk cycles", sent, frame_starts - frames_before - 1,
+             cycle - virus_start);
     for (int q = 0; q < 4; q++) begin
       apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
       $display("SWEEP_CYCLES_%0d %0d after the virus", q, span);
@@ -287,8 +292,10 @@
     check_frame("image after the virus", 30000);
 
     // IDLE PASS
+    // An interval ends within one minimum interval of the hold, so the last pass to close by the end of the wait
+    // started long after the last readout.
     raster_mode = RASTER_HELD;
-    wait_cycles(4 * MIN_SWEEP_INTERVAL + 1000);
+    wait_cycles(MIN_SWEEP_INTERVAL + 2000);
     longest_span = 0;
     for (int q = 0; q < 4; q++) begin
       apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
@@ -403,4 +410,131 @@
     apb_read_check(STATUS, value);
     if (value[STATUS_INIT_DONE] !== 1'b1 || value[STATUS_BIST_DONE] !== 1'b1 || value[STATUS_BIST_FAIL] !== 1'b0)
       fail($sformatf("STATUS %02h at the end of the BIST run", value[4:0]));
+  endtask
+
+  // SWEEP BOUND
+  // The seg_bound table gives bank 6 of SE the largest load of one revolution. Its spoke is walked in both octants of
+  // the quadrant, and the two walks send that bank a new word every second cycle in one run while a full pass runs.
+  // The pass must close within the bound of the specification's Sweep timing, and its interval must not overrun.
+  localparam int SWEEP_BOUND_CYCLES = 11070;
+  localparam int BOUND_INTERVAL = 11264;
+
+  task automatic run_sweep_bound();
+    logic [31:0] span;
+    logic [31:0] overruns;
+    int interval;
+    longint start;
+    longint longest;
+    bit dropped;
+    watchdog_cycles = 250000;
+    if ($value$plusargs("sweep_interval=%d", interval) == 0)
+      interval = BOUND_INTERVAL;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+    apb_write_check(SWEEP_INTERVAL, HOLD_INTERVAL);
+    read_case("bound");
+    load_table("seg_bound", 1'b0);
+    write_case_registers();
+    clear_model();
+    updates_model = 0;
+    raster_mode = RASTER_FREE;
+    apb_write_check(CTRL, 32'h1);
+
+    // The table load took far longer than the interval, so the write ends the held interval at once and starts a
+    // full pass as the first walk begins.
+    for (int n = 0; n < case_spoke_count; n++) begin
+      take_case_spoke(n);
+      predict_spoke();
+      send_spoke_words(dropped);
+      if (dropped)
+        fail("sweep bound spoke dropped");
+      if (n == 0) begin
+        apb_write_check(SWEEP_INTERVAL, interval);
+        start = cycle;
+      end
+    end
+    wait_idle("sweep bound walks");
+    $display("sweep bound: %0d updates walked by clk cycle %0d, %0d cycles after the pass was started", updates_model,
+             cycle, cycle - start);
+
+    // The first pass since the reset is the loaded one, and SWEEP_CYCLES keeps it until the next pass closes.
+    longest = 0;
+    for (int q = 0; q < 4; q++) begin
+      do
+        apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
+      while (span == 0 && cycle - start < longint'(interval) + 20000);
+      $display("SWEEP_CYCLES_%0d %0d after the loaded pass", q, span);
+      if (span == 0)
+        fail($sformatf("no pass closed in quadrant %0d", q));
+      if (longint'(span) > longest)
+        longest = longint'(span);
+    end
+    $display("FIGURE bound_pass_cycles %0d", longest);
+    if (longest > SWEEP_BOUND_CYCLES)
+      fail($sformatf("the loaded pass took %0d cycles, above the bound of %0d", longest, SWEEP_BOUND_CYCLES));
+    if (longest < 3500)
+      fail($sformatf("the loaded pass took only %0d cycles, so the walks did not hold the bank", longest));
+
+    // The interval end after the loaded pass counts an overrun if that pass still runs
+    while (cycle < start + longint'(interval) + 200)
+      @(posedge clk);
+    apb_read_check(SWEEP_OVERRUNS, overruns);
+    $display("FIGURE bound_overruns %0d", overruns);
+    if (overruns != 0)
+      fail($sformatf("SWEEP_OVERRUNS is %0d at a sweep interval of %0d under the sweep bound load", overruns,
+                     interval));
+
+    wait_cycles(200);
+    frame_from_checks(0);
+    check_prediction("sweep bound");
+    check_frame("image after the sweep bound load", 30000);
+  endtask
+
+  // BIST AFTER A WALK
+  // A walk confined to bank 0 of one quadrant leaves updates queued in that bank when the walker falls idle. BIST
+  // starts as soon as software sees IDLE with the intake disabled, as the interface allows, and the image must then
+  // be all zero.
+  task automatic run_bist_drain();
+    logic [31:0] status;
+    logic [11:0] azimuth;
+    longint walked;
+    longint start;
+    watchdog_cycles = 150000;
+    pclk_period = pclk_fast;
+    power_on(100.0);
+
+    azimuth = 12'($urandom_range(511));
+    need_no_spokes();
+    spoke_needed[octant_spoke(azimuth)] = 1'b1;
+    load_table("seg_bank0", 1'b0, 256);
+    clear_model();
+    updates_model = 0;
+    raster_mode = RASTER_FREE;
+    apb_write_check(CTRL, 32'h1);
+    build_spoke(azimuth, 16'd3, 1'b0, 8'd255);
+    send_predicted("bist drain spoke");
+    apb_write_check(CTRL, 32'h0);
+    walked = cycle;
+    apb_write_refused(BIST_CTRL, 32'h1, "BIST START during the walk");
+    do
+      apb_read_check(STATUS, status);
+    while (!status[STATUS_IDLE] && cycle - walked < 20000);
+    if (!status[STATUS_IDLE])
+      fail("STATUS.IDLE not seen within 20,000 clk cycles of the walk");
+    $display("bist drain: IDLE seen %0d clk cycles after ENABLE fell", cycle - walked);
+
+    apb_write_check(BIST_CTRL, 32'h1);
+    start = cycle;
+    do begin
+      apb_read_check(STATUS, status);
+      if (cycle - start > 30000)
+        fail("BIST_DONE not within 30,000 clk cycles of START");
+    end while (!status[STATUS_BIST_DONE]);
+    $display("bist drain: BIST done after %0d clk cycles", cycle - start);
+    if (status[4:0] !== 5'b01011)
+      fail($sformatf("STATUS %02h after BIST, expected INIT_DONE, IDLE and BIST_DONE only", status[4:0]));
+
+    wait_cycles(200);
+    frame_zero();
+    check_frame("image after BIST with the walk just drained", 30000);
   endtask

@@ -182,6 +182,8 @@ module ravine_psc_tb;
       "reset_core": run_reset_core();
       "bist":       run_bist();
       "workload":   run_workload();
+      "sweep_bound": run_sweep_bound();
+      "bist_drain": run_bist_drain();
       default:      fail($sformatf("unknown run %s", test));
     endcase
 

@@ -6,7 +6,7 @@ module psc_quadrant_xcheck_tb;
   localparam real CLK_PERIOD = 0.889;
   localparam integer RESET_CYCLES = 45;
   localparam integer CHECK_CYCLES = 1500;
-  localparam integer OUTPUTS = 5;
+  localparam integer OUTPUTS = 4;
 
   reg clk;
   reg rst_n = 1'b0;
@@ -17,7 +17,6 @@ module psc_quadrant_xcheck_tb;
   wire        sweep_busy;
   wire        ras_valid;
   wire [31:0] ras_data;
-  wire        ras_sof;
   wire        bist_done;
   wire [7:0]  bist_fail;
   wire [3:0]  scan_out;
@@ -45,7 +44,6 @@ module psc_quadrant_xcheck_tb;
     .cfg_data    (9'd0),
     .ras_valid   (ras_valid),
     .ras_data    (ras_data),
-    .ras_sof     (ras_sof),
     .ras_credit  (ras_credit),
     .bist_start  (1'b0),
     .bist_done   (bist_done),
@@ -107,8 +105,8 @@ module psc_quadrant_xcheck_tb;
 
   always @(negedge clk) begin
     if (rst_n && cycle < CHECK_CYCLES) begin
-      sample = {^upd_credit, sweep_busy, ras_valid, ras_sof, bist_done};
-      active = {|upd_credit, sweep_busy, ras_valid, ras_sof, bist_done};
+      sample = {^upd_credit, sweep_busy, ras_valid, bist_done};
+      active = {|upd_credit, sweep_busy, ras_valid, bist_done};
       for (index = 0; index < OUTPUTS; index = index + 1) begin
         if (sample[index] === 1'bx || sample[index] === 1'bz) begin
           if (unknown[index] == 0) first[index] = cycle;
@@ -122,10 +120,9 @@ module psc_quadrant_xcheck_tb;
 
   initial begin
     wait (cycle == CHECK_CYCLES);
-    $display("OUTPUT upd_credit unknown %0d first %0d active %0d", unknown[4], first[4], seen[4]);
-    $display("OUTPUT sweep_busy unknown %0d first %0d active %0d", unknown[3], first[3], seen[3]);
-    $display("OUTPUT ras_valid unknown %0d first %0d active %0d", unknown[2], first[2], seen[2]);
-    $display("OUTPUT ras_sof unknown %0d first %0d active %0d", unknown[1], first[1], seen[1]);
+    $display("OUTPUT upd_credit unknown %0d first %0d active %0d", unknown[3], first[3], seen[3]);
+    $display("OUTPUT sweep_busy unknown %0d first %0d active %0d", unknown[2], first[2], seen[2]);
+    $display("OUTPUT ras_valid unknown %0d first %0d active %0d", unknown[1], first[1], seen[1]);
     $display("OUTPUT bist_done unknown %0d first %0d active %0d", unknown[0], first[0], seen[0]);
     $display("CHECKED %0d cycles after reset", cycle);
     $finish;
