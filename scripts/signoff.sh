@@ -52,7 +52,11 @@ step scan-shift make scan-shift &
 step reset-x-check make reset-x-check &
 wait
 
-# OWN CHECKS
-step checks make signoff-checks
+# RELEASE BARS AND OWN CHECKS
+# The release runs repeat every check with the release bars on the same databases, each in a folder of its own.
+step quadrant-release signoff run signoff/psc_quadrant.toml --release --out build/signoff-release/psc_quadrant &
+step top-release signoff run signoff/ravine_psc.toml --release --out build/signoff-release/ravine_psc &
+step checks make signoff-checks &
+wait
 
 summary
