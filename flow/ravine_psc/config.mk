@@ -81,7 +81,11 @@ export SKIP_REPORT_METRICS = 1
 # The tree builder balances the clock gates' branches against the registers by its delay buffers. The macro
 # clock pins stay off the net until the hook has built the register tree.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/cts_prepare.tcl
+# Leaf clusters hold at most 12 registers within 20 um. With the tool's 20 and 50 um, outlying registers (the
+# spoke input registers at the die edge, the BIST result registers beside the partitions' pins) joined clusters
+# whose leaf stood up to 75 um away and came 80 to 110 ps after their neighbours.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
                   -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} -root_buf BUFx24_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/cts.tcl
