@@ -26,8 +26,8 @@ check or flow run that covers it.
      - With a minimum interval of 512 cycles an idle pass used every bank slot. Readout under the virus load stretched
        a pass to 546 to 600 cycles, so about 15 passes fitted in 16 intervals.
      - high
-     - Readout is read-only. The minimum interval is 640 cycles, and the idle pass is measured as its 512-cycle read
-       span.
+     - Readout is read-only. The minimum interval was set at 640 cycles (raised by DR19), and the idle pass is
+       measured as its 512-cycle read span.
      - bench ``+test=workload`` (SWEEP_OVERRUNS, sweep_cycles)
    * - DR3
      - A registered ready across the partition edge left 6 to 12 updates in flight against 4 slots. Two lanes into one
@@ -141,8 +141,64 @@ check or flow run that covers it.
      - medium
      - Both lanes' updates to one word travel as one two-pixel operation.
      - bench ``+test=workload`` (updates_per_kcycle), bench ``+test=merge``
+   * - DR19
+     - The 640-cycle minimum interval rested on the real table, whose longest loaded pass is 599 cycles. A valid
+       table can give one bank 1,629 updates from two adjacent spokes, and updates go first, so that bank's sweep
+       stalls for thousands of cycles: the directed walk takes 3,789 cycles and overruns six times at 640.
+     - high
+     - The specification's Sweep timing bounds the pass for any valid table at 11,070 cycles, and the minimum
+       interval is 11,264. The power virus runs at it.
+     - bench ``+test=sweep_bound`` (pass 3,789 cycles, no overrun)
+   * - DR20
+     - BIST started as soon as the walk was idle. Updates still queued in a bank survived BIST and landed after the
+       re-initialization, so 16 beats of the image were not zero.
+     - medium
+     - STATUS.IDLE needs every update credit home and 15 more cycles, the longest wait from a credit to its SRAM
+       write. A partition assertion flags ``bist_start`` with an update queued.
+     - bench ``+test=bist_drain``
+   * - DR21
+     - The partition's ``ras_sof`` output was read by nothing at the top, whose merge keeps the frame position in its
+       own counters.
+     - low
+     - The output and the counter behind it are removed.
+     - partition bench (frame order by position), top bench ``+test=merge``
+   * - DR22
+     - The top's tree balanced the partitions against its registers at SS only. The partitions' branch was long wire
+       from one trunk, whose delay hardly changes between corners, so at FF the partitions' registers came 17 ps
+       after the top's, and the west partitions 27 ps after the east ones.
+     - medium
+     - A buffer at the clock port isolates the register tree's long root wire. Each partition gets its own delay
+       buffers at its leaf, counted against both corners and sized at the last step.
+     - tree stage arrival report (partitions within 3 ps at SS, 4 ps at FF), flat timing and port skew in sign-off
+   * - DR23
+     - The SRAM branches' 20 delay buffers stood together at the clock port. The top's worst VSS drop was on a
+       repeater of the partitions' branch in the east channel.
+     - low
+     - The delay buffers stand along each branch's route in the gaps between the table macros.
+     - top IR run of the next full run
+   * - DR24
+     - Sink clustering put outlying registers (the spoke input registers at the die edge, BIST result registers
+       beside the partitions' pins) on leaves up to 75 um away, 80 to 110 ps after their neighbours. Hold repair
+       at the tree stage then worked on one -83 ps scan-shift endpoint for most of its iterations.
+     - medium
+     - Leaf clusters hold at most 12 registers within 20 um.
+     - tree stage probe (BIST result registers within 25 ps of the mean, worst hold endpoint -26 ps)
+   * - DR25
+     - The partition's worst setup path ran from the sweeper's pass revolution register through buffers to all
+       eight banks, 130 ps of the path in wire and fan-out, at +1.4 ps.
+     - medium
+     - Each bank keeps its own copy of the pass revolution, one cycle later, which the sweeper's pass start allows.
+       A bank assertion checks the copy whenever a sweep step uses it.
+     - partition sign-off timing
+   * - DR26
+     - Table address hold at FF ended at +1.1 ps after the routed ECO. The BIST address registers sit on an early
+       leaf, and the table branch aimed only at the mean of its drivers.
+     - medium
+     - The table branch also keeps 30 ps ahead of its earliest driver, and its delay buffers split its long wire, so
+       the tree stage sees the branch as it routes.
+     - top sign-off hold at FF of the next full run
 
-DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built and reviewed the same
-way. The first review found the octant mirroring, the quadrant split, the bank
-map, the table capacity, the IR split arithmetic, the SRAM read time and hold, the partition pin count and the port
-budgets sound.
+DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR26 by
+reading the built design against its reports, and all were reviewed the same way. The first review found the octant
+mirroring, the quadrant split, the bank map, the table capacity, the IR split arithmetic, the SRAM read time and
+hold, the partition pin count and the port budgets sound.

@@ -195,3 +195,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 4,452
      - 15
+   * - top tree at both corners, stage runs on the netlist of runs/15
+     - ravine_psc
+     - 6327924
+     - global route
+     - +15.7
+     - 0
+     - +20.0
+     - 0
+     - not routed
+     - not measured
+     - 16
