@@ -28,38 +28,22 @@
     "sync": true
   },
   "bench": {
-    "top": "ravine_psc_tb",
+    "top": "psc_quadrant_tb",
     "files": [
-      "rtl/psc_sram_2048x39.sv",
-      "rtl/psc_sram_256x32.sv",
-      "rtl/psc_apb_bridge.sv",
-      "rtl/psc_apb_regs.sv",
-      "rtl/psc_sweep_control.sv",
-      "rtl/psc_spoke_intake.sv",
-      "rtl/psc_table_walker.sv",
-      "rtl/psc_raster_merge.sv",
-      "rtl/psc_reset_register.sv",
-      "rtl/ravine_psc.sv",
-      "tb/ravine_psc_tb.sv"
+      "tb/psc_quadrant_tb.sv"
     ],
-    "inc": [
-      "tb"
-    ],
+    "inc": [],
     "data": [
       "tests/cases"
     ],
     "seconds": 20,
-    "instance": "dut.u_quad_nw",
     "plusargs": [
-      "+test=image",
-      "+test=merge",
       "+test=decay",
-      "+test=clear",
-      "+test=revolution",
-      "+test=stall +seed=1",
-      "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=bist",
+      "+test=traffic +seed=1",
+      "+test=traffic +seed=2",
+      "+test=traffic +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=bist +seed=3",
+      "+test=forward +seed=4",
       "+test=workload"
     ]
   },

@@ -10,8 +10,10 @@ test:
 
 cases:
 	$(PYTHON) make_cases.py --out $(CASES)
+	$(PYTHON) make_quadrant_cases.py --out $(CASES)
 
 check-cases:
 	rm -rf $(SCRATCH)/cases
 	$(PYTHON) make_cases.py --out $(SCRATCH)/cases
+	$(PYTHON) make_quadrant_cases.py --out $(SCRATCH)/cases
 	diff -r $(SCRATCH)/cases $(CASES)

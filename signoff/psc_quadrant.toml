@@ -52,7 +52,9 @@ output_pct = [0, 60]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4
 
+# The top's bench tests all four copies where they stand, as dut.u_quad_nw and its neighbours.
 [[extra_bench]]
-top = "psc_quadrant_tb"
-files = ["tb/psc_quadrant_tb.sv"]
-plusargs = ["+test=decay", "+test=traffic +seed=1", "+test=traffic +seed=2", "+test=bist +seed=3", "+test=forward +seed=4"]
+top = "ravine_psc_tb"
+files = ["rtl/psc_sram_2048x39.sv", "rtl/psc_sram_256x32.sv", "rtl/psc_apb_bridge.sv", "rtl/psc_apb_regs.sv", "rtl/psc_sweep_control.sv", "rtl/psc_spoke_intake.sv", "rtl/psc_table_walker.sv", "rtl/psc_raster_merge.sv", "rtl/psc_reset_register.sv", "rtl/ravine_psc.sv", "tb/ravine_psc_tb.sv"]
+inc = ["tb"]
+plusargs = ["+test=image", "+test=merge", "+test=decay", "+test=clear", "+test=revolution", "+test=stall +seed=1", "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+11", "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5", "+test=bist", "+test=workload", "+test=sweep_bound", "+test=bist_drain"]

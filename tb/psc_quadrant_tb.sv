@@ -68,7 +68,6 @@ module psc_quadrant_tb;
   logic [8:0] cfg_data = '0;
   logic ras_valid;
   logic [31:0] ras_data;
-  logic ras_sof;
   logic ras_credit = 1'b0;
   logic bist_start = 1'b0;
   logic bist_done;
@@ -98,7 +97,6 @@ module psc_quadrant_tb;
     .cfg_data    (cfg_data),
     .ras_valid   (ras_valid),
     .ras_data    (ras_data),
-    .ras_sof     (ras_sof),
     .ras_credit  (ras_credit),
     .bist_start  (bist_start),
     .bist_done   (bist_done),
@@ -243,6 +241,7 @@ module psc_quadrant_tb;
   longint pass_start_cycle = 0;
   int busy_length = 0;
   int last_busy_length = 0;
+  int last_pass_span = 0;
   int passes_closed = 0;
   bit bist_running = 1'b0;
   bit bist_fell = 1'b0;
@@ -274,7 +273,8 @@ module psc_quadrant_tb;
   endfunction
 
   // MONITOR
-  // Every input is driven just after an edge, so the monitor sees at each edge what the partition samples there.
+  // Every input is driven at the falling edge, so the monitor sees at each rising edge what the partition samples
+  // there.
   always @(posedge clk) begin
     cycle++;
     if (cycle > watchdog_cycles)
@@ -283,9 +283,9 @@ module psc_quadrant_tb;
     if (in_reset) begin
       reset_age++;
       if (reset_age >= RESET_REACH) begin
-        if (ras_valid || ras_sof || upd_credit != '0 || sweep_busy || bist_done)
-          fail($sformatf("outputs active in reset: ras_valid %b ras_sof %b upd_credit %b sweep_busy %b bist_done %b",
-                         ras_valid, ras_sof, upd_credit, sweep_busy, bist_done));
+        if (ras_valid || upd_credit != '0 || sweep_busy || bist_done)
+          fail($sformatf("outputs active in reset: ras_valid %b upd_credit %b sweep_busy %b bist_done %b",
+                         ras_valid, upd_credit, sweep_busy, bist_done));
       end
     end else if (tracking) begin
       // UPDATE CREDITS
@@ -297,14 +297,10 @@ module psc_quadrant_tb;
       end
 
       // RASTER
-      if (ras_sof && !ras_valid)
-        fail("ras_sof without ras_valid");
       if (ras_valid) begin
         received++;
         if (received > granted)
           fail($sformatf("raster word %0d without a credit, %0d granted", received, granted));
-        if (ras_sof != (position == 0))
-          fail($sformatf("ras_sof %b on word %0d of the frame", ras_sof, position));
         if (comparing)
           compare_word(position, ras_data);
         position = (position + 1) % FRAME_WORDS;
@@ -327,6 +323,7 @@ module psc_quadrant_tb;
         busy_seen = 1'b0;
         pass_started = 1'b0;
         last_busy_length = busy_length;
+        last_pass_span = int'(cycle - pass_start_cycle);
         passes_closed++;
       end
       if (pass_started && !busy_seen && cycle - pass_start_cycle > BUSY_RISE_LIMIT)
@@ -362,9 +359,39 @@ module psc_quadrant_tb;
   // Mode 1 grants a credit whenever fewer than RASTER_CREDITS are outstanding, as the merge does with a free output.
   // Mode 3 grants the credits that single_grants asks for, one a cycle.
   // Mode 4 leaves ras_credit to the forwarding run, which drives each credit in a cycle of its own choice.
+  // Mode 5 takes the words as the top's merge does with tready held high, as described below.
   int single_grants = 0;
 
-  always @(posedge clk) begin
+  // MERGE AT FULL RATE
+  // The merge first grants 32 credits. It then takes one beat of the 256 x 256 frame a cycle in raster order, this
+  // quadrant's beats (the west half of rows 0 to 127) only once they have arrived, and the other quadrants' beats as
+  // if they were always there. A west beat taken in row Y frees the slot of row Y + 2, whose credit comes back to this
+  // quadrant unless row Y + 2 lies in the south half.
+  localparam int MERGE_ROW_BEATS = 2 * ROW_WORDS;
+  localparam int MERGE_ROWS = 2 * SIDE;
+
+  int merge_beat = 0;
+  int merge_taken = 0;
+  int merge_primed = 0;
+
+  function automatic bit merge_refills(input int beat);
+    int row;
+    row = beat / MERGE_ROW_BEATS;
+    return beat % MERGE_ROW_BEATS < ROW_WORDS && (row < SIDE - 2 || row >= MERGE_ROWS - 2);
+  endfunction
+
+  function automatic bit merge_owns(input int beat);
+    return beat / MERGE_ROW_BEATS < SIDE && beat % MERGE_ROW_BEATS < ROW_WORDS;
+  endfunction
+
+  task automatic start_merge();
+    merge_beat = 0;
+    merge_taken = 0;
+    merge_primed = 0;
+    raster_mode = 5;
+  endtask
+
+  always @(negedge clk) begin
     if (!in_reset && tracking && raster_mode == 3 && single_grants > 0) begin
       ras_credit <= 1'b1;
       granted++;
@@ -373,15 +400,29 @@ module psc_quadrant_tb;
                  granted - received < RASTER_CREDITS && (raster_mode == 1 || $urandom_range(2) == 0)) begin
       ras_credit <= 1'b1;
       granted++;
+    end else if (!in_reset && tracking && raster_mode == 5 && merge_primed < RASTER_CREDITS) begin
+      ras_credit <= 1'b1;
+      granted++;
+      merge_primed++;
+    end else if (!in_reset && tracking && raster_mode == 5 && (!merge_owns(merge_beat) || received > merge_taken)) begin
+      ras_credit <= merge_refills(merge_beat);
+      if (merge_refills(merge_beat))
+        granted++;
+      if (merge_owns(merge_beat))
+        merge_taken++;
+      merge_beat = (merge_beat + 1) % (MERGE_ROWS * MERGE_ROW_BEATS);
     end else if (raster_mode != 4) begin
       ras_credit <= 1'b0;
     end
   end
 
   // DRIVING
-  // Pulses last one cycle, and fields that no valid qualifies get random values.
+  // Pulses last one cycle, and fields that no valid qualifies get random values. Inputs change at the falling edge,
+  // because a netlist's clock tree delays the rising edge at its flops by a few simulation steps, and an input that
+  // changed with the rising edge would reach some flops a cycle early.
   task automatic tick();
     @(posedge clk);
+    @(negedge clk);
     upd0_valid <= 1'b0;
     upd1_valid <= 1'b0;
     upd0_x <= 7'($urandom);
@@ -417,6 +458,13 @@ module psc_quadrant_tb;
       if (waited > CREDIT_WAIT_LIMIT)
         fail("no update credit returned");
     end
+    drive_pair(valid0, x0, y0, level0, valid1, x1, y1, level1, rev);
+  endtask
+
+  // Drives a pair in the cycle after the last tick, whose credits the caller has seen.
+  task automatic drive_pair(input bit valid0, input int x0, input int y0, input int level0,
+                            input bit valid1, input int x1, input int y1, input int level1,
+                            input logic [3:0] rev);
     if (valid0) begin
       upd0_valid <= 1'b1;
       upd0_x <= 7'(x0);
@@ -590,7 +638,26 @@ module psc_quadrant_tb;
   endtask
 
   // BIST
-  task automatic run_bist(input int credits_during);
+  // Updates sent while BIST holds the banks wait in their bank queues and are written after the re-initialization.
+  // The hold begins in the third cycle after bist_start, so the first update leaves well after that. Each pair
+  // writes two words of one bank, and the pairs go to the banks in turn, spread over the whole run.
+  localparam int HOLD_WAIT = 8;
+
+  task automatic send_held_updates();
+    int y;
+    int column;
+    ticks(HOLD_WAIT);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      ticks(int'($urandom_range(BIST_CYCLES / BANKS - 2 * HOLD_WAIT)));
+      y = int'($urandom_range(SIDE / 2 - 1));
+      column = ((bank - y) % BANKS + BANKS) % BANKS + BANKS * int'($urandom_range(1));
+      send_pair(1'b1, column * PIXELS + int'($urandom_range(PIXELS - 1)), y, 1 + int'($urandom_range(14)),
+                1'b1, column * PIXELS + int'($urandom_range(PIXELS - 1)), y + SIDE / 2, 1 + int'($urandom_range(14)),
+                present_rev);
+    end
+  endtask
+
+  task automatic run_bist(input int credits_during, input bit updates_during = 1'b0);
     int waited;
     int done_before;
     done_before = bists_done;
@@ -601,6 +668,8 @@ module psc_quadrant_tb;
       ticks(100 + int'($urandom_range(2000)));
       single_grants = credits_during;
     end
+    if (updates_during)
+      send_held_updates();
     waited = 0;
     while (bists_done == done_before) begin
       tick();
@@ -759,6 +828,10 @@ module psc_quadrant_tb;
     return int'($urandom_range(15));
   endfunction
 
+  // The one-bank pattern stays on one bank until the pattern changes, so that bank's queue fills. Each change moves
+  // it to the next bank.
+  int pattern_bank = 0;
+
   // Patterns: random pixels, one word, one pixel, a column run, one bank from both lanes and a row run.
   task automatic send_random_pair(input int pattern);
     int x0;
@@ -767,7 +840,6 @@ module psc_quadrant_tb;
     int y1;
     bit valid0;
     bit valid1;
-    int bank;
     valid0 = 1'b1;
     valid1 = 1'b1;
     x0 = int'($urandom_range(SIDE - 1));
@@ -797,9 +869,8 @@ module psc_quadrant_tb;
           column_word = (column_word + 1) % ROW_WORDS;
       end
       4: begin
-        bank = int'($urandom_range(BANKS - 1));
-        y0 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + bank;
-        y1 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + bank;
+        y0 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + pattern_bank;
+        y1 = (int'($urandom_range(SIDE / BANKS - 1)) * BANKS) + pattern_bank;
         x0 = int'($urandom_range(PIXELS - 1));
         x1 = int'($urandom_range(PIXELS - 1));
       end
@@ -819,9 +890,12 @@ module psc_quadrant_tb;
   task automatic burst(input int pairs);
     int pattern;
     pattern = int'($urandom_range(5));
+    pattern_bank = (pattern_bank + 1) % BANKS;
     for (int i = 0; i < pairs; i++) begin
-      if ($urandom_range(63) == 0)
+      if ($urandom_range(63) == 0) begin
         pattern = int'($urandom_range(5));
+        pattern_bank = (pattern_bank + 1) % BANKS;
+      end
       if ($urandom_range(7) == 0)
         tick();
       else
@@ -958,6 +1032,12 @@ module psc_quadrant_tb;
     end
     check_image("image after BIST with a parked readout");
 
+    // Updates while BIST holds the banks
+    burst(100);
+    wait_quiet();
+    run_bist(0, 1'b1);
+    check_image("image after updates held during BIST");
+
     // BIST during a pass, which pauses and ends after the re-initialization
     burst(200);
     wait_quiet();
@@ -1084,6 +1164,136 @@ module psc_quadrant_tb;
     check_image("image after the forwarding probes");
   endtask
 
+  // WORKLOAD RUN
+  // The power virus of the specification as this quadrant sees it at the top. The reference model gives the update
+  // pairs that the top's virus sends to quadrant 0 (NW), in spoke slots of one spoke's transfer time. A full pass starts
+  // every minimum sweep interval, the first with the virus, and the merge takes the readout at full rate. The virus
+  // lasts at least two intervals. Every stamp and cur_rev stay 0, so a pass leaves every pixel as it is and the
+  // shadow needs no pass of its own.
+  localparam int SPOKE_CYCLES = 129;
+  localparam int VIRUS_SLOTS = 192;   // three rounds of the top's 64 virus spokes
+  localparam int VIRUS_PAIRS = 4096;
+  localparam logic [63:0] PAIRS_END = '1;
+
+  // The top's registers on sweep_start and sweep_busy and its sweep control take five cycles of every interval.
+  localparam int SPINE_CYCLES = 5;
+
+  logic [63:0] virus_pairs [VIRUS_PAIRS];
+  logic [31:0] virus_image [FRAME_WORDS];
+
+  task automatic find_case_file(input string name, output string path);
+    int descriptor;
+    path = {"tests/cases/", name};
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0)
+      fail({"missing case file ", path});
+    $fclose(descriptor);
+  endtask
+
+  function automatic int pair_slot(input logic [63:0] pair);
+    return int'(pair[63:52]);
+  endfunction
+
+  task automatic drive_virus_pair(input logic [63:0] pair);
+    drive_pair(pair[23], int'(pair[22:16]), int'(pair[14:8]), int'(pair[3:0]),
+               pair[47], int'(pair[46:40]), int'(pair[38:32]), int'(pair[27:24]), pair[51:48]);
+  endtask
+
+  function automatic bit pair_has_credits(input logic [63:0] pair);
+    return (!pair[23] || returned[0] > spent[0]) && (!pair[47] || returned[1] > spent[1]);
+  endfunction
+
+  task automatic check_virus_image();
+    int y;
+    int x;
+    int level;
+    for (int word = 0; word < FRAME_WORDS; word++) begin
+      y = word / ROW_WORDS;
+      for (int k = 0; k < PIXELS; k++) begin
+        x = (word % ROW_WORDS) * PIXELS + k;
+        level = int'(virus_image[word][4*k +: 4]);
+        if (levels[y][x] != 16'(1 << level))
+          fail($sformatf("pixel x %0d y %0d: the reference model gives %0d, the shadow %016b", x, y, level,
+                         levels[y][x]));
+      end
+    end
+  endtask
+
+  task automatic run_workload();
+    string path;
+    int pairs;
+    int next;
+    int passes;
+    int longest_span;
+    int longest_busy;
+    int words_before;
+    find_case_file("quadrant_virus_pairs.hex", path);
+    for (int i = 0; i < VIRUS_PAIRS; i++)
+      virus_pairs[i] = PAIRS_END;
+    $readmemh(path, virus_pairs);
+    pairs = 0;
+    while (pairs < VIRUS_PAIRS && virus_pairs[pairs] !== PAIRS_END) begin
+      if (pair_slot(virus_pairs[pairs]) >= VIRUS_SLOTS || virus_pairs[pairs][51:48] != 4'd0)
+        fail($sformatf("virus pair %0d: slot %0d, stamp %0d", pairs, pair_slot(virus_pairs[pairs]),
+                       virus_pairs[pairs][51:48]));
+      pairs++;
+    end
+    find_case_file("quadrant_virus_image.hex", path);
+    $readmemh(path, virus_image);
+    if (VIRUS_SLOTS * SPOKE_CYCLES < 2 * MIN_SWEEP_INTERVAL)
+      fail($sformatf("the virus lasts %0d cycles, less than two minimum sweep intervals", VIRUS_SLOTS * SPOKE_CYCLES));
+
+    // POWER VIRUS
+    reset_partition(RESET_CYCLES);
+    start_merge();
+    words_before = received;
+    $display("FIGURE virus_start_ns %0d", longint'($realtime));
+    next = 0;
+    passes = 0;
+    longest_span = 0;
+    longest_busy = 0;
+    for (int virus_cycle = 0; virus_cycle < VIRUS_SLOTS * SPOKE_CYCLES; virus_cycle++) begin
+      tick();
+      if (passes > 0 && !pass_started) begin
+        longest_span = last_pass_span > longest_span ? last_pass_span : longest_span;
+        longest_busy = last_busy_length > longest_busy ? last_busy_length : longest_busy;
+      end
+      if (virus_cycle % MIN_SWEEP_INTERVAL == 0) begin
+        if (pass_started)
+          fail($sformatf("pass %0d still running at the end of its sweep interval", passes));
+        sweep_start <= 1'b1;
+        sweep_clear <= 1'b0;
+        passes++;
+      end
+      if (next < pairs && virus_cycle >= pair_slot(virus_pairs[next]) * SPOKE_CYCLES &&
+          pair_has_credits(virus_pairs[next])) begin
+        drive_virus_pair(virus_pairs[next]);
+        next++;
+      end
+    end
+    if (next != pairs)
+      fail($sformatf("%0d of %0d virus pairs sent in %0d spoke slots", next, pairs, VIRUS_SLOTS));
+    $display("FIGURE virus_end_ns %0d", longint'($realtime));
+    while (pass_started)
+      tick();
+    longest_span = last_pass_span > longest_span ? last_pass_span : longest_span;
+    longest_busy = last_busy_length > longest_busy ? last_busy_length : longest_busy;
+    $display("virus: %0d update pairs, %0d passes, %0d raster words", pairs, passes, received - words_before);
+    $display("virus: longest pass %0d cycles from sweep_start, %0d cycles of sweep_busy", longest_span, longest_busy);
+    if (longest_span > MIN_SWEEP_INTERVAL - SPINE_CYCLES)
+      fail($sformatf("a pass took %0d cycles from sweep_start, more than the %0d that the interval leaves",
+                     longest_span, MIN_SWEEP_INTERVAL - SPINE_CYCLES));
+    wait_quiet();
+    stop_raster();
+    check_virus_image();
+    check_image("image after the virus");
+
+    // IDLE PASS
+    run_idle_pass(1'b0, present_rev + 1);
+    $display("FIGURE sweep_cycles %0d", last_busy_length);
+    check_image("image after the idle pass");
+  endtask
+
   // RUN SELECTION
   initial begin
     string test;
@@ -1104,6 +1314,7 @@ module psc_quadrant_tb;
       "traffic": run_traffic();
       "bist":    run_bist_cases();
       "forward": run_forward();
+      "workload": run_workload();
       default:   fail($sformatf("unknown run %s", test));
     endcase
 
