@@ -20,8 +20,9 @@ Workload
 
 The virus is the last part of the bench's workload run (``+test=workload``). After its throughput segments the bench
 loads the real table's index and segments for the spokes of its image case (640 words), resets the core for the
-minimum reset length, waits for the partitions' initialization, writes SWEEP_INTERVAL at its minimum of 11,264
-cycles, which the specification derives under Sweep timing, and sets CTRL.ENABLE. It then sends spokes back to back.
+minimum reset length, waits for the partitions' initialization, writes SWEEP_INTERVAL at its minimum, and sets
+CTRL.ENABLE. It then sends spokes back to back. In the run reported here the minimum was 640 cycles. From commit
+c3eccbf on it is 11,264 cycles, which the specification derives under Sweep timing, and the virus runs at that.
 
 * The spokes take the image case's azimuths in turn. These cover every octant, so the updates reach all four
   quadrants.
@@ -31,10 +32,10 @@ cycles, which the specification derives under Sweep timing, and sets CTRL.ENABLE
 * ``m_axis_raster_tready`` is held high, so the raster output runs without a stall and every quadrant's readout runs
   in its half of each row.
 
-The bench sends spokes until three whole frames have left the raster output, every spoke of the case has been sent
-and two minimum intervals have passed, so that the window holds at least one whole interval with its pass. It then
-waits until the engine is idle. SWEEP_OVERRUNS must then read zero, and the image must match the model beat
-by beat.
+The bench sends spokes until three whole frames have left the raster output and every spoke of the case has been
+sent. From commit c3eccbf on it also waits for two minimum intervals, so that the window holds at least one whole
+interval with its pass. It then waits until the engine is idle. SWEEP_OVERRUNS must then read zero, and the image
+must match the model beat by beat.
 
 Window and power steps
 ----------------------
@@ -80,6 +81,12 @@ the virus, so they differ only in the time that the earlier loads take, and thei
 The sweep kept up in both runs. The last passes before the end of the virus held ``sweep_busy`` for 512, 512, 544
 and 529 cycles in the partition's run and 512, 512, 574 and 558 cycles in the top's (NW, NE, SW, SE), inside the
 interval of 640, and SWEEP_OVERRUNS read zero (runs/15).
+
+Since commit 3bfcb25 the partition's design bench is its own, and its workload run plays the top's virus as one
+quadrant sees it: the update pairs that the reference model gives for the NW quadrant, a full pass at every minimum
+interval and readout at the merge's credit rate. The partition built with the RTL of 3bfcb25 draws 31.03 mW under it
+and drops 0.408% on VDD and 0.378% on VSS, both at ``delaybuf_0_clk`` (runs/17). Its figures replace the ones below
+at the next clean run.
 
 Virus power
 ===========

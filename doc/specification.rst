@@ -761,20 +761,25 @@ Each level builds its own tree. The figures below are those of runs/15.
   timing model gives the insertion delay from its ``clk`` pin as 183.9 to 293.5 ps at SS and 121.0 to 181.4 ps at FF.
 * The top's tree runs up the spine from the clock port at the south end and serves the intake, the walker between the
   table macros, the merge, the register file and the spine registers. The tree builder uses BUFx12 and BUFx16f under a
-  BUFx24 root, with sink clustering.
+  BUFx24 root. Its leaf clusters hold at most 12 registers within 20 um, so that outlying registers, the spoke input
+  registers at the die's edge and the BIST result registers beside the partitions' pins, get leaves of their own.
 * The SRAM and partition clock pins leave the clock net before the tree is built (``flow/ravine_psc/cts_prepare.tcl``),
   because the builder would put them on one macro tree and delay the registers against the partitions' insertion
   delay. The tree hook (``flow/ravine_psc/cts.tcl``) then gives each group, tables, spoke buffers and partitions, a
   branch of its own from the clock port: a BUFx24 root at the port, a BUFx16f trunk at the centre of the group's pins
-  and a BUFx16f leaf at each pin. All three branches are built and legalized before any arrival is read.
-* The partitions' target is the top's mean register arrival less the middle of the model's insertion delay, so that
-  the partitions' registers arrive with the top's. Where the bare partition branch comes late, BUFx4 delay cells go
-  between the port and the register tree's root until the top's registers meet the partitions' registers. The top's
-  port reference then lies at the mean arrival of every register of the engine.
-* Each SRAM group's target is 60 ps ahead of the mean arrival of the registers that drive its inputs. Each group then
-  takes the number of BUFx4 delay cells at the port that brings it nearest its target.
+  and a BUFx16f leaf at each pin. A BUFx16f at the port drives the register tree's root, whose long wire would
+  otherwise slow every branch on the port net. All branches are built and legalized before any arrival is read.
+* Each partition gets BUFx4 delay cells of its own at the input of its leaf buffer, beside its pin. Their number is
+  chosen against the top's mean register arrival at both corners, with the middle of the model's insertion delay
+  added and the worse of the two errors deciding, and the last one is sized between BUFx2 and BUFx6f. Where even the
+  latest partition's registers come after the top's, BUFx4 delay cells between the port buffer and the register tree's
+  root bring the top's registers to them. The top's port reference then lies at the mean arrival of every register of
+  the engine.
+* Each SRAM group's target is 60 ps ahead of the mean arrival of the registers that drive its inputs, and at least
+  30 ps ahead of the earliest of them. Its BUFx4 delay cells stand evenly along its route from the port, north in a
+  gap between the table macros.
 
-.. list-table:: Top tree at the tree stage, placement parasitics (runs/15)
+.. list-table:: Top tree at the tree stage, placement parasitics (runs/19)
    :header-rows: 1
 
    * - Group
@@ -785,38 +790,39 @@ Each level builds its own tree. The figures below are those of runs/15.
      - Pins ahead of the top's registers at FF
      - Delay cells
    * - registers
-     - 5,087
+     - 5,092
      -
-     - 506.7 ps
-     - 326.8 ps
+     - 519.2 ps
+     - 347.0 ps
      -
      - 1
    * - table macros
      - 4
-     - 413.2 ps
-     - 413.2 ps
-     - 264.1 ps
-     - 62.7 ps
-     - 8
+     - 399.1 ps
+     - 392.5 ps
+     - 245.6 ps
+     - 101.5 ps
+     - 6
    * - spoke buffers
      - 2
-     - 424.1 ps
-     - 412.2 ps
-     - 248.1 ps
-     - 78.6 ps
-     - 12
+     - 435.7 ps
+     - 427.2 ps
+     - 246.1 ps
+     - 100.9 ps
+     - 11
    * - partitions
      - 4
      - 268.0 ps
-     - 268.4 ps
-     - 192.7 ps
-     - 134.1 ps
-     - 1
+     - 263.0 ps
+     - 189.1 ps
+     - 157.9 ps
+     - 2
 
-The hook balances at SS only. There the partitions' registers arrive 0.4 ps after the top's. At FF they come 17 ps
-after them, because the model's insertion delay shrinks less from SS to FF than the top's tree does. The register
-tree's delay cell and the nearest-count rule came in when the partitions' bare branch was found 28 ps late (runs/14). On the routed top
-the sign-off reads the mean arrival at the top's registers as 468.2 ps at SS and 310.3 ps at FF, with 116.7 ps of skew.
+At the tree stage the partitions' registers arrive within 6.7 ps of the top's at SS and 4.2 ps at FF, and the
+registers on the AXI ports between 5.5 and 18.7 ps after the top's mean. Before the per-partition delay cells, the
+port buffer and the smaller clusters, the partitions came up to 23 ps late at SS and 29 ps at FF, and the spoke
+input registers up to 140 ps late (runs/16).
+
 ``pclk`` has a small tree of its own to the APB bridge at the north end, 78.6 ps at SS.
 
 Registers on port paths sit within 5% of the period, 44.45 ps, of the mean clock arrival at every corner, the
