@@ -206,3 +206,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - not routed
      - not measured
      - 16
+   * - partition with the closure RTL, own bench
+     - psc_quadrant
+     - 3bfcb25
+     - GDS, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,856
+     - 17
