@@ -256,7 +256,8 @@ BIST over APB
 
 March C- runs at speed on all 38 SRAM macros from the register file.
 
-1. Clear CTRL.ENABLE and wait for STATUS.IDLE.
+1. Clear CTRL.ENABLE and wait for STATUS.IDLE. From commit c3eccbf on, IDLE also waits until every update has left
+   the partitions' queues and pipelines and every update credit is home.
 2. Write 1 to BIST_CTRL.START (0x010). The write is refused with ``apb_slverr`` unless STATUS.IDLE is 1, CTRL.ENABLE
    is 0 and STATUS.BIST_BUSY is 0.
 3. Poll STATUS (0x004) until BIST_DONE rises, about 21,000 clk cycles later, set by the table macros.
@@ -320,8 +321,9 @@ What was not checked
   those corners. The SRAM power is a fixed figure, so the power and the drop are estimates.
 * The sign-off times the partitions through their timing models, which it does not compare with their layout. Our own
   flat timing check times both levels' final netlists and parasitics together.
-* The top's tree balances the engine's registers at SS only. At FF the port registers lie 43.3 ps from the mean
-  arrival, against 44.45 ps allowed (runs/15).
+* The top's tree of the signed-off run balances the engine's registers at SS only. At FF the port registers lie
+  43.3 ps from the mean arrival, against 44.45 ps allowed (runs/15). The tree of commit 6327924 balances both corners
+  at the tree stage (runs/16); its routed figures come with the next clean run.
 * No chip bus was routed in the M6 stripes, so coupling between such a bus and the partition's wires beside the
   stripes was not analysed.
 * The drop is static, with the bumps as ideal sources. Dynamic drop, current density, electromigration and the
