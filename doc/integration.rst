@@ -6,7 +6,8 @@ ravine-psc is one PPI scan-converter engine, and the display processor carries f
 The engine is delivered as the hard block ``ravine_psc``. Inside it four copies of the partition ``psc_quadrant``
 stand two on each side of a central spine. This note gives what chip integration needs to place, feed, clock, reset
 and test the block, and which views it receives. What the ports and registers do is fixed in the interface document.
-Figures measured on the layout come from the clean ``make signoff`` of runs/15 and name that run.
+Figures measured on the layout come from the clean ``make signoff`` of runs/15 and name that run. The clean run of
+commit fcb06b9 (runs/18) repeated them to the last digit.
 
 Block outline and ports
 =======================
@@ -330,4 +331,5 @@ What was not checked
   package were not analysed. The bump pads are the analysis's feed points and the block's pin shapes, not drawn pads.
 * Scan was checked by shift simulation only. Capture, ATPG patterns and fault coverage were not checked.
 * BIST ran in simulation on fault-free macro models. A failing macro was not simulated.
-* Each level was built once in runs/15. The figures were not repeated on a second build.
+* Both levels were built from clean checkouts twice, in runs/15 and runs/18, at the same thread counts, and gave the
+  same databases. Other thread counts were not tried.

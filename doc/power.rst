@@ -5,9 +5,9 @@ ravine-psc power and static drop
 ravine-psc is built as four copies of the partition ``psc_quadrant`` around the spine of the top ``ravine_psc``. This
 note gives the engine's power under the power virus and the static drop of both supply rails at each level, as the
 sign-off command and our own scripts measured them on the final databases of one clean run. Every figure names that
-run. All of them come from the clean ``make signoff`` of runs/15 (both levels built from commit 7658668). The top's
-figures are those of its second sign-off run on the same final databases, which repeated the first run's power and
-drop to the last digit.
+run. All of them come from the clean ``make signoff`` of runs/15 (both levels built from commit 7658668). The clean
+``make signoff`` of commit fcb06b9 (runs/18) built the same design again and gave the same databases and the same
+figures to the last digit.
 
 Power and drop rest on the fixed SRAM power figures of the requirements, and the SRAM views are characterized at the
 typical corner only. Every power and drop figure below is therefore an estimate, and the tables say so.
