@@ -217,3 +217,36 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 6,856
      - 17
+   * - make signoff from a clean checkout, untouched
+     - psc_quadrant
+     - fcb06b9
+     - GDS, SIGNOFF PASS
+     - +1.4
+     - 0
+     - +5.4
+     - 0
+     - 0
+     - 6,935 (51.4%)
+     - 18
+   * - make signoff from a clean checkout, untouched
+     - ravine_psc
+     - fcb06b9
+     - GDS, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 4,452
+     - 18
+   * - top preview with the closure commits, stage runs
+     - ravine_psc
+     - 3bfcb25
+     - routed ECO
+     - +2.8
+     - 0
+     - -9.9
+     - 0
+     - not measured
+     - not measured
+     - 19

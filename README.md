@@ -8,69 +8,59 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts and our own Tcl hooks: a 
 intake, the table walker with four 2048x39 table macros and two 256x32 spoke buffers, the raster merge and the APB
 registers.
 
-![Placed top: four partition copies around the spine](runs/ravine_psc_placed.png)
+![Routed top: four partition copies around the spine](runs/ravine_psc_routed.png)
 
-**Status: SIGNOFF PASS at both levels on the final databases of one clean run.** `make signoff` from a
-clean checkout (top flow of commit 7658668, runs/15) built both levels to GDS. The partition gave SIGNOFF PASS, and
-all our own checks and simulations passed. The top's sign-off failed one item only: `signoff/pending` still listed
-the slew miss that this run had mended, and a pending row that nothing fails under fails. With that row removed
-(commit 7da88e2), the same sign-off on the same final databases gave SIGNOFF PASS. Each figure below names the
-record in `runs/` that gives its commit and its command.
+## Status
+
+**The design of commit fcb06b9 is signed off.** One `make signoff` from a clean checkout of fcb06b9 into an empty
+build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in both modes,
+and every one of our own checks and simulations passed (runs/18). Its partition views and the top's databases equal
+those of runs/15 byte for byte.
+
+The commits after fcb06b9 carry the closure work of the design review (DR19 to DR26 in `doc/design_review.rst`):
+a minimum sweep interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the
+partition's unread `ras_sof` removed, a pass revolution copy in each bank, the partition's own bench as its design
+bench, and a top clock tree balanced at both corners. They pass CI, and the partition built with them passes
+sign-off (runs/17). A preview of the top with them (runs/19) routed with the port registers 29.8 ps from the mean at
+FF (43.3 ps at fcb06b9), but its routed ECO left a hold miss of 9.9 ps at FF on scan-shift paths. They have not yet
+been through one clean `make signoff`, so **release 1.0 is not declared**: it waits for that run, which now also runs
+`signoff run --release` at both levels.
 
 ## Targets and results
 
+All figures are from the clean run of fcb06b9 (runs/18) unless the run column says otherwise.
+
 | target | required | measured | run |
 |---|---|---|---|
-| clock, partition | 889 ps at SS 0.63 V 100 C, hold at FF | setup +1.4 ps at SS, hold +5.4 ps at FF, both modes | partition sign-off (runs/15) |
-| clock, top | 889 ps at SS 0.63 V 100 C, hold at FF | setup +3.0 ps at SS, hold +1.1 ps at FF, both modes | top sign-off (runs/15) |
-| clock, across the hierarchy | the same | setup +0.4 ps at SS, hold +1.1 ps at FF, both modes | own flat timing check (runs/15) |
-| static IR drop, partition | 0.5% of 0.7 V at virus power (its share of 3% at 1.25 times) | VDD 0.455%, VSS 0.434% at 38.95 mW | partition sign-off (runs/15) |
-| static IR drop, top | 1.6% at virus power (its share of 3% at 1.25 times) | VDD 0.926% (6.48 mV at u_quad_nw), VSS 1.084% (7.59 mV at wire6313) at 183.0 mW | top sign-off (runs/15) |
-| static IR drop, engine | 3% (19 mV) at 1.25 times the virus power | VDD 1.73% (12.1 mV), VSS 1.90% (13.3 mV), top and partition added | own check (runs/15) |
-| SLVT share | at most 28% of cells | 1.70% of the engine (partition 1.17%, top 5.41%) | own check (runs/15) |
-| partition utilization | 52% | 51.44% of the core left by the banks | own check (runs/15) |
-| channel width | at most 12 um | 10.07 um | own check (runs/15) |
-| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | bench `+test=workload` |
-| idle sweep pass (bench) | at most 512 cycles | 512 | bench `+test=workload` |
-| coverage | 90% of lines and branches at each level | top 100% and 98.9%, partition 100% and 99.3% | CI |
+| clock, partition | 889 ps at SS 0.63 V 100 C, hold at FF | setup +1.4 ps at SS, hold +5.4 ps at FF, both modes | partition sign-off (runs/18) |
+| clock, top | 889 ps at SS 0.63 V 100 C, hold at FF | setup +3.0 ps at SS, hold +1.1 ps at FF, both modes | top sign-off (runs/18) |
+| clock, across the hierarchy | the same | setup +0.4 ps at SS, hold +1.1 ps at FF, both modes | own flat timing check (runs/18) |
+| static IR drop, partition | 0.5% of 0.7 V at virus power (its share of 3% at 1.25 times) | VDD 0.455% (3.18 mV at delaybuf_37_clk), VSS 0.434% (3.04 mV) at 38.95 mW | partition sign-off (runs/18) |
+| static IR drop, top | 1.6% at virus power (its share of 3% at 1.25 times) | VDD 0.926% (6.48 mV at u_quad_nw), VSS 1.084% (7.59 mV at wire6313) at 183.0 mW | top sign-off (runs/18) |
+| static IR drop, engine | 3% (19 mV) at 1.25 times the virus power | VDD 1.73% (12.1 mV), VSS 1.90% (13.3 mV), top and partition added | own check (runs/18) |
+| SLVT share | at most 28% of cells | 1.70% of the engine | own check (runs/18) |
+| partition utilization | 52% | 51.44% of the core left by the banks | own check (runs/18) |
+| channel width | at most 12 um | 10.07 um | own check (runs/18) |
+| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | top bench `+test=workload` |
+| idle sweep pass (bench) | at most 512 cycles | 512 | both benches |
+| coverage | 90% of lines and branches at each level | partition bench alone 99.4% and 98.7% (3bfcb25), top 100% and 98.9% | CI |
 
-## RTL freeze
+The virus power and drop of fcb06b9 are those of a 640-cycle minimum interval. At the minimum of 11,264 cycles the
+partition draws 31.03 mW and drops 0.408% (runs/17).
 
-The RTL is frozen at commit 5ab8d2e, the last commit that changes `rtl/`. Later RTL changes need a reason from a
-report, a review or a failing test. The outlines that 52% utilization of the partition gives are:
+## Exit criteria
 
-| level | die (um) | die_area_um2 |
+| criterion | evidence | run |
 |---|---|---|
-| psc_quadrant | 113.40 x 171.18 | 19,412 |
-| ravine_psc | 346.842 x 353.16 | 122,491 |
-
-The partition's core leaves 13,671 um2 beside its eight banks, and its final standard cells take 51.4% of it. The top
-follows from the partition: two partitions, two 10 um channels and the 100 um spine wide, two partitions and a
-channel high.
+| one clean full run passes sign-off at both levels, timing closed in both modes | SIGNOFF PASS psc_quadrant (29 checks) and ravine_psc (30 checks), func and shift at SS, TT and FF; flat timing PASS in both modes | runs/18 |
+| IR target met, with virus power and worst instance per rail and level | partition 38.95 mW, VDD 3.18 mV at delaybuf_37_clk, VSS 3.04 mV at clkbuf_2_3_0_g_bank[2]; top 183.0 mW, VDD 6.48 mV at u_quad_nw, VSS 7.59 mV at wire6313; engine 13.28 mV (1.90%) at 1.25 times | runs/18, `doc/power.rst` |
+| BIST and scan shift pass in simulation on the final netlists | the sign-off's gate-level runs of the design benches, `+test=bist` among them, on both final netlists; `make scan-shift` through all 4 partition and 21 top chains | runs/18 |
 
 ## Sign-off
 
 `make signoff` builds both levels from synthesis to GDS, writes the partition's views, runs the `signoff` command at
-each level and then our own checks. Its last run started from a clean checkout of 39e88c4 in an empty build folder.
-Before the top's stages began we moved the checkout to e613af0 (the top's tree and slew margin), and before the
-top's ECO stage to 7658668 (the ECO's timing swaps). Neither move touches a file that the partition's steps read,
-so the run equals a clean run of 7658668. It took 4 h 14 min, with the top held for about 10 minutes after detailed
-routing while the ECO was finished (runs/15).
-
-| level or check | verdict | figures |
-|---|---|---|
-| psc_quadrant, `signoff run` | SIGNOFF PASS, 29 checks passed | setup +1.45 ps, hold +5.42 ps, 38.95 mW, 46,207 cells at synthesis |
-| ravine_psc, `signoff run` in `make signoff` | SIGNOFF FAIL, 29 passed, electrical failed only on its stale pending row | setup +3.0 ps, hold +1.1 ps, 0 router markers, 0 DRC markers, drop 1.08%, 183.0 mW, 20,942 cells at synthesis |
-| ravine_psc, `signoff run` again with the row removed (7da88e2) | SIGNOFF PASS, 30 checks passed | the same figures |
-| scan shift, both levels | PASS | 4 partition chains of 1,890 and 1,891 flops, 21 top chains |
-| four-state reset, both levels | PASS | no control output unknown after reset |
-| SLVT share | PASS | 1.70% of 224,412 cells |
-| partition utilization | PASS | 51.44% |
-| channel width | PASS | 10.068 um |
-| M6 stripes | PASS | both levels |
-| bumps | PASS | 980 sources on all 49 bumps, no other feed |
-| flat timing | PASS | setup +0.4 ps at SS and hold +1.1 ps at FF in func, setup +5,782 ps and hold +1.1 ps in shift |
-| IR at 1.25 times the virus power | PASS | 13.28 mV (1.90%) on VSS for the engine |
+each level, and then our own checks. From the next run on it also runs `signoff run --release` at both levels. The
+machine's `signoff` command is the sign-off of record; only SIGNOFF PASS is signed off.
 
 Our own checks cover what the command does not measure: `scripts/scan_shift.py` (a pattern through every chain of
 both final netlists), `scripts/reset_x_check.py` (a four-state Icarus simulation in which no control output is
@@ -83,29 +73,31 @@ script is needed.
 
 `signoff/pending` lists no open item.
 
-- No single `make signoff` has yet ended with SIGNOFF PASS at both levels. The last one failed the top only on the
-  stale pending row, and the top's PASS comes from a second sign-off run on its final databases (runs/15).
-- The margins are thin at both levels: partition setup +1.4 ps (the factor select from the sweeper's pass revolution,
-  which reaches all eight banks), top setup +3.0 ps on the spoke inputs, and hold +1.1 ps at FF on the table
-  address pins that the ECO mended.
-- The top's tree stage balances the partitions against the top's registers at SS only. At FF the partitions'
-  registers come about 17 ps after the top's, and the port registers sit 43.3 ps from the mean against 44.45 ps.
-- The delay buffers of the macro branches stand together at the clock port. The top's worst VSS drop (wire6313,
-  1.08%) is beside them, up from 0.83% in runs/12.
-- The routed repair crashed the top's detailed router (DRT-1231) in runs/12, so the top closes timing at the tree
-  stage with margins, and after routing mends only what keeps its footprint (Vt twins).
-- At a release only the design's own bench counts, and it alone catches 60% of the partition's mutants.
+- The closure commits after fcb06b9 have not been through a clean `make signoff`. Release 1.0 waits for it.
+- The top preview of the closure commits misses hold at FF by 9.9 ps after its routed ECO, on the scan-shift paths
+  into the walker's table read data registers (runs/19). It must be closed before that clean run.
+- `runs/signoff.csv` holds the partition's figures of runs/17, but the top's are still those of fcb06b9 apart from
+  its bench figures. The top's virus power falls with the new minimum interval, so its figures must be recorded from
+  a top of the closure commits before their clean run, or the `record` check fails there.
+- The sweep bound of 11,070 cycles keeps a term that no walk has been shown to reach; the directed walk reaches 3,789.
+- At fcb06b9 the margins are thin: partition setup +1.4 ps, top setup +3.0 ps, hold +1.1 ps at FF, and the port
+  registers sit 43.3 ps from the mean at FF against 44.45 ps. The closure commits aim at each (runs/16, runs/17).
+- The top closes timing at the tree stage and after routing mends only what keeps its footprint (Vt twins), since
+  the routed repair crashed the detailed router in runs/12.
+- Three partition mutants survive the design bench (runs/17); none is listed as kept.
 
 ## Build
 
-The project needs the machine's `signoff` command (the sign-off of record), OpenROAD-flow-scripts in `$FLOW_HOME`,
-Yosys with `read_slang`, OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model` only,
-the Debian package `rumur`. `build/` holds every result and may be a link to a cache folder.
+The project needs the machine's `signoff` command, OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
+OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make model` only, the Debian package
+`rumur`. `build/` holds every result and may be a link to a cache folder.
 
 | command | what it does |
 |---|---|
 | `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks, mutants and coverage at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis, and the early sign-off runs |
-| `make signoff` | both levels to GDS, the sign-off command at each level, and our own checks |
+| `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, and our own checks |
+| `make handoff` | the hand-off views of both levels from the routed databases into `build/handoff` |
+| `make pictures` | the routed top and the drop maps of both levels into `build/pictures` |
 | `make quadrant-finish`, `make quadrant-views` | the partition to GDS, and its abstract and one timing model per corner from the routed database |
 | `make top-eco` | the top's routed ECO, which swaps cells between their LVT and SLVT twins against slew, late port registers, setup and hold |
 | `make top-finish` | the top to GDS on the partition's views, with the partition's GDS merged in |
@@ -122,11 +114,11 @@ CI runs `.ci/run`, which calls `make test`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `psc_pkg.sv` holds the sizes |
 | `tb/` | the self-checking top-level testbench, the partition bench, and the scan and reset benches |
-| `model/` | the Python reference model, its tests, the case generator and the Murphi models |
-| `tests/cases/` | bench data generated by `model/make_cases.py` |
+| `model/` | the Python reference model, its tests, the case generators and the Murphi models |
+| `tests/cases/` | bench data generated by `model/make_cases.py` and `model/make_quadrant_cases.py` |
 | `constraints/` | the SDC of each level, both modes in one file selected by `SIGNOFF_MODE` |
-| `flow/` | ORFS configurations and hooks of each level, and level-neutral scripts in `flow/common/` |
+| `flow/` | ORFS configurations and hooks of each level, level-neutral scripts in `flow/common/`, and the hand-off |
 | `signoff/` | sign-off configurations, the locked limits, the bump sources and the open items |
 | `scripts/` | the CI and sign-off scripts and our own checks |
-| `doc/` | specification, interface and design review |
-| `runs/` | run table, run records, recorded sign-off figures and layout pictures |
+| `doc/` | specification, interface, power and IR results, integration notes and design review |
+| `runs/` | run table, run records, recorded sign-off figures and pictures |
