@@ -54,13 +54,31 @@ The routed ECO (``flow/ravine_psc/eco.tcl``) on the routed database::
 The tree of runs/16 brought the port registers 13.5 ps nearer to the mean at FF, and the table address pins are no
 longer among the hold misses. A new hold miss appeared after routing on the scan-shift paths into the walker's table
 read data registers, whose leaves sit on the walker's gated clock. The tree stage had repaired them with its 20 ps
-hold margin, and the ECO's faster leaves left 9.9 ps. This miss is the next work: it has to be closed at its cause
-before the clean run of the closure commits.
+hold margin, and the ECO's faster leaves left 9.9 ps by its own extraction. This miss is the next work: it has to be
+closed at its cause before the clean run of the closure commits.
+
+The sign-off command then ran on the preview's final databases. By the time of this record it had given::
+
+   FAIL  slack        34 of 36 items passed, 147 s
+           fail hold/func/FF: -0.002941 ns (at least 0), u_table_walker.upd1_valid[2]$_SDFF_PN0_/QN to u_table_walker.table_read_data[5]$_DFF_P_/SI; 2 of 11022 endpoints miss, by 0.004184 ns in all
+   FAIL  macros       14 of 15 items passed, 182 s
+           fail lef/psc_quadrant: 10 differences from the LEF that the layout was made with: the obstructions on LVTN, ...
+   PASS  gatesim      24 of 24 items passed, 570 s
+   PASS  power        4 of 4 items passed, 692 s
+           note: each psc_quadrant counts with the 31.03 mW of its own run
+   PASS  lvs          7 of 7 items passed, 747 s
+
+and passed every other group that had ended (placement, size, structure, design, crossings, grid, parasitics,
+equivalence, electrical, corners, bench, coverage, clocks, constraints, exceptions, SDC, RTL and routing). The hold
+miss by the sign-off's extraction is 2.9 ps on two endpoints. The LEF difference comes from this preview's shortcut:
+its floorplan read the partition's early abstract, and a clean run reads only the final one. The four-state reset
+check on the preview's netlists passed.
 
 What went unchecked
 -------------------
 
-- The preview's sign-off did not finish before this record, so its verdict, drop and power are not given here.
+- The preview's sign-off had not finished its drop, DRC and mutant groups before this record, so its verdict, drop
+  and the top's power figure are not given here.
 - The ECO's figures come from its own extraction of the routed database (``flow/common/extract.tcl``), not from the
   sign-off's.
 - The top's figures in ``runs/signoff.csv`` are still those of runs/15 and runs/18, apart from the bench figures. The

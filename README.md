@@ -17,13 +17,13 @@ build folder, left alone until it ended, built both levels to GDS and gave SIGNO
 and every one of our own checks and simulations passed (runs/18). Its partition views and the top's databases equal
 those of runs/15 byte for byte.
 
-The commits after fcb06b9 carry the closure work of the design review (DR19 to DR26 in `doc/design_review.rst`):
-a minimum sweep interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the
+The commits after fcb06b9 carry the closure work of the design review (DR19 to DR26 in `doc/design_review.rst`): a
+minimum sweep interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the
 partition's unread `ras_sof` removed, a pass revolution copy in each bank, the partition's own bench as its design
-bench, and a top clock tree balanced at both corners. They pass CI, and the partition built with them passes
-sign-off (runs/17). A preview of the top with them (runs/19) routed with the port registers 29.8 ps from the mean at
-FF (43.3 ps at fcb06b9), but its routed ECO left a hold miss of 9.9 ps at FF on scan-shift paths. They have not yet
-been through one clean `make signoff`, so **release 1.0 is not declared**: it waits for that run, which now also runs
+bench, and a top clock tree balanced at both corners. They pass CI, and the partition built with them passes sign-off
+(runs/17). A preview of the top with them (runs/19) routed with the port registers 29.8 ps from the mean at FF (43.3
+ps at fcb06b9), but its sign-off found a hold miss of 2.9 ps at FF on two scan-shift paths. They have not yet been
+through one clean `make signoff`, so **release 1.0 is not declared**: it waits for that run, which now also runs
 `signoff run --release` at both levels.
 
 ## Targets and results
@@ -74,8 +74,9 @@ script is needed.
 `signoff/pending` lists no open item.
 
 - The closure commits after fcb06b9 have not been through a clean `make signoff`. Release 1.0 waits for it.
-- The top preview of the closure commits misses hold at FF by 9.9 ps after its routed ECO, on the scan-shift paths
-  into the walker's table read data registers (runs/19). It must be closed before that clean run.
+- The top preview of the closure commits misses hold at FF by 2.9 ps in sign-off (9.9 ps by the routed ECO's own
+  extraction), on two scan-shift paths into the walker's table read data registers (runs/19). It must be closed
+  before that clean run.
 - `runs/signoff.csv` holds the partition's figures of runs/17, but the top's are still those of fcb06b9 apart from
   its bench figures. The top's virus power falls with the new minimum interval, so its figures must be recorded from
   a top of the closure commits before their clean run, or the `record` check fails there.
