@@ -323,7 +323,7 @@ What was not checked
 * The sign-off times the partitions through their timing models, which it does not compare with their layout. Our own
   flat timing check times both levels' final netlists and parasitics together.
 * The top's tree of the signed-off run balances the engine's registers at SS only. At FF the port registers lie
-  43.3 ps from the mean arrival, against 44.45 ps allowed (runs/15). The tree of commit 6327924 balances both corners
+  43.3 ps from the mean arrival, against 44.45 ps allowed (runs/15). The tree of commit 3f4a8af balances both corners
   at the tree stage (runs/16); its routed figures come with the next clean run.
 * No chip bus was routed in the M6 stripes, so coupling between such a bus and the partition's wires beside the
   stripes was not analysed.

@@ -32,7 +32,7 @@ The clean run of runs/15 met its targets with little room, and reading its tree 
 Fix
 ---
 
-Commit 6327924 changes the tree hook (``flow/ravine_psc/cts.tcl``) and the tree builder's arguments:
+Commit 3f4a8af changes the tree hook (``flow/ravine_psc/cts.tcl``) and the tree builder's arguments:
 
 - A BUFx16f at the clock port drives the register tree's root, so that every branch is measured on the port net
   that it keeps.

@@ -197,7 +197,7 @@ standard-cell areas without the macros. The records beside this table give the c
      - 15
    * - top tree at both corners, stage runs on the netlist of runs/15
      - ravine_psc
-     - 6327924
+     - 3f4a8af
      - global route
      - +15.7
      - 0
