@@ -210,10 +210,23 @@ proc clock_leaf {endpoint} {
     return {}
 }
 
+# Sum of what the endpoints below the target lack at the fast corner, in ps
+proc hold_shortfall {} {
+    set total 0.0
+    foreach end [find_timing_paths -path_delay min -scenes fast -slack_max $::target -group_path_count 1000 \
+            -endpoint_path_count 1] {
+        set total [expr {$total + $::target - [sta::time_sta_ui [$end slack]]}]
+    }
+    return $total
+}
+
 # HOLD
 # A path that misses hold at the fast corner gets the LVT twins of its SLVT data cells, one at a time, and then a
 # faster leaf buffer at its capturing cell's clock pin, while the worst setup slack at the slow corner stays at
 # least where it was or at zero.
+# A faster leaf also launches its own registers earlier, which takes hold from the paths that start there. A swap
+# that leaves the hold shortfall of the design larger is undone.
+puts [format "ECO: worst hold %.1f ps at fast, shortfall %.1f ps before the swaps" [worst min fast] [hold_shortfall]]
 set setup_floor [expr {min([worst max slow], 0.0)}]
 foreach endpoint [failing_endpoints min fast] {
     set cells [data_cells [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0]]
@@ -229,8 +242,9 @@ foreach endpoint [failing_endpoints min fast] {
         if {![string match *_$from [[$inst getMaster] getName]]} {
             continue
         }
+        set shortfall [hold_shortfall]
         swap $inst "hold at [get_full_name $endpoint]" $from $to
-        if {[worst max slow] < $setup_floor} {
+        if {[worst max slow] < $setup_floor || [hold_shortfall] > $shortfall} {
             unswap $inst $from $to
         } else {
             incr swapped

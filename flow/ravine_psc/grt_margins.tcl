@@ -4,3 +4,10 @@
 # from placement on took the tree stage's hold repair from 2,347 to 5,705 buffers.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 20
+
+# HOLD MARGIN
+# The scan paths from the walker's ungated registers into its gated-clock registers lost about 24 ps of hold at FF
+# between the global-route estimate and the routed wires, and two of them missed by 2.9 ps in sign-off after the
+# 20 ps margin of the other stages. The deep branch of the ungated registers comes out faster once routed than the
+# shallow gated branch. The repair after global routing therefore keeps 35 ps of hold in hand.
+set ::env(HOLD_SLACK_MARGIN) 35
