@@ -44,6 +44,7 @@
       "+test=traffic +seed=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=bist +seed=3",
       "+test=forward +seed=4",
+      "+test=lanes",
       "+test=workload"
     ]
   },

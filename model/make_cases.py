@@ -256,6 +256,28 @@ def banks_used(segment, octant):
     return banks
 
 
+# BANK RUNS
+# Spoke u walks the pixels (u, v) for v from 64 to 127, grouped by v mod 8. In the octants that keep u across and v
+# along (0, 3, 4 and 7, one in each quadrant) a group lies in one bank, so a walk sends eight words in a row to each
+# bank of its quadrant in turn, and spoke u covers pixel column u or 7 - u of every word it reaches.
+BANK_RUN_OCTANTS = (0, 3, 4, 7)
+BANK_RUN_SPOKES = 8
+
+
+def bank_runs_table():
+    segments = [[] for _ in range(model.OCTANT_SPOKES)]
+    for u in range(BANK_RUN_SPOKES):
+        rows = sorted(range(model.QUADRANT_SIZE // 2, model.QUADRANT_SIZE), key=lambda v: (v % model.BANKS, v))
+        segments[u] = [model.Entry(u, u, v, model.range_cell(u, v)) for v in rows]
+    return model.build_table(segments)
+
+
+def octant_azimuth(octant, spoke):
+    if octant & 1:
+        return octant * model.OCTANT_SPOKES + model.OCTANT_SPOKES - 1 - spoke
+    return octant * model.OCTANT_SPOKES + spoke
+
+
 # SWEEP BOUND
 # The quadrant bank that one revolution's walk loads most. Both octants of a quadrant walk the whole table, so each
 # entry counts once for each octant that maps it into the bank, and a diagonal pixel counts twice.
@@ -515,6 +537,75 @@ def keep_case(table):
     return case
 
 
+# Every decay unit of every bank in every quadrant, four passes of one factor table. In each of eight revolutions a
+# quadrant walks one spoke of the bank-run table, so each pixel column of each bank takes one age per pass, and
+# advances on zero echoes then set the ages to 1 to 8 for the first pass and up to 7 to 14 for the last. The factors
+# are chosen so that as many units as possible see each factor bit at both values where flipping it changes a level.
+BANK_DECAY_ADVANCES = (1, 3, 5, 7)
+
+
+def bank_decay_hits(generator):
+    rounds = []
+    for number, advances in enumerate(BANK_DECAY_ADVANCES):
+        hits = []
+        for revolution in range(BANK_RUN_SPOKES):
+            for quadrant, octant in enumerate(BANK_RUN_OCTANTS):
+                spoke = (revolution + 3 * quadrant + 5 * number) % BANK_RUN_SPOKES
+                age = BANK_RUN_SPOKES - 1 + advances - revolution
+                hits.append((octant_azimuth(octant, spoke), age, random_amplitudes(generator, model.DEFAULT_THRESHOLDS,
+                                                                                  0.1)))
+        rounds.append((advances, hits))
+    return rounds
+
+
+def bank_decay_factors(table, rounds):
+    # unit is (quadrant, bank, pixel column); each holds the (age, level) pairs that its pass meets
+    seen = {}
+    for _, hits in rounds:
+        for azimuth, age, amplitudes in hits:
+            engine = model.Engine(table)
+            for update in engine.spoke_updates(azimuth, amplitudes):
+                if update.level:
+                    quadrant, bank, _, offset = model.pixel_location(update.x, update.y)
+                    seen.setdefault(age, set()).add(((quadrant, bank, offset // 8), update.level))
+    covered = set()
+    factors = [model.FACTOR_ONE] * model.AGES
+    for age in sorted(seen):
+        best, best_gain = model.FACTOR_ONE, set()
+        for value in range(512):
+            gain = set()
+            for unit, level in seen[age]:
+                for bit in range(9):
+                    if model.scale(level, value) != model.scale(level, value ^ 1 << bit):
+                        gain.add((unit, bit, value >> bit & 1))
+            gain -= covered
+            if len(gain) > len(best_gain):
+                best, best_gain = value, gain
+        factors[age] = best
+        covered |= best_gain
+    return tuple(factors), len(covered)
+
+
+def bank_decay_case(table, generator):
+    rounds = bank_decay_hits(generator)
+    factors, _ = bank_decay_factors(table, rounds)
+    case = Case("banks", table, factors=factors)
+    count = 100
+    for number, (advances, hits) in enumerate(rounds):
+        if number:
+            case.reset()
+        for azimuth, age, amplitudes in hits:
+            count_now = count + BANK_RUN_SPOKES - 1 + advances - age
+            case.spoke(azimuth, count_now, amplitudes, at_once=True)
+        for step in range(advances):
+            case.spoke(octant_azimuth(0, 0), count + BANK_RUN_SPOKES + step, constant_amplitudes(0),
+                       at_once=step != advances - 1)
+        case.revolution()
+        case.full_pass()
+        case.image()
+    return case
+
+
 # MAIN
 
 def main():
@@ -553,6 +644,10 @@ def main():
     bound_words, bound_azimuths, _, _ = bound_table(model.octant_entries())
     bound = bound_case(bound_words, bound_azimuths)
     cases.append(bound)
+
+    bank_runs = bank_runs_table()
+    synthetic["seg_banks"] = (bank_runs, "Eight segments of bank runs, spoke u on column u.")
+    cases.append(bank_decay_case(bank_runs, generator))
 
     real_spokes = set()
     for case in cases:

@@ -1164,6 +1164,64 @@ module psc_quadrant_tb;
     check_image("image after the forwarding probes");
   endtask
 
+  // LANE ORDER RUN
+  // Each round sends one pair into every bank, both lanes in one cycle to two words of that bank, so both lane heads
+  // want the bank's queue at once. The lanes alternate there, so the lane whose credit comes back first changes from
+  // round to round in each bank. A core reset clears everything on clk, so the same pairs after a second reset return
+  // their credits in the same cycles. The rounds are odd in number, so each queue's turn at the second reset differs
+  // from the one that it had after its last reset unless the reset set it.
+  localparam int LANE_ROUNDS = 3;
+  localparam int LANE_PAIR_CYCLES = 12;
+  localparam int LANE_TRACE_CYCLES = LANE_ROUNDS * BANKS * LANE_PAIR_CYCLES;
+
+  logic [1:0] lane_trace [2][LANE_TRACE_CYCLES];
+
+  task automatic lane_rounds(input int attempt);
+    int first_lane [BANKS];
+    int lane;
+    int y;
+    int step;
+    step = 0;
+    for (int round = 0; round < LANE_ROUNDS; round++)
+      for (int bank = 0; bank < BANKS; bank++) begin
+        y = BANKS * (round + LANE_ROUNDS * attempt);
+        tick();
+        drive_pair(1'b1, PIXELS * bank + 1, y, 1 + (round + bank) % 15,
+                   1'b1, PIXELS * (bank + BANKS) + 2, y, 15 - (round + bank) % 15, present_rev);
+        lane = -1;
+        for (int i = 0; i < LANE_PAIR_CYCLES; i++) begin
+          tick();
+          lane_trace[attempt][step] = upd_credit;
+          step++;
+          if (lane < 0 && upd_credit != 2'b00) begin
+            if (upd_credit == 2'b11)
+              fail($sformatf("both lanes of a pair into bank %0d returned their credits in one cycle", bank));
+            lane = upd_credit[1] ? 1 : 0;
+          end
+        end
+        if (lane < 0)
+          fail($sformatf("no credit within %0d cycles of a pair into bank %0d", LANE_PAIR_CYCLES, bank));
+        if (round > 0 && lane == first_lane[bank])
+          fail($sformatf("bank %0d took lane %0d first in rounds %0d and %0d, the lanes must alternate", bank, lane,
+                         round - 1, round));
+        first_lane[bank] = lane;
+      end
+  endtask
+
+  task automatic run_lanes();
+    for (int attempt = 0; attempt < 2; attempt++) begin
+      reset_partition(RESET_CYCLES);
+      set_rev(4'd5);
+      lane_rounds(attempt);
+      wait_quiet();
+    end
+    for (int step = 0; step < LANE_TRACE_CYCLES; step++)
+      if (lane_trace[1][step] != lane_trace[0][step])
+        fail($sformatf("upd_credit is %b in cycle %0d of the lane rounds after the second reset, %b after the first",
+                       lane_trace[1][step], step, lane_trace[0][step]));
+    check_image("image after the lane rounds");
+  endtask
+
   // WORKLOAD RUN
   // The power virus of the specification as this quadrant sees it at the top. The reference model gives the update
   // pairs that the top's virus sends to quadrant 0 (NW), in spoke slots of one spoke's transfer time. A full pass starts
@@ -1314,6 +1372,7 @@ module psc_quadrant_tb;
       "traffic": run_traffic();
       "bist":    run_bist_cases();
       "forward": run_forward();
+      "lanes":   run_lanes();
       "workload": run_workload();
       default:   fail($sformatf("unknown run %s", test));
     endcase

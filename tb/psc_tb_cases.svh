@@ -1,5 +1,5 @@
   // CASE DATA
-  localparam int CASE_SPOKES = 128;
+  localparam int CASE_SPOKES = 160;
   localparam int STEP_END = 0;
   localparam int STEP_SPOKE = 1;
   localparam int STEP_PASS = 2;

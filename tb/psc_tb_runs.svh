@@ -88,6 +88,15 @@
     run_case(name, 1'b1);
   endtask
 
+  // DECAY
+  // The decay case ages lone pixels of one spoke in the south-west quadrant. The bank-run case then takes every
+  // decay unit of every bank in all four quadrants through four passes.
+  task automatic run_decay();
+    run_case_alone("decay", "table", 600000);
+    prepare_case("banks", "seg_banks");
+    run_case("banks", 1'b1);
+  endtask
+
   task automatic run_revolution();
     string names [7];
     bit wanted [INDEX_WORDS];
@@ -109,6 +118,10 @@
       run_case(names[i], i == 4);
     end
   endtask
+
+  // Spoke 2 of the bank-run table in octants 0, 3, 4 and 7, one in each quadrant
+  localparam int BANK_RUN_SPOKE = 2;
+  localparam logic [11:0] BANK_RUN_AZIMUTHS [4] = '{12'd2, 12'd2045, 12'd2050, 12'd4093};
 
   // STALLS
   // Both lanes go to bank 0 of one quadrant, so the walk waits for credits and the readout of that bank waits behind
@@ -172,9 +185,31 @@
     if (longint'(updates) != updates_model / 2 * (2 + repeats))
       fail($sformatf("UPDATES reads %0d after %0d walks of 256 entries", updates, 2 + repeats));
     $display("stall: %0d repeated walks during the compares", repeats);
+
+    // BANK RUNS
+    // One spoke of the bank-run table in each quadrant sends eight words in a row to each bank of the quadrant, so
+    // every bank queue fills while both lanes wait on it. Every update must reach its pixel.
+    apb_write_check(CTRL, 32'h0);
+    wait_idle("bank runs load");
+    need_no_spokes();
+    spoke_needed[BANK_RUN_SPOKE] = 1'b1;
+    load_table("seg_banks", 1'b0);
+    apb_write_check(CTRL, 32'h1);
+    raster_mode = RASTER_FREE;
+    foreach (BANK_RUN_AZIMUTHS[q]) begin
+      build_spoke(BANK_RUN_AZIMUTHS[q], 16'd7, 1'b1, 8'd0);
+      send_predicted("bank run spoke");
+    end
+    wait_idle("bank runs");
+    wait_cycles(300);
+    frame_from_model();
+    check_frame("image after the bank runs", 30000);
   endtask
 
   // WORKLOAD
+  // Without updates or readout a pass holds sweep_busy for 512 cycles in every partition.
+  localparam int IDLE_PASS_CYCLES = 512;
+
   // The throughput figures come from the synthetic segments, which load one quadrant at two updates a cycle and make
   // its passes overrun by design. The power virus then runs on the real table, where the sweep must keep up.
   task automatic run_workload();
@@ -300,8 +335,8 @@
     for (int q = 0; q < 4; q++) begin
       apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
       $display("SWEEP_CYCLES_%0d %0d", q, span);
-      if (span == 0)
-        fail($sformatf("SWEEP_CYCLES_%0d is 0 after several passes", q));
+      if (span != IDLE_PASS_CYCLES)
+        fail($sformatf("SWEEP_CYCLES_%0d is %0d after an idle pass, not %0d", q, span, IDLE_PASS_CYCLES));
       if (longint'(span) > longest_span)
         longest_span = longint'(span);
     end

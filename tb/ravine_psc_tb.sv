@@ -174,7 +174,7 @@ module ravine_psc_tb;
     case (test)
       "image":      run_image();
       "merge":      run_case_alone("merge", "merge_table", 50000);
-      "decay":      run_case_alone("decay", "table", 400000);
+      "decay":      run_decay();
       "clear":      run_case_alone("clear", "table", 400000);
       "revolution": run_revolution();
       "stall":      run_stall();
