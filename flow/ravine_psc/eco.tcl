@@ -198,16 +198,26 @@ proc failing_endpoints {delay scene} {
     return [lmap end $ends {$end pin}]
 }
 
-# The buffer that drives the clock pin of an endpoint's cell
-proc clock_leaf {endpoint} {
+# The clock cells that drive an endpoint's cell, from its leaf buffer up through at most four more levels
+proc clock_branch {endpoint} {
     set inst [sta::sta_to_db_inst [$endpoint instance]]
-    foreach name {CLK clk} {
-        set iterm [$inst findITerm $name]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-            return [list [[[$iterm getNet] getFirstOutput] getInst]]
+    set branch {}
+    foreach level {0 1 2 3 4} {
+        set driver ""
+        foreach name {CLK clk A} {
+            set iterm [$inst findITerm $name]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getFirstOutput] ne "NULL"} {
+                set driver [[[$iterm getNet] getFirstOutput] getInst]
+                break
+            }
         }
+        if {$driver eq "" || [[$driver getMaster] isBlock]} {
+            break
+        }
+        lappend branch $driver
+        set inst $driver
     }
-    return {}
+    return $branch
 }
 
 # Sum of what the endpoints below the target lack at the fast corner, in ps
@@ -221,16 +231,16 @@ proc hold_shortfall {} {
 }
 
 # HOLD
-# A path that misses hold at the fast corner gets the LVT twins of its SLVT data cells, one at a time, and then a
-# faster leaf buffer at its capturing cell's clock pin, while the worst setup slack at the slow corner stays at
-# least where it was or at zero.
-# A faster leaf also launches its own registers earlier, which takes hold from the paths that start there. A swap
-# that leaves the hold shortfall of the design larger is undone.
+# A path that misses hold at the fast corner gets the LVT twins of its SLVT data cells, one at a time, and then
+# faster clock buffers on its capturing cell's branch, from the leaf up, while the worst setup slack at the slow
+# corner stays at least where it was or at zero.
+# A faster clock buffer also launches its own registers earlier, which takes hold from the paths that start there. A
+# swap that leaves the hold shortfall of the design larger is undone.
 puts [format "ECO: worst hold %.1f ps at fast, shortfall %.1f ps before the swaps" [worst min fast] [hold_shortfall]]
 set setup_floor [expr {min([worst max slow], 0.0)}]
 foreach endpoint [failing_endpoints min fast] {
     set cells [data_cells [lindex [find_timing_paths -to $endpoint -path_delay min -scenes fast] 0]]
-    foreach inst [concat $cells [clock_leaf $endpoint]] {
+    foreach inst [concat $cells [clock_branch $endpoint]] {
         if {[endpoint_slack $endpoint min fast] >= $::target} {
             break
         }
@@ -243,7 +253,9 @@ foreach endpoint [failing_endpoints min fast] {
             continue
         }
         set shortfall [hold_shortfall]
-        swap $inst "hold at [get_full_name $endpoint]" $from $to
+        if {![swap $inst "hold at [get_full_name $endpoint]" $from $to]} {
+            continue
+        }
         if {[worst max slow] < $setup_floor || [hold_shortfall] > $shortfall} {
             unswap $inst $from $to
         } else {
