@@ -197,8 +197,19 @@ check or flow run that covers it.
      - The table branch also keeps 30 ps ahead of its earliest driver, and its delay buffers split its long wire, so
        the tree stage sees the branch as it routes.
      - top sign-off hold at FF of the next full run
+   * - DR27
+     - The walker's scan paths from its ungated registers into its gated-clock registers lost about 24 ps of hold at
+       FF between the global-route estimate and the routed wires, since the deep branch of the ungated registers
+       comes out faster once routed than the shallow gated branch. Two missed by 2.9 ps in sign-off. The routed
+       ECO's SLVT leaves mended part of it, but a faster leaf also launches its own registers earlier, and nothing
+       stopped a swap that took more hold than it gave.
+     - high
+     - The repair after global routing keeps 35 ps of hold (20 ps before). For a hold miss the routed ECO climbs
+       the capturing cell's clock branch from the leaf, and undoes a swap that leaves the design's hold shortfall
+       larger.
+     - top sign-off hold at FF, runs/20
 
-DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR26 by
+DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR27 by
 reading the built design against its reports, and all were reviewed the same way. The first review found the octant
 mirroring, the quadrant split, the bank map, the table capacity, the IR split arithmetic, the SRAM read time and
 hold, the partition pin count and the port budgets sound.

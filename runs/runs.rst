@@ -250,3 +250,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - not measured
      - not measured
      - 19
+   * - top with 35 ps hold kept after global routing and the climbing ECO
+     - ravine_psc
+     - 896954c
+     - GDS, top sign-off timing PASS, flat hold miss
+     - +16.0
+     - 0
+     - +1.6
+     - 0
+     - 0
+     - 4,755
+     - 20

@@ -21,16 +21,16 @@ ravine_psc,bench_sweep_cycles,512
 ravine_psc,bench_updates_per_kcycle,2000
 ravine_psc,bench_virus_end_ns,81247
 ravine_psc,bench_virus_start_ns,59232
-ravine_psc,cell_area_um2,4444.38
+ravine_psc,cell_area_um2,4754.54
 ravine_psc,core_area_um2,122303
 ravine_psc,die_area_um2,122491
 ravine_psc,excepted_endpoints,1758
 ravine_psc,exceptions,10
-ravine_psc,hold_slack_ns,0.00023
+ravine_psc,hold_slack_ns,0.001629
 ravine_psc,max_delays_ns,10.889
 ravine_psc,period_ns,0.889
-ravine_psc,power_mw,183.009
-ravine_psc,setup_slack_ns,0.008255
-ravine_psc,synth_cells,20942
-ravine_psc,timed_endpoints,22225
-ravine_psc,wire_length_um,264901
+ravine_psc,power_mw,151.977
+ravine_psc,setup_slack_ns,0.016042
+ravine_psc,synth_cells,21106
+ravine_psc,timed_endpoints,22245
+ravine_psc,wire_length_um,267599

@@ -17,13 +17,15 @@ build folder, left alone until it ended, built both levels to GDS and gave SIGNO
 and every one of our own checks and simulations passed (runs/18). Its partition views and the top's databases equal
 those of runs/15 byte for byte.
 
-The commits after fcb06b9 carry the closure work of the design review (DR19 to DR26 in `doc/design_review.rst`): a
+The commits after fcb06b9 carry the closure work of the design review (DR19 to DR27 in `doc/design_review.rst`): a
 minimum sweep interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the
 partition's unread `ras_sof` removed, a pass revolution copy in each bank, the partition's own bench as its design
-bench, and a top clock tree balanced at both corners. They pass CI, and the partition built with them passes sign-off
-(runs/17). A preview of the top with them (runs/19) routed with the port registers 29.8 ps from the mean at FF (43.3
-ps at fcb06b9), but its sign-off found a hold miss of 2.9 ps at FF on two scan-shift paths. They have not yet been
-through one clean `make signoff`, so **release 1.0 is not declared**: it waits for that run, which now also runs
+bench, a top clock tree balanced at both corners, 35 ps of hold kept after the top's global routing, and a routed
+ECO that climbs the clock branch of a hold miss. They pass CI, and the partition built with them passes sign-off,
+with the release bars too (runs/17, runs/20). A build of the top with them (runs/20) closes timing in the top's
+sign-off with setup +16.0 ps at SS and hold +1.6 ps at FF, but our flat timing check of both levels together misses
+hold by 2.3 to 7.4 ps on two port paths, `scan_in[17]` and `rst_n`. They have not been through one clean `make
+signoff`, so **release 1.0 is not declared**: it waits for a fix of those paths and then that run, which also runs
 `signoff run --release` at both levels.
 
 ## Targets and results
@@ -74,18 +76,28 @@ script is needed.
 `signoff/pending` lists no open item.
 
 - The closure commits after fcb06b9 have not been through a clean `make signoff`. Release 1.0 waits for it.
-- The top preview of the closure commits misses hold at FF by 2.9 ps in sign-off (9.9 ps by the routed ECO's own
-  extraction), on two scan-shift paths into the walker's table read data registers (runs/19). It must be closed
-  before that clean run.
-- `runs/signoff.csv` holds the partition's figures of runs/17, but the top's are still those of fcb06b9 apart from
-  its bench figures. The top's virus power falls with the new minimum interval, so its figures must be recorded from
-  a top of the closure commits before their clean run, or the `record` check fails there.
+- The flat timing check misses hold at FF and SS on two port paths in the build of runs/20: `scan_in[17]` into
+  the walker's first chain register (-2.3 ps, func at FF) and `rst_n` into the core reset synchronizer (-3.3 ps,
+  shift at SS, and -7.4 ps at FF in a run whose log was lost). Port delays count from the mean clock arrival, which
+  moves when the partitions' registers join it, and both registers sit far after the mean. A clean run of this
+  commit would fail there.
+- `runs/signoff.csv` holds the partition's figures of runs/17 and the top's of runs/20, with the top's virus power
+  at 152.0 mW (183.0 mW at fcb06b9, with the 640-cycle minimum interval).
 - The sweep bound of 11,070 cycles keeps a term that no walk has been shown to reach; the directed walk reaches 3,789.
 - At fcb06b9 the margins are thin: partition setup +1.4 ps, top setup +3.0 ps, hold +1.1 ps at FF, and the port
-  registers sit 43.3 ps from the mean at FF against 44.45 ps. The closure commits aim at each (runs/16, runs/17).
-- The top closes timing at the tree stage and after routing mends only what keeps its footprint (Vt twins), since
-  the routed repair crashed the detailed router in runs/12.
-- Three partition mutants survive the design bench (runs/17); none is listed as kept.
+  registers sit 43.3 ps from the mean at FF against 44.45 ps. In the builds of the closure commits the partition
+  has setup +5.8 ps and hold +5.0 ps (runs/17), and the top setup +16.0 ps and hold +1.6 ps, with the port
+  registers 42.0 ps from the mean at SS by the routed ECO's extraction (runs/20).
+- The top closes hold on the routed layout only by Vt swaps, since the routed repair with new cells crashed the
+  detailed router in runs/12 and, run after the route stage, routes every net again (runs/20). The global-route
+  estimate overstates the load of short wires, and the 35 ps margin after global routing stands in for it.
+- Mutants that survive the design benches: in the partition, a bank clock gate held open (only the bank's clock
+  activity changes) and an inverted March element direction (found only with a faulty memory); at the top, a fourth
+  sweep grant in a row (only the timing of raster beats changes, which the interface leaves free). None is listed
+  as kept.
+- In the top bench's revolution run the raster output gives no beat in three cycles with `tready` high after the
+  merge FIFOs have filled, where `doc/interface.rst` says one beat a cycle. Either the design or that sentence is
+  wrong; it has not been looked into.
 
 ## Build
 
