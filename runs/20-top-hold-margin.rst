@@ -202,6 +202,9 @@ What failed and what is next
   this commit would fail on them. The cause is that these ports enter at the mean clock arrival and end on registers
   that sit far after it. The fix belongs in the tree or the scan order, not in the margin: bring the walker's gated
   branch nearer to the mean (it sits about 60 ps after it at FF), or begin each chain on a register near the mean.
+- The flow reads the constraints with no mode, and there ``rst_n`` has a false path for hold, as in func mode. The
+  shift mode's hold from ``rst_n`` into the synchronizer is therefore never repaired by the flow, and stood at +1.6
+  ps in sign-off by chance. The flow's own mode should keep that hold check.
 - The release bars on the top failed only on the levels item of this build folder, as the full sign-off did.
 
 
