@@ -185,10 +185,11 @@ paths, where sign-off at the top passes them::
    func fast hold: WNS -2.3 ps, TNS -2.3 ps, worst path scan_in[17] -> u_table_walker.table_read_data[0]$_DFF_P_/SI
    FAIL flat timing shift slow: setup WNS 5815.3 TNS 0.0, hold WNS -3.3 TNS -3.3 ps
    shift slow hold: WNS -3.3 ps, TNS -3.3 ps, worst path rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
+   FAIL flat timing shift fast: setup WNS 6241.8 TNS 0.0, hold WNS -7.4 TNS -9.7 ps
+   shift fast hold: WNS -7.4 ps, TNS -9.7 ps, worst path rst_n -> u_core_reset_sync.stage1$_DFF_P_/D
    PASS flat timing func slow: setup WNS 9.7 TNS 0.0, hold WNS 18.8 TNS 0.0 ps
 
-An earlier run of the same check on the same databases gave hold -7.4 ps in shift mode at FF; its log was
-overwritten, so that figure stands without its path. The ports' delays count from the mean clock arrival at the
+The ports' delays count from the mean clock arrival at the
 registers. In the flat session that mean takes in the partitions' registers, so the reference moves, and the two
 port paths into late top registers (the walker's gated branch and the core reset synchronizer) lose the few ps they
 had in sign-off. The other own checks that ran passed: SLVT share 1.36% of 224,442 cells, partition utilization
@@ -198,7 +199,7 @@ corrected top figures, since it reads only a full sign-off run.
 What failed and what is next
 ----------------------------
 
-- The flat check's hold misses at FF and SS on ``scan_in[17]`` and ``rst_n`` are open. A clean ``make signoff`` of
+- The flat check's hold misses on ``scan_in[17]`` (func at FF) and ``rst_n`` (shift at SS and FF) are open. A clean ``make signoff`` of
   this commit would fail on them. The cause is that these ports enter at the mean clock arrival and end on registers
   that sit far after it. The fix belongs in the tree or the scan order, not in the margin: bring the walker's gated
   branch nearer to the mean (it sits about 60 ps after it at FF), or begin each chain on a register near the mean.

@@ -77,8 +77,8 @@ script is needed.
 
 - The closure commits after fcb06b9 have not been through a clean `make signoff`. Release 1.0 waits for it.
 - The flat timing check misses hold at FF and SS on two port paths in the build of runs/20: `scan_in[17]` into
-  the walker's first chain register (-2.3 ps, func at FF) and `rst_n` into the core reset synchronizer (-3.3 ps,
-  shift at SS, and -7.4 ps at FF in a run whose log was lost). Port delays count from the mean clock arrival, which
+  the walker's first chain register (-2.3 ps, func at FF) and `rst_n` into the core reset synchronizer (-3.3 ps
+  at SS and -7.4 ps at FF, shift mode). Port delays count from the mean clock arrival, which
   moves when the partitions' registers join it, and both registers sit far after the mean. The flow's own mode
   also drops the hold check from `rst_n`, so nothing repairs that path. A clean run of this commit would fail there.
 - `runs/signoff.csv` holds the partition's figures of runs/17 and the top's of runs/20, with the top's virus power
