@@ -57,6 +57,15 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set apb_outside [at_mean_arrival pclk]
 
+# The flat timing check counts the same budgets from the mean clock arrival of every register of the engine, the
+# partitions' included. That mean came 9.0 ps before the top's own at the fast corner in the routed top of runs/20,
+# where hold from rst_n and scan_in[17] missed by up to 7.4 ps. The flow's own mode therefore lets every input
+# arrive 15 ps before the top's mean, so that its hold repair covers both references.
+set earliest_input 0
+if {$mode eq "none"} {
+    set earliest_input -15
+}
+
 # INTERFACE SPOKE INPUT (clk)
 set spoke_budget 355
 if {$mode eq "shift"} {
@@ -64,7 +73,7 @@ if {$mode eq "shift"} {
 }
 set spoke_inputs [get_ports {s_axis_spoke_tvalid s_axis_spoke_tdata[*] s_axis_spoke_tuser s_axis_spoke_tlast}]
 set_input_delay {*}$core_outside -max $spoke_budget $spoke_inputs
-set_input_delay {*}$core_outside -min 0 $spoke_inputs
+set_input_delay {*}$core_outside -min $earliest_input $spoke_inputs
 set_output_delay {*}$core_outside -max $spoke_budget [get_ports s_axis_spoke_tready]
 set_output_delay {*}$core_outside -min 0 [get_ports s_axis_spoke_tready]
 
@@ -77,7 +86,7 @@ set raster_outputs [get_ports {m_axis_raster_tvalid m_axis_raster_tdata[*] m_axi
 set_output_delay {*}$core_outside -max $raster_budget $raster_outputs
 set_output_delay {*}$core_outside -min 0 $raster_outputs
 set_input_delay {*}$core_outside -max $raster_budget [get_ports m_axis_raster_tready]
-set_input_delay {*}$core_outside -min 0 [get_ports m_axis_raster_tready]
+set_input_delay {*}$core_outside -min $earliest_input [get_ports m_axis_raster_tready]
 
 # INTERFACE APB (pclk)
 set apb_budget 4500
@@ -87,18 +96,25 @@ if {$mode eq "shift"} {
 set apb_inputs [get_ports {apb_sel apb_enable apb_write apb_addr[*] apb_wdata[*]}]
 set apb_outputs [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_input_delay {*}$apb_outside -max $apb_budget $apb_inputs
-set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_input_delay {*}$apb_outside -min $earliest_input $apb_inputs
 set_output_delay {*}$apb_outside -max $apb_budget $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # INTERFACE RESETS
 # rst_n and presetn are asserted without regard to either clock. In func mode they reach only their two-flop
-# synchronizers. In the flow's own mode test_mode is free, so the same bound also holds the reset pin's path through
-# the test multiplexer to every register.
-if {$mode ne "shift"} {
+# synchronizers. The flow's own mode bounds the same paths.
+if {$mode eq "func"} {
     set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
     # An asynchronous reset pin has no clock to hold against.
     set_false_path -hold -from [get_ports {rst_n presetn}]
+} elseif {$mode eq "none"} {
+    set_max_delay 889 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+    # Shift mode holds both reset pins against their clocks, so the flow repairs that hold here. With an input delay
+    # the bound above counts from the reference register's clock arrival, which only tightens it.
+    set_input_delay {*}$core_outside -max 0 [get_ports rst_n]
+    set_input_delay {*}$core_outside -min $earliest_input [get_ports rst_n]
+    set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
+    set_input_delay {*}$apb_outside -min $earliest_input [get_ports presetn]
 } else {
     set_input_delay {*}$core_outside -max 3000 [get_ports rst_n]
     set_input_delay {*}$core_outside -min 0 [get_ports rst_n]
@@ -121,11 +137,11 @@ if {$mode eq "shift"} {
     set core_scan_budget 3000
 }
 set_input_delay {*}$core_outside -max $core_scan_budget $core_scan_inputs
-set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_input_delay {*}$core_outside -min $earliest_input $core_scan_inputs
 set_output_delay {*}$core_outside -max $core_scan_budget $core_scan_outputs
 set_output_delay {*}$core_outside -min 0 $core_scan_outputs
 set_input_delay {*}$apb_outside -max 3000 [get_ports {scan_in[20]}]
-set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[20]}]
+set_input_delay {*}$apb_outside -min $earliest_input [get_ports {scan_in[20]}]
 set_output_delay {*}$apb_outside -max 3000 [get_ports {scan_out[20]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[20]}]
 
