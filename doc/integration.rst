@@ -6,8 +6,8 @@ ravine-psc is one PPI scan-converter engine, and the display processor carries f
 The engine is delivered as the hard block ``ravine_psc``. Inside it four copies of the partition ``psc_quadrant``
 stand two on each side of a central spine. This note gives what chip integration needs to place, feed, clock, reset
 and test the block, and which views it receives. What the ports and registers do is fixed in the interface document.
-Figures measured on the layout come from the clean ``make signoff`` of runs/15 and name that run. The clean run of
-commit fcb06b9 (runs/18) repeated them to the last digit.
+Figures measured on the layout come from the partition build of runs/17 and the top build of runs/20, both of the
+closure commits, and name their run. Neither is a clean ``make signoff``.
 
 Block outline and ports
 =======================
@@ -16,7 +16,7 @@ The block is 346.842 um wide and 353.16 um high, 122,491 um2, with its origin at
 leaves one row above and below. All signal ports are on M5 pins at the south and north edges, between the pin edges
 of the west and east partition copies (x from 113.4 to 233.4 um).
 
-.. list-table:: Port placement (runs/15)
+.. list-table:: Port placement (runs/20)
    :header-rows: 1
 
    * - Edge
@@ -53,11 +53,11 @@ Partition copies
 ================
 
 The partition is a hard block of its own, 113.40 um wide and 171.18 um high. All its signal pins are on its west
-edge in its own frame, 126 pins spread from 44.2 to 127.1 um above its lower edge, on M4 and M6, each 0.3 um long.
+edge in its own frame, 125 pins spread from 44.2 to 127.1 um above its lower edge, on M4 and M6, each 0.3 um long.
 From south to north they come in the order test, BIST, decay, update lane 0, ``clk`` and ``rst_n``, update lane 1
 with the credits, and raster. Its abstract blocks M1 to M6 over its whole area.
 
-.. list-table:: Partition copies in the block (runs/15)
+.. list-table:: Partition copies in the block (runs/20)
    :header-rows: 1
 
    * - Instance
@@ -81,7 +81,7 @@ with the credits, and raster. Its abstract blocks M1 to M6 over its whole area.
   places where the top keeps M6 free.
 * Each copy's lower edge lies on a multiple of 0.192 um, where the partition's M4 and M6 tracks fall on the top's.
 * The channels measure 10.000 um west of the spine, 10.042 um east of it and 10.068 um between the two copies of a
-  side, against at most 12 um.
+  side, against at most 12 um (runs/20).
 
 M6 stripes for the chip's buses
 -------------------------------
@@ -93,7 +93,7 @@ tracks and the 28 stripes hold 875 of the partition's 2,674. The partition draws
 and the top places an M6 obstruction over each stripe of each copy, 112 in all. M6 runs east-west, so the stripes
 cross the copy from its outer edge to its pin edge. They end at the copy's edges, and the channels and the spine
 keep no M6 track for the chip. Our own check found all 28 stripes free of M6 in the partition and over each of the
-four copies (runs/15).
+four copies (runs/20).
 
 Power
 =====
@@ -107,12 +107,12 @@ The bumps are the block's only supply feed.
   indices add to an even number and VSS where they add to an odd one, 25 VDD and 24 VSS.
 * Each bump lands on a 16 um pad over the M9 straps of its own net. The block's supply pins are the parts of those
   straps under the pads, 50 shapes on VDD and 48 on VSS, and it has no other supply pin.
-* Under the virus load the engine draws 182.98 mW, 261 mA at 0.70 V, about 10.5 mA a VDD bump. This figure is an
-  estimate (runs/15, see the power note).
+* Under the virus load the engine draws 151.98 mW, 217 mA at 0.70 V, about 8.7 mA a VDD bump. This figure is an
+  estimate (runs/20, see the power note).
 
 The power note gives the static drop of each level. With the bumps as ideal sources the engine's worst drop at 1.25
-times the virus power is 13.28 mV on VSS, against the 19 mV allowed (runs/15). The package and the bumps' own
-resistance are not in that figure.
+times the virus power is 12.76 mV on VSS, against the 19 mV allowed (runs/17 and runs/20, the two levels' sign-off
+drops added). The package and the bumps' own resistance are not in that figure.
 
 Partition supply pins
 ---------------------
@@ -147,7 +147,7 @@ views are typical only and carry 10%.
 Both clocks are built inside the block. The chip sees each clock port as a pin with the insertion delay to the
 block's registers, and every port budget counts from the mean clock arrival at those registers.
 
-.. list-table:: Mean clock arrival at the top's registers (runs/15)
+.. list-table:: Mean clock arrival at the top's registers (runs/20)
    :header-rows: 1
 
    * - Clock
@@ -155,17 +155,17 @@ block's registers, and every port budget counts from the mean clock arrival at t
      - TT
      - FF
    * - ``clk``
-     - 468.2 ps
-     - 366.9 ps
-     - 310.3 ps
+     - 506.4 ps
+     - 397.2 ps
+     - 336.3 ps
    * - ``pclk``
-     - 78.6 ps
-     - 60.4 ps
-     - 50.3 ps
+     - 76.8 ps
+     - 59.0 ps
+     - 48.9 ps
 
-The figures count the top's own registers. The top's tree stage aims their mean arrival at that of the partitions'
-registers at SS, and on placement parasitics it came within 0.4 ps there and 17 ps early at FF (runs/15, as in
-runs/14).
+The figures count the top's own registers. The top's tree stage brings the partitions' registers to the mean arrival
+of the top's registers at both SS and FF. On placement parasitics the partitions came within 5.4 ps of it at SS and
+5.8 ps at FF (runs/20).
 
 Port budgets
 ------------
@@ -225,7 +225,7 @@ Every flop is a scan flop on one of 21 chains, stitched by placement. Shift runs
 ``test_mode`` and ``scan_en`` at 1. The clock gates' test pins follow ``scan_en``, so every gate is open during shift.
 The scan flops have an inverting output, so a chain with an odd number of flops inverts between its ports.
 
-.. list-table:: Scan chains (runs/15)
+.. list-table:: Scan chains (runs/20)
    :header-rows: 1
 
    * - Ports
@@ -234,34 +234,31 @@ The scan flops have an inverting output, so a chain with an odd number of flops 
      - Polarity
    * - ``[4q+3:4q]``, partition q (0 NW, 1 NE, 2 SW, 3 SE)
      - ``clk``
-     - 1,890 on even chains, 1,891 on odd ones
-     - even chains true, odd chains inverting
-   * - ``[16]``
+     - 1,895 on even chains, 1,896 on odd ones
+     - even chains inverting, odd chains true
+   * - ``[19:16]``
      - ``clk``
-     - 1,271
+     - 1,273 each
      - inverting
-   * - ``[19:17]``
-     - ``clk``
-     - 1,272 each
-     - true
    * - ``[20]``
      - ``pclk``
      - 90
      - true
 
-The longest chain takes 1,891 shift cycles. Our own simulation shifted a pattern through every chain of both final
-netlists and passed (runs/15).
+The longest chain takes 1,896 shift cycles. Our own simulation shifted a pattern through every chain of both final
+netlists and passed (runs/20).
 
 BIST over APB
 -------------
 
 March C- runs at speed on all 38 SRAM macros from the register file.
 
-1. Clear CTRL.ENABLE and wait for STATUS.IDLE. From commit c3eccbf on, IDLE also waits until every update has left
-   the partitions' queues and pipelines and every update credit is home.
+1. Clear CTRL.ENABLE and wait for STATUS.IDLE. IDLE waits until every update has left the partitions' queues and
+   pipelines and every update credit is home.
 2. Write 1 to BIST_CTRL.START (0x010). The write is refused with ``apb_slverr`` unless STATUS.IDLE is 1, CTRL.ENABLE
    is 0 and STATUS.BIST_BUSY is 0.
-3. Poll STATUS (0x004) until BIST_DONE rises, about 21,000 clk cycles later, set by the table macros.
+3. Poll STATUS (0x004) until BIST_DONE rises, about 20,500 clk cycles later (20,492 in the top bench, runs/20), set
+   by the table macros.
 4. Read STATUS.BIST_FAIL, then BIST_FAIL_BANKS (0x014, bit 8q + b for bank b of quadrant q) and BIST_FAIL_TOP (0x018,
    table macros in bits 3 to 0, spoke buffers in bits 5 and 4).
 5. Every macro holds zero afterwards, so software loads the conversion table again before the next spoke.
@@ -322,14 +319,18 @@ What was not checked
   those corners. The SRAM power is a fixed figure, so the power and the drop are estimates.
 * The sign-off times the partitions through their timing models, which it does not compare with their layout. Our own
   flat timing check times both levels' final netlists and parasitics together.
-* The top's tree of the signed-off run balances the engine's registers at SS only. At FF the port registers lie
-  43.3 ps from the mean arrival, against 44.45 ps allowed (runs/15). The tree of commit 3f4a8af balances both corners
-  at the tree stage (runs/16); its routed figures come with the next clean run.
+* The routed port registers lie at most 42.0 ps from the mean clock arrival at SS, 19.7 ps at TT and 21.2 ps at FF,
+  against 44.45 ps allowed (runs/20). By the routed ECO's own extraction, its faster clock buffers on the walker's
+  gated branch took the SS figure from 30.6 to 42.0 ps, so little room is left there.
+* The flat timing check failed hold on two port paths that enter at the mean clock arrival and end on late
+  registers. ``scan_in[17]`` into the walker missed by 2.3 ps at FF in func, and ``rst_n`` into the core reset
+  synchronizer by 3.3 ps at SS and 7.4 ps at FF in shift. The top's sign-off passed both paths (runs/20).
 * No chip bus was routed in the M6 stripes, so coupling between such a bus and the partition's wires beside the
   stripes was not analysed.
 * The drop is static, with the bumps as ideal sources. Dynamic drop, current density, electromigration and the
   package were not analysed. The bump pads are the analysis's feed points and the block's pin shapes, not drawn pads.
 * Scan was checked by shift simulation only. Capture, ATPG patterns and fault coverage were not checked.
 * BIST ran in simulation on fault-free macro models. A failing macro was not simulated.
-* Both levels were built from clean checkouts twice, in runs/15 and runs/18, at the same thread counts, and gave the
-  same databases. Other thread counts were not tried.
+* The closure design was built once at each level, in scratch clones (runs/17, runs/20), and not by a clean ``make
+  signoff``. The design before the closure commits was built twice from clean checkouts at the same thread counts, in
+  runs/15 and runs/18, and gave the same databases. Other thread counts were not tried.

@@ -4,10 +4,12 @@ ravine-psc power and static drop
 
 ravine-psc is built as four copies of the partition ``psc_quadrant`` around the spine of the top ``ravine_psc``. This
 note gives the engine's power under the power virus and the static drop of both supply rails at each level, as the
-sign-off command and our own scripts measured them on the final databases of one clean run. Every figure names that
-run. All of them come from the clean ``make signoff`` of runs/15 (both levels built from commit 7658668). The clean
-``make signoff`` of commit fcb06b9 (runs/18) built the same design again and gave the same databases and the same
-figures to the last digit.
+sign-off command and our own scripts measured them on the final databases. Every figure names its run. The partition's
+figures come from its build with the closure RTL (runs/17), and the top's from the top build of the closure commits on
+that partition (runs/20). Neither is a clean ``make signoff``. In runs/20 the full sign-off counted the partitions from
+their Liberty views alone, so we ran the partition's sign-off in the same build folder and then the top's power, drop
+and levels checks again. The top's figures below come from that second run. The clean runs of runs/15 and runs/18
+measured the design before the closure commits, at the former minimum sweep interval of 640 cycles.
 
 Power and drop rest on the fixed SRAM power figures of the requirements, and the SRAM views are characterized at the
 typical corner only. Every power and drop figure below is therefore an estimate, and the tables say so.
@@ -18,11 +20,10 @@ Power virus
 Workload
 --------
 
-The virus is the last part of the bench's workload run (``+test=workload``). After its throughput segments the bench
-loads the real table's index and segments for the spokes of its image case (640 words), resets the core for the
-minimum reset length, waits for the partitions' initialization, writes SWEEP_INTERVAL at its minimum, and sets
-CTRL.ENABLE. It then sends spokes back to back. In the run reported here the minimum was 640 cycles. From commit
-c3eccbf on it is 11,264 cycles, which the specification derives under Sweep timing, and the virus runs at that.
+The virus is the last part of the top bench's workload run (``+test=workload``). After its throughput segments the
+bench loads the real table's index and segments for the spokes of its image case (640 words), resets the core for the
+minimum reset length, waits for the partitions' initialization, writes SWEEP_INTERVAL at its minimum of 11,264 cycles,
+which the specification derives under Sweep timing, and sets CTRL.ENABLE. It then sends spokes back to back.
 
 * The spokes take the image case's azimuths in turn. These cover every octant, so the updates reach all four
   quadrants.
@@ -32,10 +33,9 @@ c3eccbf on it is 11,264 cycles, which the specification derives under Sweep timi
 * ``m_axis_raster_tready`` is held high, so the raster output runs without a stall and every quadrant's readout runs
   in its half of each row.
 
-The bench sends spokes until three whole frames have left the raster output and every spoke of the case has been
-sent. From commit c3eccbf on it also waits for two minimum intervals, so that the window holds at least one whole
-interval with its pass. It then waits until the engine is idle. SWEEP_OVERRUNS must then read zero, and the image
-must match the model beat by beat.
+The bench sends spokes until three whole frames have left the raster output, every spoke of the case has been sent
+and two minimum intervals have passed, so that the window holds at least one whole interval with its pass. It then
+waits until the engine is idle. SWEEP_OVERRUNS must then read zero, and the image must match the model beat by beat.
 
 Window and power steps
 ----------------------
@@ -47,46 +47,40 @@ counts the toggles of every pin inside the window. Its power step reads the fina
 parasitics and those counts, in the mode func at the typical corner, and writes the power of every instance to
 ``power/instances.tsv``. Its drop step then solves each rail at that power.
 
-In runs/15 the partition's power came from the top's bench. The partition's design file named that bench with the
-instance ``dut.u_quad_nw``, so the partition's netlist stood in all four places and the power is that of the NW copy.
-The top's run adds ``+pclk_ns=10``. The power step runs no clock faster than its constraint, and the bench otherwise
-loads tables and accesses registers over a 1 ns pclk to save simulation time. Both runs switch to a 10 ns pclk before
-the virus, so they differ only in the time that the earlier loads take, and their windows lie at different times.
+The partition's power comes from its own bench, whose workload run plays the top's virus as one quadrant sees it. It
+drives the update pairs that the reference model gives for the NW quadrant, in 192 spoke slots of 129 cycles (three
+rounds of the top's 64 virus spokes), starts a full pass at every minimum interval and takes the readout at the merge's
+credit rate. The power is therefore that of the NW copy.
 
-.. list-table:: Virus windows (runs/15)
+The top's run adds ``+pclk_ns=10``. The power step runs no clock faster than its constraint, and the bench otherwise
+loads tables and accesses registers over a 1 ns pclk to save simulation time. The run switches to a 10 ns pclk before
+the virus, so only the earlier loads take longer.
+
+.. list-table:: Virus windows (runs/17 and runs/20)
    :header-rows: 1
 
    * - Level
      - Run
      - Window
      - Length
-     - Spokes
-     - Whole frames
+     - Load
      - Pins with activity
-   * - psc_quadrant
+   * - psc_quadrant (runs/17)
      - ``+test=workload``
-     - 59,165 to 81,180 ns
-     - 22,015 ns, 24,764 cycles
-     - 175
-     - 3
-     - 100% of 182,527
-   * - ravine_psc
+     - 288 to 22,332 ns
+     - 22,044 ns, 24,796 cycles
+     - 564 update pairs, 6,256 raster words, 3 passes
+     - 100% of 180,218
+   * - ravine_psc (runs/20)
      - ``+test=workload +pclk_ns=10``
      - 299,548 to 328,698 ns
      - 29,150 ns, 32,790 cycles
-     - 232
-     - 3
-     - 100% of 98,116
+     - 232 spokes, 3 whole frames
+     - 100% of 106,620
 
-The sweep kept up in both runs. The last passes before the end of the virus held ``sweep_busy`` for 512, 512, 544
-and 529 cycles in the partition's run and 512, 512, 574 and 558 cycles in the top's (NW, NE, SW, SE), inside the
-interval of 640, and SWEEP_OVERRUNS read zero (runs/15).
-
-Since commit 3bfcb25 the partition's design bench is its own, and its workload run plays the top's virus as one
-quadrant sees it: the update pairs that the reference model gives for the NW quadrant, a full pass at every minimum
-interval and readout at the merge's credit rate. The partition built with the RTL of 3bfcb25 draws 31.03 mW under it
-and drops 0.408% on VDD and 0.378% on VSS, both at ``delaybuf_0_clk`` (runs/17). Its figures replace the ones below
-at the next clean run.
+The sweep kept up in both runs. In the top's run the last passes before the end of the virus held ``sweep_busy`` for
+512, 512, 568 and 570 cycles (NW, NE, SW, SE), and SWEEP_OVERRUNS read zero (runs/20). In the partition's run the
+longest pass took 569 cycles from ``sweep_start``, 565 of them with ``sweep_busy`` high (runs/17).
 
 Virus power
 ===========
@@ -94,9 +88,9 @@ Virus power
 The standard cells' power comes from the measured activity. Each SRAM macro counts its fixed analysis figure, which
 the sign-off adds to the macro's own Liberty power. The run-time copies of the three SRAM views that make writes under
 ``build/views`` carry no internal power, so each macro counts exactly its figure, plus a few microwatts of switching
-on its pins. At the top each partition copy counts with the 38.95 mW of the partition's own run.
+on its pins. At the top each partition copy counts with the 31.03 mW of the partition's own run.
 
-.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/15)
+.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/17 and runs/20)
    :header-rows: 1
 
    * - Level
@@ -106,9 +100,9 @@ on its pins. At the top each partition copy counts with the 38.95 mW of the part
      - Power
    * - psc_quadrant
      - standard cells
-     - 49,152
+     - 48,160
      -
-     - 18.94 mW
+     - 11.02 mW
    * - psc_quadrant
      - bank macros, ``fakeram_256x64``
      - 8
@@ -118,12 +112,12 @@ on its pins. At the top each partition copy counts with the 38.95 mW of the part
      - total
      -
      -
-     - 38.95 mW
+     - 31.03 mW
    * - ravine_psc
      - standard cells of the top
-     - 27,804
+     - 31,802
      -
-     - 8.19 mW
+     - 8.86 mW
    * - ravine_psc
      - table macros, ``fakeram7_2048x39``
      - 4
@@ -137,18 +131,22 @@ on its pins. At the top each partition copy counts with the 38.95 mW of the part
    * - ravine_psc
      - partition copies
      - 4
-     - 38.95 mW
-     - 155.79 mW
+     - 31.03 mW
+     - 124.11 mW
    * - ravine_psc
      - engine total
      -
      -
-     - 182.98 mW
+     - 151.98 mW
 
-The partition's standard cells split into 7.79 mW of clock, 9.95 mW of sequential and 1.20 mW of combinational
-power, or 13.89 mW internal, 4.99 mW switching and 0.07 mW leakage. The top's split into 4.62, 2.98 and 0.58 mW, or
-5.80, 2.33 and 0.06 mW. Over the engine the standard cells draw 83.95 mW and the SRAMs 99.0 mW, 54% of the total.
-The engine's 182.98 mW is 261 mA at 0.70 V, and 228.7 mW at 1.25 times.
+The partition's standard cells split into 4.44 mW of clock, 5.42 mW of sequential and 1.16 mW of combinational
+power, or 7.73 mW internal, 3.23 mW switching and 0.07 mW leakage (runs/17). The top's split into 5.27, 2.98 and
+0.62 mW, or 6.41, 2.38 and 0.07 mW (runs/20). Over the engine the standard cells draw 52.94 mW and the SRAMs 99.0 mW,
+65% of the total. The engine's 151.98 mW is 217 mA at 0.70 V, and 190.0 mW at 1.25 times.
+
+At the former minimum interval of 640 cycles the engine drew 182.98 mW (runs/15). Most of the difference is the
+sweep, which now runs once every 11,264 cycles instead of every 640. The partition's power also comes from its own
+bench now, so the two totals do not compare the design like for like (runs/17).
 
 Static drop
 ===========
@@ -159,9 +157,10 @@ Analysis
 The sign-off's drop step solves each rail statically at the virus power above, at the typical corner's 0.70 V and with
 the kit's layer resistances.
 
-* The partition is fed at its own supply pins, the 75 shapes of each net on its M6 straps, as ideal sources.
+* The partition is fed at its own supply pins, the shapes of each net on its M6 straps (76 on VDD and 78 on VSS in
+  runs/17), as ideal sources.
 * The top is fed only at the bumps, 980 source points on the M9 straps under the 16 um pads (500 on the 25 VDD bumps
-  and 480 on the 24 VSS bumps). Each partition copy draws its 38.95 mW through its M6 supply pins, which the top's M7
+  and 480 on the 24 VSS bumps). Each partition copy draws its 31.03 mW through its M6 supply pins, which the top's M7
   straps join.
 
 The two drops add, because a partition's supply pins sit at the top's drop. The specification shares the required 3%
@@ -189,7 +188,7 @@ check-ir``) reads both levels' sign-off reports, scales each drop by 1.25 and ad
 Results
 -------
 
-.. list-table:: Static drop per rail and level, all estimates (runs/15)
+.. list-table:: Static drop per rail and level, all estimates (runs/17 and runs/20)
    :header-rows: 1
 
    * - Level
@@ -199,69 +198,74 @@ Results
      - At 1.25 times
      - Worst instance
      - Place (um)
-   * - psc_quadrant
+   * - psc_quadrant (runs/17)
      - VDD
-     - 3.18 mV, 0.455%
+     - 2.86 mV, 0.408%
      - 0.5%
-     - 3.98 mV, 0.569%
-     - ``delaybuf_37_clk``
-     - (90.3, 42.4)
-   * - psc_quadrant
+     - 3.57 mV, 0.510%
+     - ``delaybuf_0_clk``
+     - (90.3, 159.0)
+   * - psc_quadrant (runs/17)
      - VSS
-     - 3.04 mV, 0.434%
+     - 2.65 mV, 0.378%
      - 0.5%
-     - 3.80 mV, 0.543%
-     - ``clkbuf_2_3_0_g_bank[2].u_bank.gated_clk``
-     - (53.6, 130.7)
-   * - ravine_psc
+     - 3.31 mV, 0.473%
+     - ``delaybuf_0_clk``
+     - (90.3, 158.8)
+   * - ravine_psc (runs/20)
      - VDD
-     - 6.48 mV, 0.926%
+     - 5.90 mV, 0.843%
      - 1.6%
-     - 8.10 mV, 1.158%
-     - ``u_quad_nw``
-     - (74.1, 267.4)
-   * - ravine_psc
+     - 7.38 mV, 1.054%
+     - ``clkbuf_leaf_39_clk_regs``
+     - (115.9, 185.8)
+   * - ravine_psc (runs/20)
      - VSS
-     - 7.59 mV, 1.084%
+     - 7.56 mV, 1.080%
      - 1.6%
-     - 9.48 mV, 1.355%
-     - ``wire6313``
-     - (231.7, 120.2)
+     - 9.45 mV, 1.351%
+     - ``wire6280``
+     - (231.7, 236.8)
    * - engine
      - VDD
-     - 9.67 mV, 1.381%
+     - 8.76 mV, 1.251%
      -
-     - 12.08 mV, 1.726%
+     - 10.95 mV, 1.564%
      - top and partition added
      -
    * - engine
      - VSS
-     - 10.63 mV, 1.518%
+     - 10.21 mV, 1.459%
      -
-     - 13.28 mV, 1.898%
+     - 12.76 mV, 1.823%
      - top and partition added
      -
 
-Places are in each level's own frame. Both levels passed their locked limits, and our own check gave
-``PASS IR: 13.28 mV (1.898%) at 1.25 times the virus power (at most 3% and 19 mV)`` (runs/15).
+Places are in each level's own frame. Both levels passed their locked limits. Our own check could not judge these
+runs, because it reads only full sign-off runs and the top's drop comes from a run of the power, drop and levels
+checks alone. It stopped with ``FAIL IR: a level's figures cannot be read`` (runs/20). The engine rows add the two
+levels' worst nodes per rail as the check does, and their 12.76 mV (1.823%) on VSS at 1.25 times is inside 3% and
+19 mV.
 
-The check adds each level's worst node wherever it lies, so its sum bounds the drop at every cell of the engine. A
+This sum adds each level's worst node wherever it lies, so it bounds the drop at every cell of the engine. A
 partition's cells see the top's drop at that copy's supply pins plus the partition's own. The top's voltage files give
-each copy one node, at worst 6.48 mV on VDD (``u_quad_nw``) and 5.49 mV on VSS (``u_quad_ne``). With those, a
-partition cell sees about 12.08 mV on VDD and 10.66 mV on VSS at 1.25 times. The check's 13.28 mV on VSS adds the
-top's worst node, ``wire6313``, a repeater of the partitions' clock branch in the channel east of the spine, which
-lies outside every partition (runs/15).
+each copy one node, at worst 5.16 mV on VDD (``u_quad_nw``) and 4.28 mV on VSS (``u_quad_ne``). With those, a
+partition cell sees about 10.02 mV on VDD and 8.65 mV on VSS at 1.25 times. The 12.76 mV on VSS adds the top's worst
+node, ``wire6280``, a repeater of the partitions' clock branch in the channel east of the spine, which lies outside
+every partition (runs/20).
 
 Drop maps
 ---------
 
 .. figure:: ../runs/psc_quadrant_drop.png
 
-   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/15).
+   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/18, the design of
+   runs/15 before the closure commits).
 
 .. figure:: ../runs/ravine_psc_drop.png
 
-   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/15).
+   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/18, the design of runs/15
+   before the closure commits).
 
 Hot spots
 =========
@@ -288,7 +292,7 @@ It runs on each level's sign-off output.
 Partition
 ---------
 
-.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/15)
+.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/17)
    :header-rows: 1
 
    * - Place
@@ -307,39 +311,40 @@ Partition
      - 0.64 mV
      - the macros themselves
    * - cells along the north bank edges
-     - about 3,200
-     - 2.79 mV
-     - 3.04 mV
-     - ``clkbuf_2_3_0_g_bank[2].u_bank.gated_clk`` (53.6, 130.7)
+     - about 3,100
+     - 2.86 mV
+     - 2.65 mV
+     - ``delaybuf_0_clk`` (90.3, 159.0)
    * - cells along the south bank edges
      - about 3,100
-     - 3.18 mV
-     - 2.85 mV
-     - ``delaybuf_37_clk`` (90.3, 42.4) on VDD
+     - 1.96 mV
+     - 2.03 mV
+     - ``delaybuf_41_clk`` (91.5, 41.9)
    * - bank clock gates and trees, north row
-     - 271
-     - 2.79 mV
-     - 3.04 mV
-     - ``clkbuf_2_3_0_g_bank[2].u_bank.gated_clk`` (53.6, 130.7)
+     - 284
+     - 0.77 mV
+     - 0.95 mV
+     - ``clkbuf_2_2_0_g_bank[2].u_bank.gated_clk`` (53.6, 138.0)
    * - bank clock gates and trees, south row
-     - 280
-     - 2.90 mV
-     - 2.85 mV
-     - ``clkbuf_2_1__f_g_bank[5].u_bank.gated_clk`` (53.6, 13.8) on VDD
+     - 265
+     - 0.91 mV
+     - 0.84 mV
+     - ``clkbuf_2_2_0_g_bank[6].u_bank.gated_clk`` (53.6, 39.1)
    * - clk trunk and SRAM clock chain
-     - 259
-     - 3.18 mV
-     - 2.43 mV
-     - ``delaybuf_37_clk`` (90.3, 42.4)
+     - 283
+     - 2.86 mV
+     - 2.65 mV
+     - ``delaybuf_0_clk`` (90.3, 159.0)
    * - whole partition
      -
-     - 3.18 mV
-     - 3.04 mV
-     -
+     - 2.86 mV
+     - 2.65 mV
+     - ``delaybuf_0_clk`` (90.3, 159.0)
 
-The bank macros themselves stay near 0.65 mV. The worst node of each rail is a clock buffer in an 8 um channel
-between two bank macros of a row. On VDD it is one of the delay buffers that clock the bank SRAMs ahead of their input
-registers, and on VSS a buffer of bank 2's gated tree. The first two risks of the requirements are therefore one place.
+The bank macros themselves stay near 0.65 mV. The worst node of both rails is ``delaybuf_0_clk``, one of the delay
+buffers that clock the bank SRAMs ahead of their input registers, in the 8 um channel between the two east bank
+macros of the north row. The bank edges and the banks' clock buffers are therefore one place. The gated trees of the
+bank pipelines stay under 1 mV.
 
 The grid there is the partition's ordinary grid (``flow/psc_quadrant/pdn.tcl``), and no strap was added for the hot
 spots.
@@ -353,7 +358,7 @@ spots.
 Top
 ---
 
-.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/15)
+.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/20)
    :header-rows: 1
 
    * - Place
@@ -363,45 +368,47 @@ Top
      - Worst instance, place (um)
    * - table macros
      - 4
-     - 2.72 mV
-     - 2.67 mV
+     - 2.65 mV
+     - 2.49 mV
      - the macros themselves
    * - cells beside the table macros
-     - about 6,300
-     - 5.78 mV
-     - 5.62 mV
-     - ``clkbuf_3_2_0_clk_regs`` (170.0, 91.8) on VDD, ``clkbuf_leaf_23_clk_regs`` (121.6, 202.8) on VSS
+     - about 7,300
+     - 5.42 mV
+     - 4.52 mV
+     - ``wire6278`` (181.9, 91.8) on VDD, ``clkbuf_4_8_0_clk_regs`` (197.0, 181.2) on VSS
    * - spoke buffers
      - 2
-     - 3.45 mV
-     - 2.86 mV
+     - 3.27 mV
+     - 2.78 mV
      - the macros themselves
    * - cells beside the spoke buffers
-     - about 700
-     - 4.16 mV
-     - 3.83 mV
+     - about 800
+     - 3.88 mV
+     - 3.65 mV
      - ``clkbuf_buffers_0`` (145.5, 89.1)
    * - macro clock branches
-     - 42
-     - 6.17 mV
-     - 7.59 mV
-     - ``clkbuf_partitions_3`` (115.1, 87.5) on VDD, ``wire6313`` (231.7, 120.2) on VSS
+     - 48
+     - 5.69 mV
+     - 7.56 mV
+     - ``wire6280`` (231.7, 236.8)
    * - partition supply pins
      - 4
-     - 6.48 mV
-     - 5.49 mV
+     - 5.16 mV
+     - 4.28 mV
      - ``u_quad_nw`` on VDD, ``u_quad_ne`` on VSS
    * - whole top
      -
-     - 6.48 mV
-     - 7.59 mV
-     -
+     - 5.90 mV
+     - 7.56 mV
+     - ``clkbuf_leaf_39_clk_regs`` (115.9, 185.8) on VDD, ``wire6280`` on VSS
 
-The table macros and spoke buffers sit at 2.7 to 3.5 mV, below their neighbours. The worst cells beside them are the
-register tree's buffers below the tables and in the channel west of them. The top's largest drops lie at the
-partitions' supply pins, through which 156 mW leaves the top's grid, and on the partitions' clock branch in the
-channels between the spine and the partitions. ``wire6313`` is a BUFx16f SLVT repeater on that branch, ahead of the
-leaf buffers of the two south copies.
+The table macros and spoke buffers sit at 2.5 to 3.3 mV, below their neighbours. Beside the tables the worst cells are
+``wire6278``, a repeater of the partitions' clock branch just south of them, and a buffer of the register tree between
+the east tables. The top's largest drops lie on the partitions' clock branch in the channels between the spine and
+the partitions, and at the partitions' supply pins, through which 124 mW leaves the top's grid. ``wire6280`` is a
+BUFx16f SLVT repeater on that branch in the east channel, ahead of the delay buffers of the two north copies. The worst
+VDD node, ``clkbuf_leaf_39_clk_regs``, is a leaf of the register tree in the channel west of the spine, where it
+clocks the sweep control.
 
 The top's grid (``flow/ravine_psc/pdn.tcl``) serves the spine as follows, and no strap was added for the hot spots.
 
@@ -415,12 +422,14 @@ The top's grid (``flow/ravine_psc/pdn.tcl``) serves the spine as follows, and no
 Estimates and what was not checked
 ==================================
 
-* The SRAM power is a fixed figure for each macro, 99.0 mW of the engine's 182.98 mW. Every power total, every drop
+* The SRAM power is a fixed figure for each macro, 99.0 mW of the engine's 151.98 mW. Every power total, every drop
   and every place where the macros' current passes rests on it.
 * The SRAM views are characterized at the typical corner only and carry a 10% derate in timing. The virus runs at the
   clock period that timing closed with those views, so the power figures rest on them as well.
 * Activity comes from a simulation without cell delays, so glitch power is left out.
-* Power and drop are at the typical corner only. The partition's power is that of the NW copy, and the top counts all
-  four copies at that figure.
+* Power and drop are at the typical corner only. The partition's power is that of the NW quadrant's share of the
+  virus, played by the partition's own bench, and the top counts all four copies at that figure.
 * The drop is static. Dynamic drop, current density and electromigration were not judged.
 * The bumps are ideal sources, so the package and the bumps' own resistance are left out.
+* The figures come from one build of each level in a scratch clone, not from a clean ``make signoff``. Our own drop
+  check did not run on them, and the engine rows were added from the two levels' sign-off reports (runs/20).

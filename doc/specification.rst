@@ -746,7 +746,7 @@ uncertainty and 5% OCV derates on cells and nets. The SRAM views are typical onl
 Clock trees
 -----------
 
-Each level builds its own tree. The figures below are those of runs/15.
+Each level builds its own tree. The partition's figures below are those of runs/17 and the top's those of runs/20.
 
 * Each partition has its own tree from its ``clk`` pin, on M4 in the middle of its pin edge. The tree builder uses
   BUFx12f and estimates clock wires on M5, whose resistance is well below the platform's default estimate for clock
@@ -757,8 +757,8 @@ Each level builds its own tree. The figures below are those of runs/15.
 * The bank SRAMs sit on the tree builder's macro tree, whose delay buffers bring each SRAM clock pin ahead of its
   input registers. That gives the 50 ps of SRAM input hold at every corner with fewer hold buffers, and the channels
   leave room for up to five buffers an input.
-* The partition's registers see a mean clock arrival of 256.5 ps at SS and 156.4 ps at FF, with 64.2 ps of skew. Its
-  timing model gives the insertion delay from its ``clk`` pin as 183.9 to 293.5 ps at SS and 121.0 to 181.4 ps at FF.
+* The partition's registers see a mean clock arrival of 265.9 ps at SS and 163.1 ps at FF, with 80.8 ps of skew. Its
+  timing model gives the insertion delay from its ``clk`` pin as 203.4 to 298.9 ps at SS and 127.5 to 190.7 ps at FF.
 * The top's tree runs up the spine from the clock port at the south end and serves the intake, the walker between the
   table macros, the merge, the register file and the spine registers. The tree builder uses BUFx12 and BUFx16f under a
   BUFx24 root. Its leaf clusters hold at most 12 registers within 20 um, so that outlying registers, the spoke input
@@ -779,7 +779,7 @@ Each level builds its own tree. The figures below are those of runs/15.
   30 ps ahead of the earliest of them. Its BUFx4 delay cells stand evenly along its route from the port, north in a
   gap between the table macros.
 
-.. list-table:: Top tree at the tree stage, placement parasitics (runs/19)
+.. list-table:: Top tree at the tree stage, placement parasitics (runs/20)
    :header-rows: 1
 
    * - Group
@@ -792,41 +792,41 @@ Each level builds its own tree. The figures below are those of runs/15.
    * - registers
      - 5,092
      -
-     - 519.2 ps
-     - 347.0 ps
+     - 530.9 ps
+     - 351.4 ps
      -
-     - 1
+     - 2
    * - table macros
      - 4
-     - 399.1 ps
-     - 392.5 ps
-     - 245.6 ps
-     - 101.5 ps
-     - 6
+     - 438.6 ps
+     - 440.8 ps
+     - 273.2 ps
+     - 78.2 ps
+     - 8
    * - spoke buffers
      - 2
-     - 435.7 ps
-     - 427.2 ps
-     - 246.1 ps
-     - 100.9 ps
-     - 11
+     - 467.1 ps
+     - 475.7 ps
+     - 274.2 ps
+     - 77.2 ps
+     - 13
    * - partitions
      - 4
-     - 268.0 ps
-     - 263.0 ps
-     - 189.1 ps
-     - 157.9 ps
-     - 2
+     - 279.8 ps
+     - 277.0 ps
+     - 195.6 ps
+     - 155.8 ps
+     - 6
 
-At the tree stage the partitions' registers arrive within 6.7 ps of the top's at SS and 4.2 ps at FF, and the
-registers on the AXI ports between 5.5 and 18.7 ps after the top's mean. Before the per-partition delay cells, the
-port buffer and the smaller clusters, the partitions came up to 23 ps late at SS and 29 ps at FF, and the spoke
-input registers up to 140 ps late (runs/16).
+At the tree stage the partitions' registers arrive within 5.4 ps of the top's at SS and 5.8 ps at FF, and the registers
+on the AXI ports between 26.4 and 31.8 ps after the top's mean at SS and between 18.5 and 23.6 ps at FF. Before the
+per-partition delay cells, the port buffer and the smaller clusters, the partitions came up to 23 ps late at SS and
+29 ps at FF, and the spoke input registers up to 140 ps late (runs/16).
 
-``pclk`` has a small tree of its own to the APB bridge at the north end, 78.6 ps at SS.
+``pclk`` has a small tree of its own to the APB bridge at the north end, 76.8 ps at SS.
 
 Registers on port paths sit within 5% of the period, 44.45 ps, of the mean clock arrival at every corner, the
-sign-off's rule for the kit. The top's worst is 43.3 ps at FF (runs/15).
+sign-off's rule for the kit. The top's worst is 42.0 ps at SS (runs/20).
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
 timing across the boundary is therefore checked from each level's final netlist and parasitics by our own script.
@@ -880,7 +880,7 @@ so the core is sized for about 7,100 um2 of final standard cells (5,806 um2 at s
 eight banks of 702.2 um2 leave. That gives a core of 113.40 um east-west by 170.10 um north-south, 1.50:1, in a die
 of 113.40 x 171.18 um (19,412 um2). The core starts two rows above the die so that the outer rails keep their vias,
 and its upper edge lies on a multiple of 2.16 um, where rows and M4 tracks meet. Utilization is cell area, taps
-included and fill and decap left out, over core area minus macro area. In runs/15 it is 51.44%, 7,032 um2 of 52,477
+included and fill and decap left out, over core area minus macro area. In runs/17 it is 50.86%, 6,953 um2 of 51,485
 cells in 13,671 um2.
 
 In the partition's own frame the spine edge is on the west (``flow/psc_quadrant/macros.tcl``).
@@ -891,9 +891,9 @@ In the partition's own frame the spine edge is on the west (``flow/psc_quadrant/
   back. The south row lies at y = 0.576 um, on the M4 track grid, and the north row at 128.64 um, flush with the
   core's upper edge.
 * A bank row is 82.88 um wide and leaves a west strip of 30.52 um. The central band between the rows is 86.06 um high.
-  In runs/15 the placer put the update input, the readout and the BIST controller in the west strip, near the pins,
+  In runs/17 the placer put the update input, the readout and the BIST controller in the west strip, near the pins,
   and the sweeper across the strip and the band.
-* All 126 signal pins sit on the west edge of the central band, at least 2 um clear of both bank rows
+* All 125 signal pins sit on the west edge of the central band, at least 2 um clear of both bank rows
   (``flow/psc_quadrant/pins.tcl``). The slots are every fourth M4 track and every third M6 track, 0.192 um apart on
   each layer, and the M6 slots keep 0.1 um clear of the reserved stripes. The pins spread evenly over the slots, from
   south to north in the order test, BIST, decay, update lane 0, ``clk`` and ``rst_n``, update lane 1 with the
@@ -913,7 +913,7 @@ with one row above and one below the core. The die is 346.842 x 353.16 um (122,4
 
 * NE and SE are placed R0 east of the spine, and NW and SW mirrored (MY) west of it, in the corners of the core
   (``flow/ravine_psc/macro_place.tcl``). Each copy's lower edge lies on a multiple of 0.192 um, where the partition's
-  M4 and M6 tracks fall on the top's, at y = 0.384 um for the south pair and 181.632 um for the north pair. In runs/15
+  M4 and M6 tracks fall on the top's, at y = 0.384 um for the south pair and 181.632 um for the north pair. In runs/20
   the channels measure 10.000 um west of the spine, 10.042 um east of it and 10.068 um between the two copies of a
   side, against at most 12 um.
 * The spine runs from x = 123.4 to 223.4 um. The four table macros (20.33 x 166.6 um) stand side by side in it as MY,
@@ -922,7 +922,7 @@ with one row above and one below the core. The die is 346.842 x 353.16 um (122,4
   macros cannot be stacked in the die.
 * Each spoke buffer (8.36 x 42.0 um) sits 4 um under the outer table of its side, at (135.37, 47.28) um in MY and
   (203.07, 47.28) um in R0, with its pin edge in line with the mouth of a walker channel.
-* In runs/15 the placer put the intake at the south end beside the spoke buffers, the raster merge and the APB bridge
+* In runs/20 the placer put the intake at the south end beside the spoke buffers, the raster merge and the APB bridge
   at the north end, and the register file and the sweep control in the channels beside the tables.
 * The spoke input, ``clk``, ``rst_n`` and the test ports are on M5 at the south edge, the raster output and APB on M5
   at the north edge, all between the partitions' pin edges (``flow/ravine_psc/pins.tcl``).
@@ -1026,7 +1026,7 @@ keep 8, the only value that keeps the requirements (runs/01).
 
 With BANKS = 8 the engine is about twice the estimate, and the partitions carry most of the difference.
 
-.. list-table:: Cell counts without the macros (runs/15)
+.. list-table:: Cell counts without the macros (runs/17 and runs/20)
    :header-rows: 1
 
    * - Level
@@ -1035,35 +1035,36 @@ With BANKS = 8 the engine is about twice the estimate, and the partitions carry 
      - Logic cells, buffers and ties aside
      - Size check ceiling
      - Placed
-   * - psc_quadrant
+   * - psc_quadrant (runs/17)
      - 22,000
-     - 46,207
-     - 42,790
+     - 45,896
+     - 42,554
      - 44,100
-     - 49,152
-   * - ravine_psc
+     - 48,160
+   * - ravine_psc (runs/20)
      - 14,000
-     - 20,942
-     - 18,786
+     - 21,106
+     - 18,934
      - 28,050
-     - 27,804
+     - 31,802
    * - engine with four partitions
      - 102,000
-     - 205,770
-     - 189,946
+     - 204,690
+     - 189,150
      -
-     - 224,412
+     - 224,442
 
 Placement adds the clock trees, hold buffers and repair buffers to the synthesized count. Taps, fill and decap are
 counted in neither.
 
-The flow synthesizes each level flat, so its report gives no count per unit. We synthesized the RTL of runs/15 again
-in a build folder of our own, with the flow's settings and ``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0`` on its
-command line, which keeps every module, and added up the cells of each module per unit. No optimization crosses a
-module boundary there, so the totals come out 7.0% and 5.6% above the flat counts. The registers are the same, and
-the same command without those two settings gives exactly the run's flat counts.
+The flow synthesizes each level flat, so its report gives no count per unit. We synthesized the RTL of runs/17 and
+runs/20, which is the same at both levels, again in a build folder of our own, with the flow's settings and
+``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0`` on its command line, which keeps every module, and added up the
+cells of each module per unit. No optimization crosses a module boundary there, so the totals come out 8.2% and 4.3%
+above the flat counts. The registers are the same, and the same command without those two settings gives exactly the
+flat counts of runs/17 and runs/20.
 
-.. list-table:: Partition cells per unit, hierarchical synthesis of the RTL of runs/15
+.. list-table:: Partition cells per unit, hierarchical synthesis of the RTL of runs/17
    :header-rows: 1
 
    * - Unit
@@ -1071,19 +1072,19 @@ the same command without those two settings gives exactly the run's flat counts.
      - Flops
      - What needs it
    * - bank pipelines, eight, each with its clock gate
-     - 26,918
-     - 5,640
+     - 27,065
+     - 5,672
      - read-modify-write of each bank, forwarding and write merge in one cycle, two pixels an operation
    * - decay units, eight a bank
      - 11,002
      -
      - aging of a word's eight pixels in one cycle, rounded to nearest
    * - lane buffers, two
-     - 4,698
+     - 4,700
      - 862
      - 16 entries a lane, more than twice the update credit loop
    * - update input
-     - 3,964
+     - 4,104
      - 648
      - bank map, zero-echo drop, pair folding, eight bank queues of three entries
    * - sweeper
@@ -1095,19 +1096,19 @@ the same command without those two settings gives exactly the run's flat counts.
      - 42
      - March C- on the eight banks
    * - readout, with its clock gate
-     - 500
-     - 70
+     - 441
+     - 58
      - raster reads against credits
    * - edge registers
      - 342
      - 85
      - the input registers at the edge and the reset register
    * - total
-     - 49,445
-     - 7,562
+     - 49,675
+     - 7,582
      -
 
-.. list-table:: Top cells per unit, hierarchical synthesis of the RTL of runs/15
+.. list-table:: Top cells per unit, hierarchical synthesis of the RTL of runs/20
    :header-rows: 1
 
    * - Unit
@@ -1115,12 +1116,12 @@ the same command without those two settings gives exactly the run's flat counts.
      - Flops
      - What needs it
    * - raster merge, with its 64 slot clock gates
-     - 8,004
+     - 7,962
      - 2,225
      - two side FIFOs of 32 slots, more than twice the raster credit loop, and the output skid stage
    * - table walker, with 9 clock gates
-     - 4,171
-     - 999
+     - 4,101
+     - 1,000
      - two entries a cycle, octant mapping, the update queue of eight pairs and the credit counters
    * - spoke intake, with 9 clock gates
      - 4,077
@@ -1131,7 +1132,7 @@ the same command without those two settings gives exactly the run's flat counts.
      - 453
      - thresholds, 16 decay factors, counters and the table load port
    * - sweep control
-     - 1,109
+     - 1,110
      - 227
      - interval timer, pass requests and the four pass counters
    * - APB bridge, with its 6 synchronizers
@@ -1143,20 +1144,20 @@ the same command without those two settings gives exactly the run's flat counts.
      - 76
      - March C- on six macros
    * - spine registers and reset distribution
-     - 540
-     - 244
+     - 561
+     - 248
      - a register on every partition signal, a reset register for each unit
    * - total
-     - 22,107
-     - 5,177
+     - 22,017
+     - 5,182
      -
 
-The eight bank pipelines and their decay units take 37,920 cells, 77% of the partition, or 4,740 a bank. Each bank
-holds 705 flops: the read data, factor, merge and write words and three history words of 64 bits each, 72 bits of
-pixel factors, and 30 bits of address and pixels in each of five stages. The stage table of the bank pipeline sets
-these registers. The forwarding needs its history three cycles past the write, and the sweep step scales all eight
-pixels in one cycle so that a pass keeps to 512 cycles. At the top the raster merge's two FIFOs hold 2,112 of its
-2,225 flops, after the merge went from one FIFO per quadrant to one per side (runs/05).
+The eight bank pipelines and their decay units take 38,067 cells, 77% of the partition, or 4,758 a bank. Each bank holds
+709 flops: the read data, factor, merge and write words and three history words of 64 bits each, 72 bits of pixel
+factors, 30 bits of address and pixels in each of five stages, and the bank's 4-bit copy of the pass revolution. The
+stage table of the bank pipeline sets these registers. The forwarding needs its history three cycles past the write, and
+the sweep step scales all eight pixels in one cycle so that a pass keeps to 512 cycles. At the top the raster merge's
+two FIFOs hold 2,112 of its 2,225 flops, after the merge went from one FIFO per quadrant to one per side (runs/05).
 
 Every count above is logic of the unit that the table names. No spare cell is counted, and the size check leaves
 buffers and ties out.
