@@ -600,13 +600,19 @@ quadrant and beats 16 to 31 from the east quadrant.
 
 * ``m_axis_raster_tuser`` is high on beat 0 of row 0 and low on every other beat.
 * ``m_axis_raster_tlast`` is high on beat 31 of every row.
-* Frames follow each other without a gap, paced only by ``m_axis_raster_tready``. With tready held high the output
-  gives one beat a cycle once the merge FIFOs have filled, also across the switch from the north to the south half.
+* Frames follow each other with no break in the beat order. With tready held high the output gives one beat a cycle,
+  also across the switch from the north to the south half and from one frame to the next, while no bank of any
+  partition has granted an update or a pass step in the last 15 cycles.
 * ``m_axis_raster_tvalid`` is low during the core reset and the initialization after it. The first beat after them is
   beat 0 of a new frame.
 * BIST pauses the output without ending the frame. Words read before BIST may still leave while it runs, and the frame
   goes on from the same position afterwards, with the words read after BIST showing the zeroed image.
 * Once tvalid is high, tvalid and tdata, tuser and tlast hold until the beat is taken.
+
+Updates take a bank ahead of the readout, and the write of a pass step closes a later grant slot of its bank. During
+a walk or a pass a quadrant's readout can therefore fall behind the output, and tvalid can then be low between beats.
+The 15 cycles cover the last slot that such a grant closes and the path of the next readout word from its bank to the
+pins.
 
 A frame is not a snapshot. Each word shows its pixels as they were when the word was read in its bank, after every
 update and pass step that reached that bank before the read. A bench compares a whole frame with the model only when
