@@ -208,8 +208,18 @@ check or flow run that covers it.
        the capturing cell's clock branch from the leaf, and undoes a swap that leaves the design's hold shortfall
        larger.
      - top sign-off hold at FF, runs/20
+   * - DR28
+     - Our flat timing check missed hold on two port paths of the top of runs/20. ``scan_in[17]`` into the walker's
+       first chain register missed by 2.3 ps in func at FF, and ``rst_n`` into the core reset synchronizer by 3.3 ps
+       at SS and 7.4 ps at FF in shift. The flat check counts port delays from the mean clock arrival of every
+       register of the engine, which lay 9.0 ps before the top's own mean at FF. The flow's own mode also dropped the
+       hold check from the reset pins, so no repair saw the shift-mode path.
+     - high
+     - The flow's own mode holds both reset pins against their clocks and lets every input arrive 15 ps before the
+       top's mean. Sign-off modes are unchanged.
+     - flat timing check, hold +5.2 ps at FF, runs/21
 
-DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR27 by
+DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR28 by
 reading the built design against its reports, and all were reviewed the same way. The first review found the octant
 mirroring, the quadrant split, the bank map, the table capacity, the IR split arithmetic, the SRAM read time and
 hold, the partition pin count and the port budgets sound.

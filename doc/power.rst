@@ -4,12 +4,11 @@ ravine-psc power and static drop
 
 ravine-psc is built as four copies of the partition ``psc_quadrant`` around the spine of the top ``ravine_psc``. This
 note gives the engine's power under the power virus and the static drop of both supply rails at each level, as the
-sign-off command and our own scripts measured them on the final databases. Every figure names its run. The partition's
-figures come from its build with the closure RTL (runs/17), and the top's from the top build of the closure commits on
-that partition (runs/20). Neither is a clean ``make signoff``. In runs/20 the full sign-off counted the partitions from
-their Liberty views alone, so we ran the partition's sign-off in the same build folder and then the top's power, drop
-and levels checks again. The top's figures below come from that second run. The clean runs of runs/15 and runs/18
-measured the design before the closure commits, at the former minimum sweep interval of 640 cycles.
+sign-off command and our own scripts measured them on the final databases. Every figure names its run. All of them
+come from the clean ``make signoff`` of commit 5d15c94 (runs/21), which built both levels from a fresh clone into an
+empty build folder and passed at both. Its partition has the same views as the partition build of runs/17. The clean
+runs of runs/15 and runs/18 measured the design before the closure commits, at the former minimum sweep interval of
+640 cycles.
 
 Power and drop rest on the fixed SRAM power figures of the requirements, and the SRAM views are characterized at the
 typical corner only. Every power and drop figure below is therefore an estimate, and the tables say so.
@@ -56,7 +55,7 @@ The top's run adds ``+pclk_ns=10``. The power step runs no clock faster than its
 loads tables and accesses registers over a 1 ns pclk to save simulation time. The run switches to a 10 ns pclk before
 the virus, so only the earlier loads take longer.
 
-.. list-table:: Virus windows (runs/17 and runs/20)
+.. list-table:: Virus windows (runs/21)
    :header-rows: 1
 
    * - Level
@@ -65,22 +64,22 @@ the virus, so only the earlier loads take longer.
      - Length
      - Load
      - Pins with activity
-   * - psc_quadrant (runs/17)
+   * - psc_quadrant
      - ``+test=workload``
      - 288 to 22,332 ns
      - 22,044 ns, 24,796 cycles
      - 564 update pairs, 6,256 raster words, 3 passes
      - 100% of 180,218
-   * - ravine_psc (runs/20)
+   * - ravine_psc
      - ``+test=workload +pclk_ns=10``
      - 299,548 to 328,698 ns
      - 29,150 ns, 32,790 cycles
      - 232 spokes, 3 whole frames
-     - 100% of 106,620
+     - 100% of 106,664
 
-The sweep kept up in both runs. In the top's run the last passes before the end of the virus held ``sweep_busy`` for
-512, 512, 568 and 570 cycles (NW, NE, SW, SE), and SWEEP_OVERRUNS read zero (runs/20). In the partition's run the
-longest pass took 569 cycles from ``sweep_start``, 565 of them with ``sweep_busy`` high (runs/17).
+The sweep kept up at both levels. In the top's run the last passes before the end of the virus held ``sweep_busy``
+for 512, 512, 568 and 570 cycles (NW, NE, SW, SE), and SWEEP_OVERRUNS read zero. In the partition's run the longest
+pass took 569 cycles from ``sweep_start``, 565 of them with ``sweep_busy`` high (runs/21).
 
 Virus power
 ===========
@@ -90,7 +89,7 @@ the sign-off adds to the macro's own Liberty power. The run-time copies of the t
 ``build/views`` carry no internal power, so each macro counts exactly its figure, plus a few microwatts of switching
 on its pins. At the top each partition copy counts with the 31.03 mW of the partition's own run.
 
-.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/17 and runs/20)
+.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/21)
    :header-rows: 1
 
    * - Level
@@ -115,7 +114,7 @@ on its pins. At the top each partition copy counts with the 31.03 mW of the part
      - 31.03 mW
    * - ravine_psc
      - standard cells of the top
-     - 31,802
+     - 31,824
      -
      - 8.86 mW
    * - ravine_psc
@@ -140,13 +139,13 @@ on its pins. At the top each partition copy counts with the 31.03 mW of the part
      - 151.98 mW
 
 The partition's standard cells split into 4.44 mW of clock, 5.42 mW of sequential and 1.16 mW of combinational
-power, or 7.73 mW internal, 3.23 mW switching and 0.07 mW leakage (runs/17). The top's split into 5.27, 2.98 and
-0.62 mW, or 6.41, 2.38 and 0.07 mW (runs/20). Over the engine the standard cells draw 52.94 mW and the SRAMs 99.0 mW,
-65% of the total. The engine's 151.98 mW is 217 mA at 0.70 V, and 190.0 mW at 1.25 times.
+power, or 7.73 mW internal, 3.23 mW switching and 0.07 mW leakage. The top's split into 5.27, 2.98 and 0.62 mW, or
+6.41, 2.39 and 0.07 mW. Over the engine the standard cells draw 52.94 mW and the SRAMs 99.0 mW, 65% of the total. The
+engine's 151.98 mW is 217 mA at 0.70 V, and 190.0 mW at 1.25 times (runs/21).
 
 At the former minimum interval of 640 cycles the engine drew 182.98 mW (runs/15). Most of the difference is the
 sweep, which now runs once every 11,264 cycles instead of every 640. The partition's power also comes from its own
-bench now, so the two totals do not compare the design like for like (runs/17).
+bench now, so the two totals do not compare the design like for like (runs/21).
 
 Static drop
 ===========
@@ -158,7 +157,7 @@ The sign-off's drop step solves each rail statically at the virus power above, a
 the kit's layer resistances.
 
 * The partition is fed at its own supply pins, the shapes of each net on its M6 straps (76 on VDD and 78 on VSS in
-  runs/17), as ideal sources.
+  runs/21), as ideal sources.
 * The top is fed only at the bumps, 980 source points on the M9 straps under the 16 um pads (500 on the 25 VDD bumps
   and 480 on the 24 VSS bumps). Each partition copy draws its 31.03 mW through its M6 supply pins, which the top's M7
   straps join.
@@ -188,7 +187,7 @@ check-ir``) reads both levels' sign-off reports, scales each drop by 1.25 and ad
 Results
 -------
 
-.. list-table:: Static drop per rail and level, all estimates (runs/17 and runs/20)
+.. list-table:: Static drop per rail and level, all estimates (runs/21)
    :header-rows: 1
 
    * - Level
@@ -198,74 +197,73 @@ Results
      - At 1.25 times
      - Worst instance
      - Place (um)
-   * - psc_quadrant (runs/17)
+   * - psc_quadrant
      - VDD
      - 2.86 mV, 0.408%
      - 0.5%
      - 3.57 mV, 0.510%
      - ``delaybuf_0_clk``
      - (90.3, 159.0)
-   * - psc_quadrant (runs/17)
+   * - psc_quadrant
      - VSS
      - 2.65 mV, 0.378%
      - 0.5%
      - 3.31 mV, 0.473%
      - ``delaybuf_0_clk``
      - (90.3, 158.8)
-   * - ravine_psc (runs/20)
+   * - ravine_psc
      - VDD
-     - 5.90 mV, 0.843%
+     - 5.93 mV, 0.847%
      - 1.6%
-     - 7.38 mV, 1.054%
+     - 7.41 mV, 1.059%
      - ``clkbuf_leaf_39_clk_regs``
      - (115.9, 185.8)
-   * - ravine_psc (runs/20)
+   * - ravine_psc
      - VSS
-     - 7.56 mV, 1.080%
+     - 7.51 mV, 1.073%
      - 1.6%
-     - 9.45 mV, 1.351%
+     - 9.39 mV, 1.341%
      - ``wire6280``
      - (231.7, 236.8)
    * - engine
      - VDD
-     - 8.76 mV, 1.251%
+     - 8.78 mV, 1.255%
      -
-     - 10.95 mV, 1.564%
+     - 10.98 mV, 1.569%
      - top and partition added
      -
    * - engine
      - VSS
-     - 10.21 mV, 1.459%
+     - 10.16 mV, 1.451%
      -
-     - 12.76 mV, 1.823%
+     - 12.70 mV, 1.814%
      - top and partition added
      -
 
-Places are in each level's own frame. Both levels passed their locked limits. Our own check could not judge these
-runs, because it reads only full sign-off runs and the top's drop comes from a run of the power, drop and levels
-checks alone. It stopped with ``FAIL IR: a level's figures cannot be read`` (runs/20). The engine rows add the two
-levels' worst nodes per rail as the check does, and their 12.76 mV (1.823%) on VSS at 1.25 times is inside 3% and
-19 mV.
+Places are in each level's own frame. Both levels passed their locked limits. Our own check adds the two levels'
+worst nodes per rail, as the engine rows do, and passed (runs/21).
+
+.. code-block:: text
+
+   PASS IR: 12.70 mV (1.814%) at 1.25 times the virus power (at most 3% and 19 mV)
 
 This sum adds each level's worst node wherever it lies, so it bounds the drop at every cell of the engine. A
 partition's cells see the top's drop at that copy's supply pins plus the partition's own. The top's voltage files give
 each copy one node, at worst 5.16 mV on VDD (``u_quad_nw``) and 4.28 mV on VSS (``u_quad_ne``). With those, a
-partition cell sees about 10.02 mV on VDD and 8.65 mV on VSS at 1.25 times. The 12.76 mV on VSS adds the top's worst
+partition cell sees about 10.02 mV on VDD and 8.65 mV on VSS at 1.25 times. The 12.70 mV on VSS adds the top's worst
 node, ``wire6280``, a repeater of the partitions' clock branch in the channel east of the spine, which lies outside
-every partition (runs/20).
+every partition (runs/21).
 
 Drop maps
 ---------
 
 .. figure:: ../runs/psc_quadrant_drop.png
 
-   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/18, the design of
-   runs/15 before the closure commits).
+   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/21).
 
 .. figure:: ../runs/ravine_psc_drop.png
 
-   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/18, the design of runs/15
-   before the closure commits).
+   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/21).
 
 Hot spots
 =========
@@ -292,7 +290,7 @@ It runs on each level's sign-off output.
 Partition
 ---------
 
-.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/17)
+.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/21)
    :header-rows: 1
 
    * - Place
@@ -358,7 +356,7 @@ spots.
 Top
 ---
 
-.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/20)
+.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/21)
    :header-rows: 1
 
    * - Place
@@ -373,8 +371,8 @@ Top
      - the macros themselves
    * - cells beside the table macros
      - about 7,300
-     - 5.42 mV
-     - 4.52 mV
+     - 5.39 mV
+     - 4.50 mV
      - ``wire6278`` (181.9, 91.8) on VDD, ``clkbuf_4_8_0_clk_regs`` (197.0, 181.2) on VSS
    * - spoke buffers
      - 2
@@ -388,9 +386,9 @@ Top
      - ``clkbuf_buffers_0`` (145.5, 89.1)
    * - macro clock branches
      - 48
-     - 5.69 mV
-     - 7.56 mV
-     - ``wire6280`` (231.7, 236.8)
+     - 5.67 mV
+     - 7.51 mV
+     - ``wire6279`` (231.7, 121.0) on VDD, ``wire6280`` (231.7, 236.8) on VSS
    * - partition supply pins
      - 4
      - 5.16 mV
@@ -398,8 +396,8 @@ Top
      - ``u_quad_nw`` on VDD, ``u_quad_ne`` on VSS
    * - whole top
      -
-     - 5.90 mV
-     - 7.56 mV
+     - 5.93 mV
+     - 7.51 mV
      - ``clkbuf_leaf_39_clk_regs`` (115.9, 185.8) on VDD, ``wire6280`` on VSS
 
 The table macros and spoke buffers sit at 2.5 to 3.3 mV, below their neighbours. Beside the tables the worst cells are
@@ -431,5 +429,4 @@ Estimates and what was not checked
   virus, played by the partition's own bench, and the top counts all four copies at that figure.
 * The drop is static. Dynamic drop, current density and electromigration were not judged.
 * The bumps are ideal sources, so the package and the bumps' own resistance are left out.
-* The figures come from one build of each level in a scratch clone, not from a clean ``make signoff``. Our own drop
-  check did not run on them, and the engine rows were added from the two levels' sign-off reports (runs/20).
+* The figures come from one run, the clean ``make signoff`` of commit 5d15c94 (runs/21).

@@ -746,7 +746,7 @@ uncertainty and 5% OCV derates on cells and nets. The SRAM views are typical onl
 Clock trees
 -----------
 
-Each level builds its own tree. The partition's figures below are those of runs/17 and the top's those of runs/20.
+Each level builds its own tree. The figures below are those of runs/21.
 
 * Each partition has its own tree from its ``clk`` pin, on M4 in the middle of its pin edge. The tree builder uses
   BUFx12f and estimates clock wires on M5, whose resistance is well below the platform's default estimate for clock
@@ -779,7 +779,7 @@ Each level builds its own tree. The partition's figures below are those of runs/
   30 ps ahead of the earliest of them. Its BUFx4 delay cells stand evenly along its route from the port, north in a
   gap between the table macros.
 
-.. list-table:: Top tree at the tree stage, placement parasitics (runs/20)
+.. list-table:: Top tree at the tree stage, placement parasitics (runs/21)
    :header-rows: 1
 
    * - Group
@@ -823,10 +823,10 @@ on the AXI ports between 26.4 and 31.8 ps after the top's mean at SS and between
 per-partition delay cells, the port buffer and the smaller clusters, the partitions came up to 23 ps late at SS and
 29 ps at FF, and the spoke input registers up to 140 ps late (runs/16).
 
-``pclk`` has a small tree of its own to the APB bridge at the north end, 76.8 ps at SS.
+``pclk`` has a small tree of its own to the APB bridge at the north end, 76.4 ps at SS.
 
 Registers on port paths sit within 5% of the period, 44.45 ps, of the mean clock arrival at every corner, the
-sign-off's rule for the kit. The top's worst is 42.0 ps at SS (runs/20).
+sign-off's rule for the kit. The top's worst is 28.5 ps at SS (runs/21).
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
 timing across the boundary is therefore checked from each level's final netlist and parasitics by our own script.
@@ -880,7 +880,7 @@ so the core is sized for about 7,100 um2 of final standard cells (5,806 um2 at s
 eight banks of 702.2 um2 leave. That gives a core of 113.40 um east-west by 170.10 um north-south, 1.50:1, in a die
 of 113.40 x 171.18 um (19,412 um2). The core starts two rows above the die so that the outer rails keep their vias,
 and its upper edge lies on a multiple of 2.16 um, where rows and M4 tracks meet. Utilization is cell area, taps
-included and fill and decap left out, over core area minus macro area. In runs/17 it is 50.86%, 6,953 um2 of 51,485
+included and fill and decap left out, over core area minus macro area. In runs/21 it is 50.86%, 6,953 um2 of 51,485
 cells in 13,671 um2.
 
 In the partition's own frame the spine edge is on the west (``flow/psc_quadrant/macros.tcl``).
@@ -891,7 +891,7 @@ In the partition's own frame the spine edge is on the west (``flow/psc_quadrant/
   back. The south row lies at y = 0.576 um, on the M4 track grid, and the north row at 128.64 um, flush with the
   core's upper edge.
 * A bank row is 82.88 um wide and leaves a west strip of 30.52 um. The central band between the rows is 86.06 um high.
-  In runs/17 the placer put the update input, the readout and the BIST controller in the west strip, near the pins,
+  In runs/21 the placer put the update input, the readout and the BIST controller in the west strip, near the pins,
   and the sweeper across the strip and the band.
 * All 125 signal pins sit on the west edge of the central band, at least 2 um clear of both bank rows
   (``flow/psc_quadrant/pins.tcl``). The slots are every fourth M4 track and every third M6 track, 0.192 um apart on
@@ -913,7 +913,7 @@ with one row above and one below the core. The die is 346.842 x 353.16 um (122,4
 
 * NE and SE are placed R0 east of the spine, and NW and SW mirrored (MY) west of it, in the corners of the core
   (``flow/ravine_psc/macro_place.tcl``). Each copy's lower edge lies on a multiple of 0.192 um, where the partition's
-  M4 and M6 tracks fall on the top's, at y = 0.384 um for the south pair and 181.632 um for the north pair. In runs/20
+  M4 and M6 tracks fall on the top's, at y = 0.384 um for the south pair and 181.632 um for the north pair. In runs/21
   the channels measure 10.000 um west of the spine, 10.042 um east of it and 10.068 um between the two copies of a
   side, against at most 12 um.
 * The spine runs from x = 123.4 to 223.4 um. The four table macros (20.33 x 166.6 um) stand side by side in it as MY,
@@ -922,7 +922,7 @@ with one row above and one below the core. The die is 346.842 x 353.16 um (122,4
   macros cannot be stacked in the die.
 * Each spoke buffer (8.36 x 42.0 um) sits 4 um under the outer table of its side, at (135.37, 47.28) um in MY and
   (203.07, 47.28) um in R0, with its pin edge in line with the mouth of a walker channel.
-* In runs/20 the placer put the intake at the south end beside the spoke buffers, the raster merge and the APB bridge
+* In runs/21 the placer put the intake at the south end beside the spoke buffers, the raster merge and the APB bridge
   at the north end, and the register file and the sweep control in the channels beside the tables.
 * The spoke input, ``clk``, ``rst_n`` and the test ports are on M5 at the south edge, the raster output and APB on M5
   at the north edge, all between the partitions' pin edges (``flow/ravine_psc/pins.tcl``).
@@ -1026,7 +1026,7 @@ keep 8, the only value that keeps the requirements (runs/01).
 
 With BANKS = 8 the engine is about twice the estimate, and the partitions carry most of the difference.
 
-.. list-table:: Cell counts without the macros (runs/17 and runs/20)
+.. list-table:: Cell counts without the macros (runs/21)
    :header-rows: 1
 
    * - Level
@@ -1035,36 +1035,35 @@ With BANKS = 8 the engine is about twice the estimate, and the partitions carry 
      - Logic cells, buffers and ties aside
      - Size check ceiling
      - Placed
-   * - psc_quadrant (runs/17)
+   * - psc_quadrant
      - 22,000
      - 45,896
      - 42,554
      - 44,100
      - 48,160
-   * - ravine_psc (runs/20)
+   * - ravine_psc
      - 14,000
      - 21,106
      - 18,934
      - 28,050
-     - 31,802
+     - 31,824
    * - engine with four partitions
      - 102,000
      - 204,690
      - 189,150
      -
-     - 224,442
+     - 224,464
 
 Placement adds the clock trees, hold buffers and repair buffers to the synthesized count. Taps, fill and decap are
 counted in neither.
 
-The flow synthesizes each level flat, so its report gives no count per unit. We synthesized the RTL of runs/17 and
-runs/20, which is the same at both levels, again in a build folder of our own, with the flow's settings and
-``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0`` on its command line, which keeps every module, and added up the
-cells of each module per unit. No optimization crosses a module boundary there, so the totals come out 8.2% and 4.3%
-above the flat counts. The registers are the same, and the same command without those two settings gives exactly the
-flat counts of runs/17 and runs/20.
+The flow synthesizes each level flat, so its report gives no count per unit. We synthesized the RTL of runs/21 again
+in a build folder of our own, with the flow's settings and ``SYNTH_HIERARCHICAL=1 SYNTH_MINIMUM_KEEP_SIZE=0`` on its
+command line, which keeps every module, and added up the cells of each module per unit. No optimization crosses a
+module boundary there, so the totals come out 8.2% and 4.3% above the flat counts. The registers are the same, and the
+same command without those two settings gives exactly the flat counts of runs/21.
 
-.. list-table:: Partition cells per unit, hierarchical synthesis of the RTL of runs/17
+.. list-table:: Partition cells per unit, hierarchical synthesis of the RTL of runs/21
    :header-rows: 1
 
    * - Unit
@@ -1108,7 +1107,7 @@ flat counts of runs/17 and runs/20.
      - 7,582
      -
 
-.. list-table:: Top cells per unit, hierarchical synthesis of the RTL of runs/20
+.. list-table:: Top cells per unit, hierarchical synthesis of the RTL of runs/21
    :header-rows: 1
 
    * - Unit

@@ -261,3 +261,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 4,755
      - 20
+   * - make signoff from a clean checkout, untouched, with the release bars
+     - psc_quadrant
+     - 5d15c94
+     - GDS, SIGNOFF PASS, release PASS
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,856 (50.9%)
+     - 21
+   * - make signoff from a clean checkout, untouched, with the release bars
+     - ravine_psc
+     - 5d15c94
+     - GDS, SIGNOFF PASS, release PASS, flat PASS
+     - +21.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,758
+     - 21
