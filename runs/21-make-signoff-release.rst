@@ -60,6 +60,9 @@ inside the partition, from a bank's write address register to its macro, and nei
 worst hold paths of the top's own sign-off. ``make pictures`` wrote ``runs/ravine_psc_routed.png`` and the two drop
 maps from this run's databases.
 
+After the run ended, ``make handoff`` in the same folder passed its input checks at both levels and wrote 33 files,
+763,083,568 bytes, into ``build/handoff``. The top's power report there gives 151.978 mW.
+
 .. list-table::
    :header-rows: 1
 
