@@ -60,7 +60,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 23,
+    "seconds": 62,
     "plusargs": [
       "+test=image",
       "+test=merge",
@@ -73,7 +73,7 @@
       "+test=bist",
       "+test=workload",
       "+test=sweep_bound",
-      "+test=bist_drain"
+      "+test=bist_drain +sram_fault1=stuck1,u_quad_ne.g_bank[5],77,42 +sram_fault2=stuck0,u_table_walker.g_table[2],1500,38 +sram_fault3=stuck1,u_spoke_intake.g_buffer[1],200,31 +sram_fault4=rise_fails,u_quad_sw.g_bank[0],3,0 +sram_fault5=rise_clears,u_table_walker.g_table[0],2000,20,10,7 +sram_fault6=rise_clears,u_quad_se.g_bank[7],10,5,250,60"
     ]
   },
   "spec": "doc/specification.rst",

@@ -36,7 +36,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 20,
+    "seconds": 4,
     "plusargs": [
       "+test=decay",
       "+test=traffic +seed=1",
@@ -45,7 +45,11 @@
       "+test=bist +seed=3",
       "+test=forward +seed=4",
       "+test=lanes",
-      "+test=workload"
+      "+test=workload",
+      "+test=bist_fault +seed=11 +sram_fault1=stuck1,g_bank[5],77,42",
+      "+test=bist_fault +seed=12 +sram_fault1=rise_fails,g_bank[2],180,9",
+      "+test=bist_fault +seed=13 +sram_fault1=rise_clears,g_bank[6],201,30,45,61",
+      "+test=bist_fault +seed=14 +sram_fault1=rise_clears,g_bank[1],12,3,230,17"
     ]
   },
   "spec": "doc/specification.rst",

@@ -16,6 +16,7 @@ sdc = ["constraints/psc_quadrant.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram_256x64.sv"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[inserted]]
@@ -31,9 +32,11 @@ to_ns = "virus_end_ns"
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram7_2048x39.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram7_256x32.sv"]
 
 # The partition's own port budgets, derived in the specification: the spine side takes 60% of the period.
 [[timing.port]]

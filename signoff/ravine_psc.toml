@@ -16,14 +16,17 @@ sdc = ["constraints/ravine_psc.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram_256x64.sv"]
 lib = { typical = "build/views/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_2048x39"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram7_2048x39.sv"]
 lib = { typical = "build/views/fakeram7_2048x39.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/sram/psc_tb_sram_pkg.sv", "tb/sram/psc_tb_sram_model.sv", "tb/sram/fakeram7_256x32.sv"]
 lib = { typical = "build/views/fakeram7_256x32.lib" }
 
 [[macro]]

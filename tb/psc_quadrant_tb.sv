@@ -249,6 +249,8 @@ module psc_quadrant_tb;
   longint bist_start_cycle = 0;
   int bist_length = 0;
   int bists_done = 0;
+  logic [BANKS-1:0] bist_fail_planned = '0;
+  logic [BANKS-1:0] bist_fail_expected = '0;
 
   int updates_sent = 0;
   int open_pixels_compared = 0;
@@ -335,6 +337,7 @@ module psc_quadrant_tb;
         bist_fell = 1'b0;
         bist_done_expected = 1'b0;
         bist_start_cycle = cycle;
+        bist_fail_expected = bist_fail_planned;
       end
       if (bist_running) begin
         if (!bist_done)
@@ -350,8 +353,8 @@ module psc_quadrant_tb;
           fail($sformatf("raster word %0d cycles after bist_start", cycle - bist_start_cycle));
       end else if (bist_done != bist_done_expected)
         fail($sformatf("bist_done %b outside a BIST run", bist_done));
-      if (bist_done && !bist_running && bist_fail != '0)
-        fail($sformatf("bist_fail %b", bist_fail));
+      if (bist_done && !bist_running && bist_fail != bist_fail_expected)
+        fail($sformatf("bist_fail %b, expected %b", bist_fail, bist_fail_expected));
     end
   end
 
@@ -1352,6 +1355,8 @@ module psc_quadrant_tb;
     check_image("image after the idle pass");
   endtask
 
+  `include "psc_quadrant_bist_faults.svh"
+
   // RUN SELECTION
   initial begin
     string test;
@@ -1371,6 +1376,7 @@ module psc_quadrant_tb;
       "decay":   run_decay();
       "traffic": run_traffic();
       "bist":    run_bist_cases();
+      "bist_fault": run_bist_fault();
       "forward": run_forward();
       "lanes":   run_lanes();
       "workload": run_workload();

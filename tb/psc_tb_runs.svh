@@ -572,4 +572,5 @@
     wait_cycles(200);
     frame_zero();
     check_frame("image after BIST with the walk just drained", 30000);
+    run_bist_faults();
   endtask

@@ -147,6 +147,8 @@ module ravine_psc_tb;
   `include "psc_tb_cases.svh"
   `include "psc_tb_runs.svh"
   `include "psc_tb_resets.svh"
+  `include "psc_tb_bist_faults.svh"
+  `include "psc_tb_raster_pace.svh"
 
   // RUN SELECTION
   initial begin
