@@ -223,3 +223,77 @@ DR13 and DR14 come from the second review. DR15 to DR18 were found while the des
 reading the built design against its reports, and all were reviewed the same way. The first review found the octant
 mirroring, the quadrant split, the bank map, the table capacity, the IR split arithmetic, the SRAM read time and
 hold, the partition pin count and the port budgets sound.
+
+Release 1.1 ECO
+---------------
+
+Sector blanking (interface, Sector blanking) is added to release 1.0's routed top as an ECO. Before the ECO was
+written, the RTL change and its plan were reviewed the same way: concrete cases were run through an intake-level
+simulation and a synthesis of the two changed modules, and the compare, slew and clock loads were estimated from the
+ASAP7 cells at SS and FF. No fault was found in the function. The rows below are the faults it could show in how the
+ECO would be built and in what the documents left unsaid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1
+     - The 25 sector nets run 150 to 270 um from the register file to the intake's compare. An SDFHx1 output gives
+       351 ps of slew into 30 fF at SS, over the 320 ps limit, once a net is longer than about 140 um.
+     - medium
+     - Open. The ECO places each new cell at the mean place of the cells it joins and reports slew and capacitance
+       after routing, but it does not yet buffer a long new net. A trial at global route put the worst setup path of
+       the whole design on the new compare flop, +44.9 ps, which points at such a net.
+     - ECO sign-off slew check, not yet run (runs/23)
+   * - ECO2
+     - 25 new flops on the one nearest clock leaf make it about 8.6 ps later at SS and 4.9 ps at FF, against the top's
+       +10.0 ps of hold. The compare flop on a leaf of the spoke input registers moves them by about 1.1 ps, against
+       3.65 ps of port-register margin.
+     - medium
+     - The new flops are spread over the nearest leaves, at most three on each. They are not yet kept off the leaves
+       of port registers.
+     - ECO sign-off port skew and hold at FF, flat timing check, not yet run (runs/23)
+   * - ECO3
+     - The compare flop's neighbours sit behind the intake's clock gates. On a gated leaf it would hold its value
+       while the RTL flop loads every cycle, and the netlist would no longer be the patched RTL.
+     - medium
+     - Only leaves that reach ``clk`` through buffers alone are taken.
+     - equiv PASS on the release top's tree stage after the ECO (runs/23)
+   * - ECO4
+     - A new flop stitched into the ``pclk`` chain would make a chain of two clocks with no lockup latch, and each new
+       scan connection between two leaves can miss hold in shift at FF.
+     - medium
+     - The new flops join a ``clk`` chain only, and the ECO's hold repair runs in the flow's own mode, which leaves
+       ``scan_en`` free.
+     - scan shift PASS on a trial top after the ECO, all 26 new flops in chain 17 (runs/23); ECO sign-off hold in
+       shift at FF, not yet run
+   * - ECO5
+     - The documents did not say which value of SECTOR_BLANK judges a header taken while a write is under way. A
+       header is judged by the value after its handshake edge, so a write that lands one edge later leaves the spoke
+       walked.
+     - medium
+     - The interface states the rule, with the order free for a header taken inside the write's access phase.
+     - bench ``+test=merge +then=sector`` (write between and during spokes, and while a header waits)
+   * - ECO6
+     - A blanked spoke adds nothing to UPDATES or WALK_CYCLES, keeps STATUS.IDLE low while its beats are in the
+       intake, and drains even while both slots are full. None of this was written down.
+     - medium
+     - The interface's register notes, ready conditions and table of meeting requests state it.
+     - bench ``+then=sector`` (UPDATES, WALK_CYCLES and IDLE around blanked spokes)
+   * - ECO7
+     - Setting ENABLE does not clear the sector, so echoes stay for up to 14 revolutions with the reset factors. A
+       core reset clears SECTOR_BLANK silently, there is one sector only, and no counter shows blanked spokes.
+     - low
+     - The interface says so. More sectors or a counter would change the requirement, not this ECO.
+     - documents only
+   * - ECO8
+     - A sector run that never sends the azimuths on both sides of FIRST and LAST leaves the edge-compare mutants
+       alive, and FIRST equal to LAST needs a neighbour beside it.
+     - low
+     - Every sector case sends FIRST - 1, FIRST, LAST and LAST + 1.
+     - bench ``+then=sector``, ECO mutants

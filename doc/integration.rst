@@ -247,6 +247,10 @@ The scan flops have an inverting output, so a chain with an odd number of flops 
 The longest chain takes 1,896 shift cycles. Our own simulation shifted a pattern through every chain of both final
 netlists and passed (runs/21).
 
+Release 1.1 adds 26 scan flops to the top. In trials of its ECO all of them joined chain 17, which grew from 1,273
+to 1,299 flops and changed its polarity (runs/23). The chain they join on release 1.0's final top is given by the
+ECO's own log, and test patterns of release 1.0 do not carry over to that chain.
+
 BIST over APB
 -------------
 
@@ -327,7 +331,9 @@ What was not checked
 * The drop is static, with the bumps as ideal sources. Dynamic drop, current density, electromigration and the
   package were not analysed. The bump pads are the analysis's feed points and the block's pin shapes, not drawn pads.
 * Scan was checked by shift simulation only. Capture, ATPG patterns and fault coverage were not checked.
-* BIST ran in simulation on fault-free macro models. A failing macro was not simulated.
+* BIST ran in simulation on fault-free macro models and on models with one stuck-at, transition or coupling fault,
+  in the partition's bench and gate simulation and in the top's bench (runs/22). The top's gate simulation of the
+  fault runs has not run yet.
 * The closure design was built by the clean ``make signoff`` of commit 5d15c94 (runs/21). Its partition came out
   with the same views as the partition build of runs/17, and its top was built once. The design before the closure
   commits was built twice from clean checkouts at the same thread counts, in runs/15 and runs/18, and gave the same

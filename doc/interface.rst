@@ -435,12 +435,44 @@ The thresholds need not be in order. With the reset thresholds the level is A / 
 * the core is in reset or any partition has not finished its initialization,
 * BIST is running,
 * ``CTRL.ENABLE`` is 0,
-* the beat FIFO is full, which happens when both spoke-buffer slots hold spokes that are not yet walked, or when a
-  header that would advance ``cur_rev`` waits for the clearing of the previous advance (Revolution count).
+* the beat FIFO is full, which happens when both spoke-buffer slots hold spokes that are not yet walked and the next
+  spoke is not blanked, or when a header that would advance ``cur_rev`` waits for the clearing of the previous advance
+  (Revolution count).
 
 ``CTRL.ENABLE`` acts on the next beat, also in the middle of a spoke. A spoke that is partly taken when ENABLE falls
 resumes when ENABLE rises again, unless BIST has run in between, which drops it. With the input otherwise free, the
 intake takes one beat a cycle.
+
+Sector blanking
+---------------
+
+Release 1.1 adds sector blanking, so that the spokes of one programmable sector of azimuth (the ship's own mast and
+funnel, for example) do not write the image. Release 1.0 has no such register, and 0x01C is an unlisted address there.
+
+SECTOR_BLANK sets the sector. It holds the azimuths from FIRST up to LAST, both included, counted upward modulo 4,096.
+A FIRST greater than LAST gives a sector that wraps through azimuth 0, and a FIRST equal to LAST blanks one azimuth.
+While ENABLE is 1, a spoke whose header azimuth lies in the sector is blanked:
+
+* it is taken in full on ``s_axis_spoke`` with the usual handshake,
+* its header counts for the revolution rule as any header does, so ``cur_rev``, REVOLUTION and the passes move on as
+  usual,
+* no update from it reaches any quadrant, so the sector's pixels age and decay like any untouched pixel.
+
+Setting ENABLE does not clear the sector. Echoes already there decay by the factors of their age and are cleared at
+age 15. Spokes outside the sector, and every spoke while ENABLE is 0, are treated exactly as in release 1.0.
+
+A spoke is judged once, by the value of SECTOR_BLANK after the ``clk`` edge at which its header beat is taken. A write
+that takes effect on that edge counts. A write during the spoke's data beats therefore changes nothing for that spoke,
+and a spoke that CTRL.ENABLE pauses keeps its judgment. Seen from APB, a write takes effect at one ``clk`` edge during
+its access phase, before ``apb_ready`` rises:
+
+* a header taken before the write's setup phase is judged by the old value,
+* a header taken after the cycle in which ``apb_ready`` is high is judged by the new value,
+* for a header taken in between, the order is free.
+
+A blanked spoke takes no spoke-buffer slot and is not walked. It adds nothing to UPDATES or WALK_CYCLES. STATUS.IDLE is
+0 while any of its beats is in the intake, as for any spoke, including a header that waits for a clearing pass. Its
+data beats leave the beat FIFO one a cycle even while both slots wait to be walked. No counter shows blanked spokes.
 
 Updates and the pixel store
 ===========================
@@ -680,6 +712,11 @@ Register map
      - RO
      - 0
      - ``[3:0]`` table macros 0 to 3, ``[5:4]`` spoke buffers of lanes 0 and 1
+   * - 0x01C
+     - SECTOR_BLANK
+     - RW
+     - 0
+     - ``[11:0]`` FIRST azimuth, ``[27:16]`` LAST azimuth, ``[31]`` ENABLE, from release 1.1 (Sector blanking)
    * - 0x020
      - UPDATES
      - RO
@@ -746,6 +783,8 @@ Register notes
   TABLE_ADDR (8191 wraps to 0). TABLE_DATA_LO reads back what was written, not the table.
 * A write to DECAY_FACTOR_a is passed to all four partitions on ``cfg_valid``. The partitions' copies reset to 256.
 * The counters UPDATES, WALK_CYCLES, SWEEP_OVERRUNS and SWEEP_CYCLES_q are cleared only by the core reset.
+* SECTOR_BLANK is cleared by the core reset, not by the APB reset. After a core reset every spoke writes the image
+  until software sets ENABLE again.
 
 Refused writes
 --------------
@@ -916,6 +955,15 @@ the order is free. A bench that meets a free order accepts every listed outcome.
      - ``apb_slverr``, read data 0, no effect.
    * - a DECAY_FACTOR write during a pass
      - Which words of that pass use the new factor is free. Every later pass uses it.
+   * - a SECTOR_BLANK write while a header beat is taken
+     - By the rule of Sector blanking. For a header taken during the write's access phase, whether the old or the new
+       value judges the spoke is free. The spoke is never split.
+   * - a SECTOR_BLANK write during a spoke's data beats
+     - The spoke keeps the judgment of its header.
+   * - a blanked header that would advance ``cur_rev`` while the previous clearing pass runs
+     - It waits at the head of the intake like any such header, and ``cur_rev`` moves as it leaves.
+   * - a blanked spoke while both spoke-buffer slots wait to be walked
+     - Its beats are taken and leave the intake one a cycle. The slots and the walk are not touched.
    * - a header count that repeats, is one behind, jumps or restarts
      - By the table of Revolution count. ``cur_rev`` moves by one at most per header.
    * - an advance of ``cur_rev`` during a pass

@@ -56,6 +56,15 @@ enter, so the decision is the one the rule gives at the head. The saved count, `
 header leaves. The spoke then carries the ``cur_rev`` that the rule gives, whatever the count of the spoke still being
 walked. Why the rule has its form is explained under Revolution count.
 
+Release 1.1 adds sector blanking (interface, Sector blanking). The sector register SECTOR_BLANK lives in the register
+file. The intake compares the azimuth of the beat in the pin register against the sector in the stage that also
+compares the amplitudes, so the compare starts and ends at a register and stays off the FIFO's pop path. Its result
+travels in bit 13 of the header's FIFO entry, which is 0 in release 1.0. A blanked header leaves the FIFO like any
+other header, with its advance, saved count and ``cur_rev``, but starts no assembly. Its data beats then leave the FIFO
+unwritten, as the beats of a dropped spoke do, and no slot is handed to the walker. The change adds 26 flops to the
+top: the 25 bits of SECTOR_BLANK and the registered compare result. It is made as an ECO on release 1.0's routed top
+(Functional ECO), and the committed RTL keeps release 1.0's function.
+
 Table walker
 ============
 
@@ -544,9 +553,9 @@ of a side can write in one cycle, always into different slots. Every word was pa
 finds its slot full.
 
 The merge keeps the frame position in its own row and column counters, so the partitions send no start-of-frame mark.
-It sets tuser on the first beat of a frame and tlast on the last beat of each row. A word is moved into a two-register output stage,
-the output register and a skid register, whenever that stage has room, so ``m_axis_raster_tready`` from the pin loads
-only the two registers' enables.
+It sets tuser on the first beat of a frame and tlast on the last beat of each row. A word is moved into a
+two-register output stage, the output register and a skid register, whenever that stage has room, so
+``m_axis_raster_tready`` from the pin loads only the two registers' enables.
 
 Revolution count
 ================
@@ -674,6 +683,13 @@ controller per partition tests its eight bank macros in parallel with a comparat
 one controller tests the four table macros, 20,480 cycles, and one tests the two spoke buffers, 2,560 cycles. The
 table macros set the length of a BIST run. Every macro holds zero afterwards, and the partitions run their
 initialization again.
+
+The benches show BIST failing as well as passing. Each macro has a simulation model of our own that takes one fault
+by plusarg: a stuck-at bit, a cell that fails one transition, or a coupling fault in which a rising write to an
+aggressor word clears a bit of a victim word. The partition bench runs a stuck-at, a transition and two coupling
+faults in different banks, with the aggressor once below and once above its victim, so that only the element order
+of March C- finds both. The top's ``bist_drain`` run places six faults at once, in banks of three quadrants, in two
+table macros and in a spoke buffer. Each run checks the exact failing bit, every other bit at 0 and STATUS.BIST_FAIL.
 
 A partition holds its bank arbiters from the third cycle after ``bist_start`` until its re-initialization has ended.
 Operations already granted finish first, and the BIST controller starts only when every bank pipeline is empty. An
@@ -1160,6 +1176,40 @@ two FIFOs hold 2,112 of its 2,225 flops, after the merge went from one FIFO per 
 
 Every count above is logic of the unit that the table names. No spare cell is counted, and the size check leaves
 buffers and ties out.
+
+Functional ECO
+==============
+
+Release 1.1 adds sector blanking to release 1.0's final top without building the top again. The partition and every
+start cell of the top stay as they are. The committed RTL, constraints and flow scripts keep release 1.0, and the
+change lives in ``eco/eco1``.
+
+* The RTL, bench and model changes are one patch. ``make eco1-source`` applies it to a copy and makes the bench's
+  cases again with the patched model, and ``make eco1-synth`` synthesizes the patched RTL, against which the ECO
+  level's equivalence checks judge the result.
+* The new logic is a small module whose ports are the connection points in the release netlist, each a register's
+  QN pin or the net at a register's D pin. Synthesis mapped every flop to DFFHQN with D at the next state and QN at
+  its complement, and the scan swap kept both nets, so the module takes register outputs inverted. It holds the 25
+  flops of SECTOR_BLANK with the write decode, the OR of the register into the response hold register of the
+  bridge, the sector compare and its flop, the new bit 13 of the eight FIFO entries, and the term that keeps a
+  blanked header from starting an assembly. The register file's reset is rebuilt from ``rst_n``, ``test_mode`` and
+  the distributed reset register, since synthesis folded the release's reset multiplexer into the logic. Yosys maps
+  the module to LVT cells at the slow corner with the top's barred cells, 268 cells of which 26 are flops.
+* ``eco/eco1/eco1.tcl`` reads the release's final database and adds those cells. Each starts at the mean place of
+  the cells it connects to, and the legalizer moves only new cells, every start cell being locked. The fillers of the
+  rows go for the legalization. Those that no new cell covers come back under their own names and places, and new
+  fillers close the gaps.
+* Each new flop becomes an SDFHx1 on the nearest leaf of the ``clk`` register tree that reaches the port through
+  buffers alone, at most three on a leaf. A leaf then gains a few fF, and no new flop sits behind a clock gate.
+  Each joins a ``clk`` chain where it adds the least wire.
+* Routing is incremental. Only the nets whose pins changed lose their wires, and the detailed router starts again
+  after destroying a net whose pin it finds without access. The new and touched endpoints are timed at both corners
+  after global routing and again after extraction, and a hold miss gets delay cells in front of its pin. The flow's
+  finish steps then write the final database, the netlist and the GDS with the partitions merged.
+
+``signoff/ravine_psc_eco1.toml`` judges the result with the top's locked limits and bumps. Its ``[frozen]`` table
+keeps the ports, pins and their order, the outline and the placement of every start cell but the fillers, and its
+goals bound the cells added and the nets routed again at the ECO's estimate before its first run.
 
 Model checking
 ==============

@@ -283,3 +283,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 4,758
      - 21
+   * - rebuild of the partition and sign-off with the fault benches
+     - psc_quadrant
+     - c06ca2a
+     - GDS, SIGNOFF PASS
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,856 (50.9%)
+     - 22
+   * - sector-blanking ECO on the release top's tree stage, trial
+     - ravine_psc
+     - this commit
+     - global route of the ECO, equiv PASS
+     - +44.9 (new paths)
+     - 0
+     - +15.3 (new paths)
+     - not judged
+     - not routed
+     - not measured
+     - 23

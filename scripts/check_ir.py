@@ -6,7 +6,8 @@ import sys
 SCALE = 1.25
 ENGINE_PCT = 3.0
 ENGINE_MV = 19.0
-LEVEL_PCT = {"psc_quadrant": 0.5, "ravine_psc": 1.6}
+LEVEL_PCT = {"psc_quadrant": 0.5, "ravine_psc": 1.6, "ravine_psc_eco1": 1.6}
+PARTITION = "psc_quadrant"
 RAILS = ("VDD", "VSS")
 
 # signoff writes each rail's worst drop as one item of its ir check, for example
@@ -71,8 +72,9 @@ def main():
         print(error)
         print("FAIL IR: a level's figures cannot be read")
         return 1
-    if set(levels) != set(LEVEL_PCT):
-        print(f"the reports cover {', '.join(sorted(levels))}, not both levels")
+    # The top is release 1.0's or its functional ECO's, each over the same partition.
+    if len(levels) != 2 or PARTITION not in levels:
+        print(f"the reports cover {', '.join(sorted(levels))}, not the partition and one top")
         print("FAIL IR: a level's figures cannot be read")
         return 1
 
@@ -85,11 +87,11 @@ def main():
     # PER LEVEL
     # The top's virus power carries the four partition copies, each at the partition's own figure.
     print(f"Static drop from signoff's ir check, at the virus power and scaled by {SCALE:g}, against the {supply:.3f} V supply.")
-    print(f"{'level':<13}{'rail':<6}{'power mW':>10}{'drop mV':>9}{'drop %':>8}{'x1.25 mV':>10}{'x1.25 %':>9}  worst instance")
+    print(f"{'level':<17}{'rail':<6}{'power mW':>10}{'drop mV':>9}{'drop %':>8}{'x1.25 mV':>10}{'x1.25 %':>9}  worst instance")
     for name, (power, rails) in levels.items():
         for rail in RAILS:
             drop = rails[rail]
-            print(f"{name:<13}{rail:<6}{power:>10.2f}{drop['millivolts']:>9.2f}{drop['percent']:>8.3f}"
+            print(f"{name:<17}{rail:<6}{power:>10.2f}{drop['millivolts']:>9.2f}{drop['percent']:>8.3f}"
                   f"{SCALE * drop['millivolts']:>10.2f}{SCALE * drop['percent']:>9.3f}  {drop['instance']} "
                   f"({drop['at'][0]:g}, {drop['at'][1]:g}) um")
             if drop["percent"] > LEVEL_PCT[name]:
@@ -103,7 +105,7 @@ def main():
         millivolts = SCALE * sum(rails[rail]["millivolts"] for _, rails in levels.values())
         percent = 100.0 * millivolts / 1000.0 / supply
         worst = max(worst, millivolts)
-        print(f"{'engine':<13}{rail:<6}{'':>10}{millivolts / SCALE:>9.2f}{percent / SCALE:>8.3f}{millivolts:>10.2f}{percent:>9.3f}"
+        print(f"{'engine':<17}{rail:<6}{'':>10}{millivolts / SCALE:>9.2f}{percent / SCALE:>8.3f}{millivolts:>10.2f}{percent:>9.3f}"
               "  top and partition added")
         if percent > ENGINE_PCT or millivolts > ENGINE_MV:
             faults.append(f"engine {rail}: {millivolts:.2f} mV ({percent:.3f}%) at {SCALE:g} times the virus power is over "

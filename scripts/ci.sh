@@ -52,11 +52,15 @@ step cases-check make cases-check
 # FUNCTION
 step bench-quadrant make bench-quadrant
 step bench-top make bench-top
+step eco1-source make eco1-source
+step eco1-bench make eco1-bench
 rm -f build/ci/*.status
 background mutants-quadrant make mutants-quadrant
 background mutants-top make mutants-top
+background eco1-mutants make eco1-mutants
 background coverage-quadrant make coverage-quadrant
 background coverage-top make coverage-top
+background eco1-coverage make eco1-coverage
 
 # FLOW THROUGH PLACEMENT
 # The partition's placement step fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
@@ -64,16 +68,21 @@ background coverage-top make coverage-top
 step quadrant-place make quadrant-place
 step quadrant-views make quadrant-views QUADRANT_VIEW_SOURCE=3_place
 step top-synth make top-synth
+step eco1-synth make eco1-synth
+step eco1-delta make eco1-delta
 
 # CONSTRAINTS BEFORE ROUTING
 step early-quadrant make early-quadrant
 step early-top make early-top
+step eco1-early make eco1-early
 
 wait
 collect mutants-quadrant
 collect mutants-top
 collect coverage-quadrant
+collect eco1-mutants
 collect coverage-top
+collect eco1-coverage
 
 echo
 if [ "$failed" -gt 0 ]; then

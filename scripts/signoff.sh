@@ -59,4 +59,15 @@ step top-release signoff run signoff/ravine_psc.toml --release --out build/signo
 step checks make signoff-checks &
 wait
 
+# FUNCTIONAL ECO
+# Release 1.1 is an ECO on the top's final database. It is built and judged after release 1.0, with the same checks.
+step eco1-build make eco1 || { summary; exit 1; }
+step eco1-signoff make eco1-signoff &
+step eco1-scan-shift make eco1-scan-shift &
+step eco1-reset-x-check make eco1-reset-x-check &
+wait
+step eco1-release signoff run signoff/ravine_psc_eco1.toml --release --out build/signoff-release/ravine_psc_eco1 &
+step eco1-checks make eco1-checks &
+wait
+
 summary

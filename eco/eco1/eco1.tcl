@@ -1,0 +1,894 @@
+set eco_start [clock seconds]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design release_final.odb release_final.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set_propagated_clock [all_clocks]
+source $::env(FASTROUTE_TCL)
+
+# Wire signatures of the start, to count the nets whose routing the ECO changes
+proc wire_signature {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return ""
+    }
+    return "[$wire getLength] [$wire count]"
+}
+set start_wires {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+        dict set start_wires [$net getName] [wire_signature $net]
+    }
+}
+set start_instances {}
+foreach inst [$block getInsts] {
+    dict set start_instances [$inst getName] 1
+}
+
+# Routing must know of every change from here on.
+global_route -start_incremental
+
+# EDIT HELPERS
+# Every pin that changes its net goes through attach, which keeps the nets whose pins changed, all of them and
+# those not routed again yet.
+set touched {}
+set pending {}
+proc touch {net} {
+    dict set ::touched [$net getName] 1
+    dict set ::pending [$net getName] 1
+}
+
+proc attach {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        touch $old
+        $iterm disconnect
+    }
+    $iterm connect $net
+    touch $net
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+    return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc sta_pin {iterm} {
+    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+# Nets that carry the signal of a net through buffers, the net itself first
+proc buffer_tree {net} {
+    set tree [list $net]
+    for {set index 0} {$index < [llength $tree]} {incr index} {
+        foreach iterm [[lindex $tree $index] getITerms] {
+            set inst [$iterm getInst]
+            if {[$iterm isInputSignal] && [is_buffer $inst]} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend tree $output
+                }
+            }
+        }
+    }
+    return $tree
+}
+
+# The net among nets whose driving cell lies nearest to an instance
+proc nearest_net {nets inst} {
+    set best ""
+    foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        set length [distance [center [$driver getInst]] [center $inst]]
+        if {$best eq "" || $length < $best_length} {
+            set best $net
+            set best_length $length
+        }
+    }
+    return $best
+}
+
+# REGISTERS
+# Synthesis names each register after its RTL signal with the type of its flop appended, as in
+# u_apb_regs.enable$_SDFFE_PN0P_. The ECO finds its connection points by the RTL name alone.
+set registers {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[regsub {\$_[A-Z0-9_]+_$} $name {} name]} {
+        dict set registers $name $inst
+    }
+}
+
+proc register {name} {
+    if {![dict exists $::registers $name]} {
+        utl::error FLW 981 "Register $name is not in the start netlist."
+    }
+    return [dict get $::registers $name]
+}
+
+# CONNECTION POINTS
+# Each input of the new logic taps a register's QN or the net that feeds a register's D pin. Each output takes
+# over D pins. The register beside each tap is where its logic should be placed. Synthesis mapped every flop to
+# DFFHQN with D = next state and QN = its complement, and the scan swap kept both nets, so the delta netlist takes
+# each register output inverted and each D net as the true next state.
+set taps {}
+set anchors {}
+set outputs {}
+
+proc tap_output {port name} {
+    set inst [register $name]
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        utl::error FLW 982 "Register $name drives no net."
+    }
+    dict set ::taps $port $net
+    dict set ::anchors $port [list $inst]
+}
+
+# The D pins of the registers get a new net, and the net that fed them becomes an input of the new logic. Where
+# repair buffered that net for some of the registers, its source before the buffers is taken.
+proc buffer_source {net} {
+    while {[$net getFirstOutput] ne "NULL" && [is_buffer [[$net getFirstOutput] getInst]]} {
+        set net [[[[$net getFirstOutput] getInst] findITerm A] getNet]
+    }
+    return $net
+}
+
+proc tap_next_state {old new names} {
+    set pins [lmap name $names {[register $name] findITerm D}]
+    set net_list [lsort -unique [lmap pin $pins {$pin getNet}]]
+    if {[llength $net_list] > 1} {
+        set net_list [lsort -unique [lmap net $net_list {buffer_source $net}]]
+    }
+    if {[llength $net_list] != 1} {
+        utl::error FLW 983 "The D pins of $names are fed by different nets."
+    }
+    set net [lindex $net_list 0]
+    dict set ::taps $old $net
+    dict set ::anchors $old [list [[$net getFirstOutput] getInst]]
+    dict set ::outputs $new $pins
+    dict set ::anchors $new [lmap pin $pins {$pin getInst}]
+}
+
+# Resets
+# Synthesis folded the register file's reset multiplexer into the logic that it resets, so the new logic rebuilds
+# both resets from the two ports and the reset registers. Port nets have no register beside them.
+foreach port {rst_n test_mode} {
+    dict set taps $port [[$block findBTerm $port] getNet]
+}
+tap_output bridge_reset_distributed u_reset_bridge.distributed_n
+tap_output registers_reset_distributed u_reset_registers.distributed_n
+
+# Bridge request
+# The second stage of each synchronizer carries the name of its output.
+tap_output apb_reset_on_clk u_apb_bridge.u_apb_reset_to_clk.data_out
+tap_output core_reset_echo u_apb_bridge.u_core_reset_echo.data_out
+tap_output request_on_clk_n u_apb_bridge.u_request_sync.data_out
+tap_output acknowledge_toggle_n u_apb_bridge.acknowledge_toggle
+tap_output request_write_n u_apb_bridge.request_write
+for {set bit 0} {$bit < 12} {incr bit} {
+    tap_output "request_address_n\[$bit\]" "u_apb_bridge.request_address\[$bit\]"
+}
+for {set bit 0} {$bit < 32} {incr bit} {
+    tap_output "request_write_data_n\[$bit\]" "u_apb_bridge.request_write_data\[$bit\]"
+}
+
+# Register file read data
+set read_bits {0 1 2 3 4 5 6 7 8 9 10 11 16 17 18 19 20 21 22 23 24 25 26 27 31}
+foreach bit $read_bits index [lsearch -all $read_bits *] {
+    tap_next_state "read_data_old\[$index\]" "read_data_new\[$index\]" \
+        [list "u_apb_bridge.response_read_data_held\[$bit\]"]
+}
+
+# Spoke intake
+for {set bit 0} {$bit < 12} {incr bit} {
+    tap_output "in_azimuth_n\[$bit\]" "u_spoke_intake.in_data\[$bit\]"
+}
+tap_output compare_user_n u_spoke_intake.compare_user
+set entries {}
+for {set entry 0} {$entry < 8} {incr entry} {
+    tap_output "entry_user_n\[$entry\]" "u_spoke_intake.g_fifo\[$entry\].entry\[33\]"
+    tap_output "entry_blanked_n\[$entry\]" "u_spoke_intake.g_fifo\[$entry\].entry\[13\]"
+    lappend entries "u_spoke_intake.g_fifo\[$entry\].entry\[13\]"
+}
+for {set bit 0} {$bit < 3} {incr bit} {
+    tap_output "read_pointer_n\[$bit\]" "u_spoke_intake.fifo_read_pointer\[$bit\]"
+}
+for {set bit 0} {$bit < 4} {incr bit} {
+    tap_output "count_n\[$bit\]" "u_spoke_intake.fifo_count\[$bit\]"
+}
+tap_next_state entry_blanked_old entry_blanked_new $entries
+tap_next_state assembling_old assembling_new [list u_spoke_intake.assembling]
+
+# NEW CELLS
+# The synthesized delta netlist, one cell a line
+set gates {}
+set channel [open $::env(ECO1_NETLIST)]
+foreach line [split [read $channel] "\n"] {
+    set words [regexp -all -inline {\S+} $line]
+    switch -- [lindex $words 0] {
+        .gate {
+            set pins {}
+            foreach word [lrange $words 2 end] {
+                regexp {^([^=]+)=(.+)$} $word -> pin net
+                lappend pins $pin $net
+            }
+            lappend gates [list [lindex $words 1] "" $pins]
+        }
+        .cname {
+            lset gates end 1 [lindex $words 1]
+        }
+        .names - .latch - .subckt {
+            utl::error FLW 985 "The delta netlist holds a [lindex $words 0] line, which the ECO does not map."
+        }
+    }
+}
+close $channel
+
+# Registers of the delta take the RTL names of their module, all other cells and nets a numbered name.
+set scan_master [$db findMaster $::env(SCAN_FLOP_CELL)]
+set added {}
+set flops {}
+set nets {}
+set count 0
+proc delta_net {name} {
+    if {[dict exists $::taps $name]} {
+        return [dict get $::taps $name]
+    }
+    if {![dict exists $::nets $name]} {
+        set net [odb::dbNet_create $::block "sector_blank_net[dict size $::nets]"]
+        dict set ::nets $name $net
+        touch $net
+    }
+    return [dict get $::nets $name]
+}
+
+foreach gate $gates {
+    lassign $gate master_name cell_name pins
+    if {[string match $::env(SCAN_SWAP_CELLS) $master_name]} {
+        set module [expr {[string match sector_* $cell_name] ? "u_apb_regs" : "u_spoke_intake"}]
+        set name [string map {[ \\[ ] \\]} "$module.$cell_name"]
+        set inst [odb::dbInst_create $block $scan_master $name]
+        lappend flops $inst
+    } else {
+        set inst [odb::dbInst_create $block [$db findMaster $master_name] "sector_blank_[incr count]"]
+    }
+    dict set added [$inst getName] $inst
+    foreach {pin net_name} $pins {
+        if {$pin eq "CLK"} {
+            continue
+        }
+        set net [delta_net $net_name]
+        attach [$inst findITerm $pin] $net
+    }
+}
+
+# Outputs take over the D pins of their registers
+dict for {port pins} $outputs {
+    set net [delta_net $port]
+    foreach pin $pins {
+        attach $pin $net
+    }
+}
+utl::info FLW 986 "ECO: [dict size $added] cells added from the delta netlist, [llength $flops] of them flops."
+
+# PLACEMENT
+# Each new cell starts at the mean place of the cells it connects to, the registers beside the taps fixed and the
+# new cells moving, and the legaliser then takes the nearest free sites.
+set fixed {}
+set neighbours {}
+dict for {name inst} $added {
+    set points {}
+    set others {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach port [dict keys $taps] {
+            if {[dict get $taps $port] eq $net && [dict exists $anchors $port]} {
+                foreach anchor [dict get $anchors $port] {
+                    lappend points [center $anchor]
+                }
+            }
+        }
+        foreach port [dict keys $outputs] {
+            if {[dict exists $nets $port] && [dict get $nets $port] eq $net} {
+                foreach anchor [dict get $anchors $port] {
+                    lappend points [center $anchor]
+                }
+            }
+        }
+        foreach other [$net getITerms] {
+            set other_inst [$other getInst]
+            if {$other_inst ne $inst && [dict exists $added [$other_inst getName]]} {
+                lappend others [$other_inst getName]
+            }
+        }
+    }
+    dict set fixed $name $points
+    dict set neighbours $name $others
+}
+set sum_x 0.0
+set sum_y 0.0
+set number 0
+dict for {name points} $fixed {
+    foreach point $points {
+        set sum_x [expr {$sum_x + [lindex $point 0]}]
+        set sum_y [expr {$sum_y + [lindex $point 1]}]
+        incr number
+    }
+}
+set position {}
+dict for {name inst} $added {
+    dict set position $name [list [expr {$sum_x / $number}] [expr {$sum_y / $number}]]
+}
+for {set round 0} {$round < 200} {incr round} {
+    set next {}
+    dict for {name inst} $added {
+        set points [concat [dict get $fixed $name] [lmap other [dict get $neighbours $name] {dict get $position $other}]]
+        if {![llength $points]} {
+            dict set next $name [dict get $position $name]
+            continue
+        }
+        set x 0.0
+        set y 0.0
+        foreach point $points {
+            set x [expr {$x + [lindex $point 0]}]
+            set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set next $name [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+    }
+    set position $next
+}
+dict for {name inst} $added {
+    lassign [dict get $position $name] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    $inst setLocation [expr {round($x - $width / 2)}] [expr {round($y - $height / 2)}]
+    $inst setPlacementStatus PLACED
+}
+
+# FILLERS
+# The filled rows leave no free site, so the fillers go for the legalisation. Those that no new cell overlaps come
+# back under their own names afterwards, and new fillers close the gaps beside the new cells.
+set fillers {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fillers [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+            [$inst getPlacementStatus]]
+    }
+}
+remove_fillers
+
+# Only new cells may move, so that the wires of the others stay valid. A new cell that moves again has its nets
+# routed again.
+proc legalize {} {
+    set locked {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $::added [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set places [dict map {name inst} $::added {$inst getLocation}]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    dict for {name inst} $::added {
+        if {[dict exists $places $name] && [dict get $places $name] ne [$inst getLocation]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                    touch [$iterm getNet]
+                }
+            }
+        }
+    }
+}
+legalize
+
+set moved 0.0
+dict for {name inst} $added {
+    set moved [expr {max($moved, [distance [center $inst] [dict get $position $name]])}]
+}
+utl::info FLW 987 [format "ECO: new cells placed, at most %.1f um from their ideal places." [expr {$moved / $dbu}]]
+
+# PORTS
+# A pin on the net of a port moves to the copy of that net whose buffer lies nearest.
+foreach port {rst_n test_mode} {
+    set root [dict get $taps $port]
+    set tree [buffer_tree $root]
+    dict for {name inst} $added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] eq $root} {
+                set copy [nearest_net $tree $inst]
+                if {$copy ne "" && $copy ne $root} {
+                    attach $iterm $copy
+                }
+            }
+        }
+    }
+}
+
+# CLOCK
+# Each new flop hangs on the nearest leaf buffer of the register tree of clk, at most three new flops a leaf.
+proc clock_source {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+            return ""
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]] && [clock_source $net] eq "clk"} {
+        dict set leaves [$net getName] [list $net [center [$driver getInst]] 0]
+    }
+}
+utl::info FLW 988 "ECO: [dict size $leaves] leaf nets of the register tree of clk."
+foreach flop $flops {
+    set best ""
+    dict for {name leaf} $leaves {
+        lassign $leaf net place hung
+        if {$hung >= 3} {
+            continue
+        }
+        set length [distance $place [center $flop]]
+        if {$best eq "" || $length < $best_length} {
+            set best $name
+            set best_length $length
+        }
+    }
+    lassign [dict get $leaves $best] net place hung
+    attach [$flop findITerm CLK] $net
+    dict set leaves $best [list $net $place [incr hung]]
+    puts [format "ECO: %s on %s, %.1f um" [$flop getName] $best [expr {$best_length / $dbu}]]
+}
+
+# SCAN
+# The scan enable comes from the nearest buffer of the scan_en tree that already drives scan flops.
+set enable_nets {}
+foreach net [buffer_tree [[$block findBTerm $::env(SCAN_ENABLE_PORT)] getNet]] {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SE"} {
+            lappend enable_nets $net
+            break
+        }
+    }
+}
+foreach flop $flops {
+    attach [$flop findITerm SE] [nearest_net $enable_nets $flop]
+}
+
+# Each new flop joins a chain of clk where it lengthens the chain's wire least, between the driver of a scan
+# input and its flop. Flops on the tree of clk, through its clock gates, make up the core chains.
+proc scan_clock {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} {
+                return [$bterm getName]
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        if {[string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm $::env(CLOCK_GATE_CLOCK_PIN)] getNet]
+        } elseif {[is_buffer $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set scan_inputs {}
+set clock_of {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm SI]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [dict exists $added [$inst getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {![dict exists $clock_of [$clock_net getName]]} {
+        dict set clock_of [$clock_net getName] [scan_clock $clock_net]
+    }
+    set driver [[$input getNet] getFirstOutput]
+    if {[dict get $clock_of [$clock_net getName]] eq "clk" && $driver ne "NULL"} {
+        lappend scan_inputs $input
+    }
+}
+
+# The chain that a flop shifts in, found from its scan input back to the chain's port
+proc chain_of {inst} {
+    for {set steps 0} {$steps < 100000} {incr steps} {
+        set input [$inst findITerm SI]
+        if {$input eq "NULL"} {
+            set input [$inst findITerm A]
+        }
+        set net [$input getNet]
+        foreach bterm [$net getBTerms] {
+            return [list [$bterm getName] $steps]
+        }
+        set inst [[$net getFirstOutput] getInst]
+    }
+    return [list "" $steps]
+}
+
+set stitched {}
+foreach flop $flops {
+    set best ""
+    foreach input $scan_inputs {
+        set previous [center [[[$input getNet] getFirstOutput] getInst]]
+        set next [center [$input getInst]]
+        set cost [expr {[distance $previous [center $flop]] + [distance [center $flop] $next] - [distance $previous $next]}]
+        if {$best eq "" || $cost < $best_cost} {
+            set best $input
+            set best_cost $cost
+        }
+    }
+    set qn [[$flop findITerm QN] getNet]
+    attach [$flop findITerm SI] [$best getNet]
+    attach $best $qn
+    lappend scan_inputs [$flop findITerm SI]
+    lappend stitched $best
+    puts [format "ECO: %s into the scan chain before %s, %.1f um more wire" [$flop getName] \
+        [[$best getInst] getName] [expr {$best_cost / $dbu}]]
+}
+set chains {}
+foreach flop $flops {
+    lassign [chain_of $flop] port position
+    dict lappend chains $port [$flop getName]
+}
+dict for {port names} $chains {
+    utl::info FLW 989 "ECO: [llength $names] new flops in the chain from $port."
+}
+
+# TIMING HELPERS
+# Endpoints of the new and touched paths: the D and SI pins of the new flops, the D pins that the new logic took
+# over, and the scan inputs that a new flop now drives.
+proc endpoints {} {
+    set pins {}
+    foreach flop $::flops {
+        lappend pins [sta_pin [$flop findITerm D]] [sta_pin [$flop findITerm SI]]
+    }
+    dict for {port iterms} $::outputs {
+        foreach iterm $iterms {
+            lappend pins [sta_pin $iterm]
+        }
+    }
+    foreach iterm $::stitched {
+        lappend pins [sta_pin $iterm]
+    }
+    return $pins
+}
+
+proc endpoint_slack {pin delay scene} {
+    set ends [find_timing_paths -to $pin -path_delay $delay -scenes $scene]
+    if {![llength $ends]} {
+        return 1e6
+    }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+
+proc worst {delay scene} {
+    set ends [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 1 -endpoint_path_count 1]
+    return [tcl::mathfunc::min {*}[lmap end $ends {sta::time_sta_ui [$end slack]}]]
+}
+
+# Setup and hold at both corners on the new and touched endpoints, with the worst of the whole design
+set ::target 10.0
+proc report_endpoints {stage} {
+    set missing {}
+    foreach scene $::env(CORNERS) {
+        foreach delay {max min} {
+            set worst_end 1e6
+            set worst_pin ""
+            foreach pin [endpoints] {
+                set slack [endpoint_slack $pin $delay $scene]
+                if {$slack < $worst_end} {
+                    set worst_end $slack
+                    set worst_pin [get_full_name $pin]
+                }
+                if {$slack < $::target && ($delay eq "max" && $scene eq "slow" || $delay eq "min" && $scene eq "fast")} {
+                    dict set missing [get_full_name $pin] $delay
+                }
+            }
+            puts [format "ECO: %s %s at %s: new and touched endpoints %.1f ps (%s), design %.1f ps" $stage \
+                [expr {$delay eq "max" ? "setup" : "hold"}] $scene $worst_end $worst_pin [worst $delay $scene]]
+        }
+    }
+    return $missing
+}
+
+# MENDING
+# A hold miss gets a delay cell in front of its pin, the next larger one while it still misses, and a second and
+# third in front of the first if the largest is not enough, as long as setup at the slow corner keeps the target.
+# A setup miss gets the SLVT twins of the new cells on its path.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# A delay cell in front of a load pin, grown while the endpoint misses hold; 1 if the endpoint still misses hold
+# and setup has room for more
+proc delay_cell {load endpoint} {
+    set place [center [[sta::sta_to_db_pin $load] getInst]]
+    set location [list [expr {[lindex $place 0] / double($::dbu)}] [expr {[lindex $place 1] / double($::dbu)}]]
+    set buffer_name "sector_blank_hold[dict size $::added]"
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $::hold_cells 0] -load_pins $load \
+        -location $location -buffer_name $buffer_name -net_name "${buffer_name}_net"]]
+    dict set ::added [$buffer getName] $buffer
+    touch [[$buffer findITerm A] getNet]
+    touch [[$buffer findITerm Y] getNet]
+    foreach cell [lrange $::hold_cells 1 end] {
+        if {[endpoint_slack $endpoint min fast] >= $::target} {
+            return 0
+        }
+        set master [[$buffer getMaster] getName]
+        replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $cell] 0]
+        if {[endpoint_slack $endpoint max slow] < $::target} {
+            replace_cell [get_cells [$buffer getName]] [lindex [get_lib_cells $master] 0]
+            return 0
+        }
+    }
+    if {[endpoint_slack $endpoint min fast] >= $::target} {
+        return 0
+    }
+    return [sta_pin [$buffer findITerm A]]
+}
+
+proc mend {missing} {
+    set mended 0
+    unset_dont_use [get_lib_cells $::hold_cells]
+    dict for {name delay} $missing {
+        set pin [get_pins $name]
+        if {$delay eq "min"} {
+            set load $pin
+            for {set stage 0} {$stage < 3 && $load ne "0"} {incr stage} {
+                set load [delay_cell $load $pin]
+                incr mended
+            }
+            puts [format "ECO: %d delay cells before %s, hold %.1f ps at fast, setup %.1f ps at slow" $stage $name \
+                [endpoint_slack $pin min fast] [endpoint_slack $pin max slow]]
+        } else {
+            set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+            foreach path_pin [[$path path] pins] {
+                if {[endpoint_slack $pin max slow] >= $::target} {
+                    break
+                }
+                if {![$path_pin is_driver] || [$path_pin is_top_level_port]} {
+                    continue
+                }
+                set inst [sta::sta_to_db_inst [$path_pin instance]]
+                set master [[$inst getMaster] getName]
+                if {![dict exists $::added [$inst getName]] || ![regsub {_L$} $master {_SL} twin]} {
+                    continue
+                }
+                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $twin] 0]
+                incr mended
+            }
+            puts [format "ECO: setup %.1f ps at slow at %s" [endpoint_slack $pin max slow] $name]
+        }
+    }
+    set_dont_use [get_lib_cells $::hold_cells]
+    return $mended
+}
+
+# ROUTING
+# The nets whose pins changed lose their wires and are routed again, the rest keep theirs.
+proc route_changes {stage} {
+    set destroyed 0
+    foreach name [dict keys $::pending] {
+        set net [$::block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    set ::pending {}
+    utl::info FLW 990 "ECO: $destroyed wires destroyed, [dict size $::touched] nets with changed pins."
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    return [report_endpoints $stage]
+}
+
+set missing [route_changes "global route"]
+if {[dict size $missing]} {
+    global_route -start_incremental
+    mend $missing
+    legalize
+    set missing [route_changes "global route, mended"]
+}
+
+# An ECO's detailed route can stop with DRT-1231 on a pin beside the new cells whose net was not touched. That
+# net loses its wires too, and the router starts again.
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt -verbose 1 \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+proc detailed_route_again {} {
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route {*}$::route_arguments} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+            error $message
+        }
+        set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+        utl::info FLW 991 "ECO: $inst_name/$pin_name has no access point, net [$net getName] is routed again."
+        global_route -start_incremental
+        dict set ::touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route -end_incremental -allow_congestion
+    }
+    error "detailed routing found a pin without access point five times"
+}
+detailed_route_again
+
+# PARASITICS
+# Extraction drops the router's patches, so it runs on a copy in a session of its own.
+proc read_extraction {name} {
+    set copy $::env(RESULTS_DIR)/$name
+    write_db $copy.odb
+    exec env EXTRACT_ODB=$copy.odb EXTRACT_SPEF=$copy.spef \
+        openroad -no_init -exit $::env(TOP_COMMON_DIR)/extract.tcl >& $copy.log
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $copy.spef
+    }
+    file delete $copy.odb
+}
+read_extraction 5_5_eco1_extract
+set missing [report_endpoints routed]
+if {[dict size $missing]} {
+    global_route -start_incremental
+    mend $missing
+    legalize
+    route_changes "global route, second round"
+    detailed_route_again
+    read_extraction 5_5_eco1_extract
+    set missing [report_endpoints "routed, second round"]
+}
+report_check_types -max_slew -max_capacitance -violators
+
+# FILL
+# The fillers that no new cell overlaps come back under their own names and places. The rest of their rows is
+# filled again from the widest filler down, since the placer's own filling does not see fillers that stand already.
+set rows {}
+dict for {name inst} $added {
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set dropped {}
+set free {}
+foreach filler $fillers {
+    lassign $filler name master_name x y orient status
+    set master [$db findMaster $master_name]
+    set right [expr {$x + [$master getWidth]}]
+    set overlap 0
+    if {[dict exists $rows $y]} {
+        foreach span [dict get $rows $y] {
+            if {[lindex $span 0] < $right && [lindex $span 1] > $x} {
+                set overlap 1
+            }
+        }
+    }
+    if {$overlap} {
+        lappend dropped $name
+        dict lappend free [list $y $orient] [list $x $right]
+        continue
+    }
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+}
+
+set filler_masters {}
+foreach name $::env(FILL_CELLS) {
+    if {[string match *_ASAP7_75t_L $name]} {
+        set master [$db findMaster $name]
+        lappend filler_masters [list [$master getWidth] $master]
+    }
+}
+set filler_masters [lsort -integer -decreasing -index 0 $filler_masters]
+set new_fillers 0
+dict for {row spans} $free {
+    lassign $row y orient
+    set cuts [lsort -integer -index 0 [dict get $rows $y]]
+    foreach span [lsort -integer -index 0 $spans] {
+        lassign $span left right
+        set x $left
+        while {$x < $right} {
+            set end $right
+            foreach cut $cuts {
+                if {[lindex $cut 0] <= $x && [lindex $cut 1] > $x} {
+                    set x [lindex $cut 1]
+                }
+            }
+            foreach cut $cuts {
+                if {[lindex $cut 0] > $x && [lindex $cut 0] < $end} {
+                    set end [lindex $cut 0]
+                }
+            }
+            foreach entry $filler_masters {
+                lassign $entry width master
+                while {$x + $width <= $end} {
+                    set inst [odb::dbInst_create $block $master "ECO1_FILLER_[incr new_fillers]"]
+                    $inst setOrient $orient
+                    $inst setLocation $x $y
+                    $inst setPlacementStatus PLACED
+                    set x [expr {$x + $width}]
+                }
+            }
+            if {$x < $end} {
+                utl::error FLW 995 "A gap of [expr {$end - $x}] dbu at ($x, $y) fits no filler."
+            }
+        }
+    }
+}
+check_placement -verbose
+global_connect
+
+# RESULT
+# The log gives the counts, and the report lists the cells and nets behind them.
+set report [open $::env(REPORTS_DIR)/5_5_eco1_changes.txt w]
+set rerouted 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_signature $net]} {
+        puts $report "net routed again: $name[expr {[dict exists $touched $name] ? {, pins changed} : {}}]"
+        incr rerouted
+    }
+}
+set logic_added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_instances [$inst getName]] && [[$inst getMaster] getType] ne "CORE_SPACER"} {
+        puts $report "cell added: [$inst getName] [[$inst getMaster] getName]"
+        incr logic_added
+    }
+}
+foreach name $dropped {
+    puts $report "filler removed: $name"
+}
+close $report
+set seconds [expr {[clock seconds] - $eco_start}]
+utl::info FLW 992 "ECO: $logic_added cells added, [llength $dropped] fillers removed and $new_fillers added."
+utl::info FLW 993 "ECO: $rerouted nets routed again, [dict size $touched] nets with changed pins."
+utl::info FLW 994 [format "ECO: %d min %d s." [expr {$seconds / 60}] [expr {$seconds % 60}]]
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+exec cp -L $::env(RESULTS_DIR)/release_final.sdc $::env(RESULTS_DIR)/5_route.sdc

@@ -16,7 +16,21 @@ registers.
 an empty build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in
 both modes, SIGNOFF PASS again under `signoff run --release` at both levels on the same databases, and a pass from
 every one of our own checks and simulations (runs/21). `signoff/pending` lists no open item. The git tag
-`release-1.0` marks the commit. Commits after it change only documents and run records.
+`release-1.0` marks the commit. Its RTL, constraints and flow scripts are unchanged since, so `make` still builds
+its databases.
+
+**Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
+RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
+`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL with mutants and coverage (CI). The
+layout ECO (`eco/eco1/`, `make eco1`) and its sign-off configuration `signoff/ravine_psc_eco1.toml` are written and
+were tried on earlier databases of the top (runs/23), but they have not run on release 1.0's final top, since the
+rebuild of that top in this work did not reach its final stage. So there is no ECO sign-off yet, and no figure of the
+ECO's layout below.
+
+The benches of both levels now also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
+plusarg, and every fault run finds the exact bit (`doc/specification.rst`, BIST). The top bench asserts the raster
+pace that the interface states. The partition, rebuilt from 5d15c94, came out identical to runs/21 and passed its
+whole sign-off again with these benches, gate simulation of the fault runs included (runs/22).
 
 The closure work of the design review is in that commit (DR19 to DR28 in `doc/design_review.rst`): a minimum sweep
 interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the partition's unread
@@ -86,12 +100,28 @@ script is needed.
   detailed router in runs/12 and, run after the route stage, routes every net again (runs/20). The global-route
   estimate overstates the load of short wires, and the 35 ps margin after global routing stands in for it.
 - Mutants that survive the design benches: in the partition, a bank clock gate held open (only the bank's clock
-  activity changes) and an inverted March element direction (found only with a faulty memory); at the top, a fourth
-  sweep grant in a row (only the timing of raster beats changes, which the interface leaves free). None is listed
-  as kept.
-- The raster output gives one beat a cycle only away from updates and pass steps, as `doc/interface.rst` now states.
-  No bench asserts that rule; a probe of the twelve top bench runs measured it.
-- `design.json` gives the top bench 23 s, and it took 29.2 s in runs/21.
+  activity changes); at the top and at the ECO level, a fourth sweep grant in a row (only the timing of raster beats
+  changes, which the interface leaves free). None is listed as kept. The inverted March element direction is now
+  caught by the coupling-fault runs.
+- The top bench's runs take about 60 s on this machine, over the 40 s that keeps gate simulation and mutants quick.
+  The top and ECO benches are at the limit of twelve runs, so the sector runs follow the `merge` run in one
+  simulation and the top's fault BIST follows `bist_drain`.
+- The raster pace assertion reads the bank writes of the SRAM models, not the bank grants, since a bench may not
+  reach into the design. It allows a cycle without a beat from 10 cycles before a bank write to 11 after it.
+
+### Release 1.1
+
+- The layout ECO has not run on release 1.0's final top, so none of its checks has run: the ECO level's sign-off,
+  its release bars, scan shift through the lengthened chain, the reset check, flat timing and the drop at 1.25 times
+  the ECO bench's virus power. The goals on cells added and nets rerouted stand at the ECO's own estimate.
+- The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. The
+  ECO script keeps new flops off gated leaves, spreads them over leaves and stitches them into a `clk` chain. It
+  does not yet buffer a long new net (ECO1), and it does not keep new flops off the leaves of port registers (ECO2).
+- The ECO was tried on the release top's tree-stage database and on a second top build (runs/23): equiv PASS
+  against the patched RTL, scan shift PASS, setup +44.9 ps on the new paths at global route. The worst path of that
+  trial ends on the new compare flop.
+- The ECO level's bench sees a write of SECTOR_BLANK land on the same edge as a header only by reading the RTL; the
+  ports cannot aim at that edge.
 
 ## Build
 
@@ -101,13 +131,15 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 
 | command | what it does |
 |---|---|
-| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks, mutants and coverage at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis, and the early sign-off runs |
-| `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, and our own checks |
+| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks, mutants and coverage at both levels and at the ECO level, the partition flow through placement with the floorplan and scan check, the top's synthesis and the ECO's, and the early sign-off runs |
+| `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, our own checks, then the same for release 1.1's ECO |
 | `make handoff` | the hand-off views of both levels from the routed databases into `build/handoff` |
 | `make pictures` | the routed top and the drop maps of both levels into `build/pictures` |
 | `make quadrant-finish`, `make quadrant-views` | the partition to GDS, and its abstract and one timing model per corner from the routed database |
 | `make top-eco` | the top's routed ECO, which swaps cells between their LVT and SLVT twins against slew, late port registers, setup and hold |
 | `make top-finish` | the top to GDS on the partition's views, with the partition's GDS merged in |
+| `make eco1` | release 1.1: the patched sources, their synthesis and the layout ECO on release 1.0's final top into `build/ravine_psc_eco1` |
+| `make eco1-bench`, `make eco1-signoff`, `make eco1-checks` | the ECO level's bench, its sign-off, and our own checks on its databases |
 | `make top-bumps` | writes the bump sources of `signoff/ravine_psc.bumps.toml` from the top's floorplan |
 | `make signoff-checks`, `make scan-shift`, `make reset-x-check` | our own checks alone |
 | `make model` | the two Murphi models (bank pipeline, APB bridge) |
@@ -125,6 +157,7 @@ CI runs `.ci/run`, which calls `make test`.
 | `tests/cases/` | bench data generated by `model/make_cases.py` and `model/make_quadrant_cases.py` |
 | `constraints/` | the SDC of each level, both modes in one file selected by `SIGNOFF_MODE` |
 | `flow/` | ORFS configurations and hooks of each level, level-neutral scripts in `flow/common/`, and the hand-off |
+| `eco/` | functional ECOs on the released top, each a patch of the sources and a script on the final database |
 | `signoff/` | sign-off configurations, the locked limits, the bump sources and the open items |
 | `scripts/` | the CI and sign-off scripts and our own checks |
 | `doc/` | specification, interface, power and IR results, integration notes and design review |
