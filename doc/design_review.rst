@@ -246,17 +246,17 @@ ECO would be built and in what the documents left unsaid.
      - The 25 sector nets run 150 to 270 um from the register file to the intake's compare. An SDFHx1 output gives
        351 ps of slew into 30 fF at SS, over the 320 ps limit, once a net is longer than about 140 um.
      - medium
-     - Open. The ECO places each new cell at the mean place of the cells it joins and reports slew and capacitance
-       after routing, but it does not yet buffer a long new net. A trial at global route put the worst setup path of
-       the whole design on the new compare flop, +44.9 ps, which points at such a net.
-     - ECO sign-off slew check, not yet run (runs/23)
+     - Each start net that feeds new cells gets a buffer of its own beside its driver for the new loads, and design
+       repair then buffers the new nets alone, every start cell and net held by dont_touch. A trial without it had 88
+       slew misses on the new logic, all on nets of the intake's pin registers, and none with it.
+     - trial at global route (runs/23); ECO sign-off slew check, not yet run
    * - ECO2
      - 25 new flops on the one nearest clock leaf make it about 8.6 ps later at SS and 4.9 ps at FF, against the top's
        +10.0 ps of hold. The compare flop on a leaf of the spoke input registers moves them by about 1.1 ps, against
        3.65 ps of port-register margin.
      - medium
-     - The new flops are spread over the nearest leaves, at most three on each. They are not yet kept off the leaves
-       of port registers.
+     - The new flops are spread over the nearest leaves, at most three on each, and the 17 leaves of the spoke and
+       raster port registers take none.
      - ECO sign-off port skew and hold at FF, flat timing check, not yet run (runs/23)
    * - ECO3
      - The compare flop's neighbours sit behind the intake's clock gates. On a gated leaf it would hold its value

@@ -1200,8 +1200,12 @@ change lives in ``eco/eco1``.
   rows go for the legalization. Those that no new cell covers come back under their own names and places, and new
   fillers close the gaps.
 * Each new flop becomes an SDFHx1 on the nearest leaf of the ``clk`` register tree that reaches the port through
-  buffers alone, at most three on a leaf. A leaf then gains a few fF, and no new flop sits behind a clock gate.
+  buffers alone, at most three on a leaf. A leaf then gains a few fF, and no new flop sits behind a clock gate. The
+  leaves of the spoke and raster port registers take no new flop, since their arrival sets the port-register skew.
   Each joins a ``clk`` chain where it adds the least wire.
+* A start net that feeds new cells gets a buffer beside its driver for its new loads, so the wire to the new logic
+  does not load the release's own register. Design repair then buffers and sizes the new logic alone, with every
+  start cell and net held by dont_touch.
 * Routing is incremental. Only the nets whose pins changed lose their wires, and the detailed router starts again
   after destroying a net whose pin it finds without access. The new and touched endpoints are timed at both corners
   after global routing and again after extraction, and a hold miss gets delay cells in front of its pin. The flow's

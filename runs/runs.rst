@@ -296,11 +296,11 @@ standard-cell areas without the macros. The records beside this table give the c
      - 22
    * - sector-blanking ECO on the release top's tree stage, trial
      - ravine_psc
-     - this commit
-     - global route of the ECO, equiv PASS
-     - +44.9 (new paths)
+     - 08ef364 and its successor
+     - global route of the ECO, equiv PASS, no slew miss after tap buffers
+     - +108.5 (new paths)
      - 0
-     - +15.3 (new paths)
+     - +18.8 (new paths)
      - not judged
      - not routed
      - not measured

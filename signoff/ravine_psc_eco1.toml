@@ -15,16 +15,16 @@ keep = ["ports", "pins", "pin_order", "outline", "placement"]
 except = ["FILLER*"]
 reason = "fillers carry no logic or wire, and those under the new cells make way for them"
 
-# The estimate before the first run: 268 cells of the delta netlist and up to 20 hold delay cells, with about 300
-# fillers added in the gaps beside them, and about 410 nets whose pins change, with up to 300 neighbours that the
-# router moves.
+# The estimate before the first run on the final top, from the trial on its tree stage: 376 logic cells and up to 20
+# hold delay cells, with about 300 fillers added in the gaps beside them, and about 520 nets whose pins change, with
+# up to 300 neighbours that the router moves.
 [[goal]]
 figure = "cells_added"
-max = 600
+max = 700
 
 [[goal]]
 figure = "nets_rerouted"
-max = 710
+max = 820
 
 [[mode]]
 name = "func"

@@ -429,7 +429,8 @@ foreach port {rst_n test_mode} {
 }
 
 # CLOCK
-# Each new flop hangs on the nearest leaf buffer of the register tree of clk, at most three new flops a leaf.
+# Each new flop hangs on the nearest leaf buffer of the register tree of clk, at most three new flops a leaf. The
+# leaves of the spoke and raster port registers take none, since their arrival sets the port-register skew.
 proc clock_source {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -446,14 +447,36 @@ proc clock_source {net} {
     return ""
 }
 
+set port_registers {}
+foreach path_end [find_timing_paths -from [get_ports {s_axis_spoke_* m_axis_raster_*} -filter "direction == input"] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_property $path_end endpoint]
+}
+foreach path_end [find_timing_paths -to [get_ports {s_axis_spoke_* m_axis_raster_*} -filter "direction == output"] \
+        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    lappend port_registers [get_property $path_end startpoint]
+}
+set port_leaves {}
+foreach pin $port_registers {
+    if {[$pin is_top_level_port]} {
+        continue
+    }
+    set clock_pin [[sta::sta_to_db_inst [$pin instance]] findITerm CLK]
+    if {$clock_pin ne "NULL" && [$clock_pin getNet] ne "NULL"} {
+        dict set port_leaves [[$clock_pin getNet] getName] 1
+    }
+}
+
 set leaves {}
 foreach net [$block getNets] {
     set driver [$net getFirstOutput]
-    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]] && [clock_source $net] eq "clk"} {
+    if {$driver ne "NULL" && [string match clkbuf_leaf_* [[$driver getInst] getName]] && [clock_source $net] eq "clk"
+            && ![dict exists $port_leaves [$net getName]]} {
         dict set leaves [$net getName] [list $net [center [$driver getInst]] 0]
     }
 }
-utl::info FLW 988 "ECO: [dict size $leaves] leaf nets of the register tree of clk."
+utl::info FLW 988 "ECO: [dict size $leaves] leaf nets of the register tree of clk, [dict size $port_leaves] leaves of\
+    port registers left out."
 foreach flop $flops {
     set best ""
     dict for {name leaf} $leaves {
@@ -722,6 +745,89 @@ proc route_changes {stage} {
 }
 
 set missing [route_changes "global route"]
+
+# LONG NETS
+# Design repair may buffer only the nets of the new logic and may size only new cells, since every other net and
+# every start cell is held by dont_touch while it runs. The resizer cannot buffer a start net whose other loads it may
+# not touch (RSZ-3006), so each start net that feeds new cells first gets a buffer of its own beside its driver, and
+# the new loads hang on that buffer's new net. The buffers it adds are new cells.
+global_route -start_incremental
+set tap_buffers 0
+foreach net [lsort -unique [dict values $taps]] {
+    if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [dict exists $added [[$iterm getInst] getName]]} {
+            lappend loads [sta_pin $iterm]
+        }
+    }
+    if {![llength $loads]} {
+        continue
+    }
+    set place [center [[$net getFirstOutput] getInst]]
+    set location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
+    set name "sector_blank_tap[incr tap_buffers]"
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
+        -location $location -buffer_name $name -net_name ${name}_net]]
+    dict set added [$buffer getName] $buffer
+    touch $net
+    set output [[$buffer findITerm Y] getNet]
+    touch $output
+    dict set nets ${name}_net $output
+}
+legalize
+set held {}
+foreach inst [$block getInsts] {
+    if {![dict exists $added [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held $inst
+    }
+}
+set new_nets {}
+dict for {name net} $nets {
+    dict set new_nets [$net getName] 1
+}
+foreach net [$block getNets] {
+    if {![dict exists $new_nets [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+foreach port {rst_n test_mode scan_en} {
+    foreach net [buffer_tree [[$block findBTerm $port] getNet]] {
+        $net setDoNotTouch 1
+        lappend held $net
+    }
+}
+foreach name [dict keys $leaves] {
+    set net [$block findNet $name]
+    $net setDoNotTouch 1
+    lappend held $net
+}
+repair_design
+foreach object $held {
+    $object setDoNotTouch 0
+}
+set buffers 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_instances [$inst getName]] && ![dict exists $added [$inst getName]]} {
+        dict set added [$inst getName] $inst
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+                touch [$iterm getNet]
+            }
+        }
+        incr buffers
+    }
+}
+utl::info FLW 996 "ECO: design repair added $buffers cells on the new and touched nets."
+if {$buffers} {
+    legalize
+}
+set missing [route_changes "global route, repaired"]
+
 if {[dict size $missing]} {
     global_route -start_incremental
     mend $missing

@@ -19,24 +19,24 @@ every one of our own checks and simulations (runs/21). `signoff/pending` lists n
 `release-1.0` marks the commit. Its RTL, constraints and flow scripts are unchanged since, so `make` still builds
 its databases.
 
+The closure work of the design review is in 5d15c94 (DR19 to DR28 in `doc/design_review.rst`): a minimum sweep
+interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the partition's unread
+`ras_sof` removed, a pass revolution copy in each bank, the partition's own bench as its design bench, a top clock
+tree balanced at both corners, 35 ps of hold kept after the top's global routing, a routed ECO that climbs the clock
+branch of a hold miss, and a flow mode that repairs hold from the reset pins with the inputs taken 15 ps early.
+
 **Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
 RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
-`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL with mutants and coverage (CI). The
-layout ECO (`eco/eco1/`, `make eco1`) and its sign-off configuration `signoff/ravine_psc_eco1.toml` are written and
-were tried on earlier databases of the top (runs/23), but they have not run on release 1.0's final top, since the
-rebuild of that top in this work did not reach its final stage. So there is no ECO sign-off yet, and no figure of the
-ECO's layout below.
+`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL, and so do its mutant and coverage
+checks (`make test`). The layout ECO (`eco/eco1/`, `make eco1`) and its sign-off configuration
+`signoff/ravine_psc_eco1.toml` are written and were tried on earlier databases of the top (runs/23), but they have
+not run on release 1.0's final top, since the rebuild of that top in this work did not reach its final stage. So there
+is no ECO sign-off yet, and no figure of the ECO's layout below.
 
 The benches of both levels now also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
 plusarg, and every fault run finds the exact bit (`doc/specification.rst`, BIST). The top bench asserts the raster
 pace that the interface states. The partition, rebuilt from 5d15c94, came out identical to runs/21 and passed its
 whole sign-off again with these benches, gate simulation of the fault runs included (runs/22).
-
-The closure work of the design review is in that commit (DR19 to DR28 in `doc/design_review.rst`): a minimum sweep
-interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the partition's unread
-`ras_sof` removed, a pass revolution copy in each bank, the partition's own bench as its design bench, a top clock
-tree balanced at both corners, 35 ps of hold kept after the top's global routing, a routed ECO that climbs the clock
-branch of a hold miss, and a flow mode that repairs hold from the reset pins with the inputs taken 15 ps early.
 
 ## Targets and results
 
@@ -115,11 +115,11 @@ script is needed.
   its release bars, scan shift through the lengthened chain, the reset check, flat timing and the drop at 1.25 times
   the ECO bench's virus power. The goals on cells added and nets rerouted stand at the ECO's own estimate.
 - The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. The
-  ECO script keeps new flops off gated leaves, spreads them over leaves and stitches them into a `clk` chain. It
-  does not yet buffer a long new net (ECO1), and it does not keep new flops off the leaves of port registers (ECO2).
+  ECO script buffers the new loads of start nets and repairs the new nets, keeps new flops off gated leaves and off
+  the leaves of port registers, spreads them over leaves and stitches them into a `clk` chain.
 - The ECO was tried on the release top's tree-stage database and on a second top build (runs/23): equiv PASS
-  against the patched RTL, scan shift PASS, setup +44.9 ps on the new paths at global route. The worst path of that
-  trial ends on the new compare flop.
+  against the patched RTL, setup +108.5 ps on the new paths and no slew miss at global route. Scan shift passed on
+  the second top build with the script before its slew repair, and was not run again after it.
 - The ECO level's bench sees a write of SECTOR_BLANK land on the same edge as a header only by reading the RTL; the
   ports cannot aim at that edge.
 
