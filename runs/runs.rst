@@ -296,7 +296,7 @@ standard-cell areas without the macros. The records beside this table give the c
      - 22
    * - sector-blanking ECO on the release top's tree stage, trial
      - ravine_psc
-     - 08ef364 and its successor
+     - 59760f3
      - global route of the ECO, equiv PASS, no slew miss after tap buffers
      - +108.5 (new paths)
      - 0
