@@ -28,8 +28,9 @@ step() {
     record "$name" $? $((SECONDS - start))
 }
 
-# The mutant checks take about ten minutes each on four threads and the coverage checks about two, so they run
-# beside the flow steps.
+# The mutant checks take about ten minutes each on four threads and the coverage checks a few, so they run beside
+# the flow steps. Steps that run side by side keep their status in a file until they are collected.
+declare -A jobs
 background() {
     local name=$1
     shift
@@ -38,6 +39,15 @@ background() {
         "$@" >"build/ci/$name.log" 2>&1
         echo "$? $((SECONDS - start))" >"build/ci/$name.status"
     ) &
+    jobs[$name]=$!
+}
+
+join() {
+    local name
+    for name in "$@"; do
+        wait "${jobs[$name]}"
+        collect "$name"
+    done
 }
 
 collect() {
@@ -45,44 +55,50 @@ collect() {
     record "$name" $(cat "build/ci/$name.status" 2>/dev/null || echo "1 0")
 }
 
+# MACRO VIEWS
+# Every bench and the partition's synthesis read them, and parallel makes would write them together.
+rm -f build/ci/*.status
+step views make views
+
+# FLOW THROUGH PLACEMENT
+# The partition's placement is the longest step and needs nothing else, so it starts first. It fails on an
+# unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply, and ends with the
+# floorplan and scan check.
+background quadrant-place make quadrant-place
+
 # MODELS AND CASES
 step model-test make model-test
 step cases-check make cases-check
 
 # FUNCTION
-step bench-quadrant make bench-quadrant
-step bench-top make bench-top
-step eco1-source make eco1-source
-step eco1-bench make eco1-bench
-rm -f build/ci/*.status
+background bench-quadrant make bench-quadrant
+background bench-top make bench-top
+background eco1-bench bash -c "make eco1-source && make eco1-bench"
+join bench-quadrant bench-top eco1-bench
+
+# The ECO level's mutants and coverage run in its sign-off under make signoff, since they repeat the top's draw
+# with the few new lines of the patch and would double the load beside the flow steps.
 background mutants-quadrant make mutants-quadrant
 background mutants-top make mutants-top
-background eco1-mutants make eco1-mutants
 background coverage-quadrant make coverage-quadrant
 background coverage-top make coverage-top
-background eco1-coverage make eco1-coverage
 
-# FLOW THROUGH PLACEMENT
-# The partition's placement step fails on an unconstrained endpoint, an unmatched constraint, an illegal macro
-# or an unconnected supply, and ends with the floorplan and scan check.
-step quadrant-place make quadrant-place
+# VIEWS AND SYNTHESIS
+join quadrant-place
+background early-quadrant make early-quadrant
 step quadrant-views make quadrant-views QUADRANT_VIEW_SOURCE=3_place
-step top-synth make top-synth
-step eco1-synth make eco1-synth
-step eco1-delta make eco1-delta
+step top-views make top-views
+background top-synth make top-synth
+background eco1-synth make eco1-synth
+background eco1-delta make eco1-delta
+join top-synth eco1-synth eco1-delta
 
 # CONSTRAINTS BEFORE ROUTING
-step early-quadrant make early-quadrant
-step early-top make early-top
-step eco1-early make eco1-early
+background early-top make early-top
+background eco1-early make eco1-early
+join early-quadrant early-top eco1-early
 
-wait
-collect mutants-quadrant
-collect mutants-top
-collect coverage-quadrant
-collect eco1-mutants
-collect coverage-top
-collect eco1-coverage
+join mutants-quadrant mutants-top coverage-quadrant coverage-top
 
 echo
 if [ "$failed" -gt 0 ]; then
