@@ -943,7 +943,12 @@ the order is free. A bench that meets a free order accepts every listed outcome.
      - Both lanes wait for credits and the walk slows to the bank's rate. No update is lost or reordered within a lane.
    * - readout words of one quadrant in banks that are busy with updates
      - The readout waits for each grant in turn, and every bank returns a word after the same latency, so the raster
-       order holds.
+       order holds. A bank that takes a new word every second cycle, the bank rule's limit, grants the readout
+       nothing until that stream ends.
+   * - readout words of one quadrant behind the pass steps of a running pass
+     - Each pass step closes a later grant slot of its bank, and the readout waits for each grant in turn, so it gives
+       fewer than one word a cycle. The specification (Readout) gives the rate that the partition bench measures
+       (``+test=workload``). The raster order holds, and Raster output states when the output gives one beat a cycle.
    * - table load or BIST START while not idle or while enabled
      - ``apb_slverr``, no effect.
    * - BIST START right after the last spoke of a walk, with ENABLE at 0

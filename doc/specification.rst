@@ -465,6 +465,52 @@ after the same latency. The words therefore leave in raster order with no reorde
 different banks, so with credits and free banks the readout gives one word a cycle. It runs whenever it holds a
 credit and the partition is initialized.
 
+A running pass slows the readout, because the readout asks for one word at a time. Each sweep step closes a grant slot
+of its bank five cycles after its own grant (Bank pipeline), and a pass steps every bank about every second cycle, so
+about half of each bank's grant slots are closed while it runs. A request that meets a closed slot waits in it, and
+the later words, whose banks may be free, wait behind it. The readout outranks the sweep, so it is granted in the
+first open slot that no update takes.
+
+Updates slow it further. An update takes its own grant slot and closes a second one five cycles later, as a sweep step
+does, and it outranks the readout. A bank that gets a new word every second cycle, the most that the bank rule allows,
+therefore has no slot left for the readout. A readout request that reaches such a bank waits until the stream into
+it ends, and the whole quadrant's readout stops with it, whether or not a pass runs. A stream spread over all eight
+banks, such as a run down one word column, leaves the readout slower but running.
+
+The partition bench measures the rate in its workload run (``+test=workload``). The bench returns every raster credit
+at once, so the readout never waits for a credit. It counts the words that leave in a window of 384 cycles, which
+opens 64 cycles after the raster has started or ``sweep_busy`` has risen. Each pass is a full one. In the windows with
+updates the stream starts when ``sweep_busy`` has risen and runs through the window. It sends a pair in every cycle in
+which both lanes hold a credit, each update on a random pixel of its word with a non-zero echo and the present
+``cur_rev``. The run fails if a stream sends fewer than two updates a cycle in its window. There are two streams.
+
+* Column run, the workload pattern of the bank rule (Bank rule and update rate): rows 2i and 2i + 1 of one word
+  column, then the next column after row 127.
+* Four banks: rows 8j and 8j + 1 of word column 0 in one cycle, rows 8j + 2 and 8j + 3 in the next. Banks 0 to 3 each
+  get a new word every second cycle, twice as often as in the column run, and banks 4 to 7 none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Readout window, partition bench ``+test=workload``
+     - Updates in the window
+     - Words in the window
+   * - free banks
+     - 0
+     - 384
+   * - idle pass running
+     - 0
+     - 241
+   * - pass running, column run
+     - 768
+     - 162
+   * - pass running, four banks
+     - 768
+     - 0
+
+The bench runs both streams only during a pass. That a bank at the rule's limit stops the readout without a pass
+follows from the arbitration alone.
+
 Bank rule and update rate
 =========================
 
@@ -538,6 +584,19 @@ A slot read in cycle t can hold its next word, ready to be read, in cycle t + 12
 once. Each side FIFO holds 32 slots, more than twice the loop. A quadrant's words are read 16 at a time, one a cycle,
 and the other side then takes 16 cycles, so each FIFO has 16 cycles to refill between its bursts and the loop stays
 hidden even while updates delay some readout grants.
+
+A pass delays readout grants in every bank for its whole span, and updates delay them further, so while they run the
+readout itself sets the pace and the loop does not (Readout). The merge takes a quadrant's words at 16 in every 32
+cycles, one every second cycle on average.
+
+* During an idle pass the readout gives more than that, so the side FIFO stays ahead of the output.
+* During a pass with the column run it gives less. The side FIFO then drains while the stream lasts, and once it is
+  empty the raster output has gaps.
+* A stream that keeps one bank at the bank rule's limit stops the quadrant's readout, and the raster output with it,
+  until the stream ends, with or without a pass.
+
+The interface (Raster output) promises one beat a cycle only away from update and pass-step grants. No bench run
+checks the raster output for gaps during a pass or an update stream.
 
 Raster merge
 ============

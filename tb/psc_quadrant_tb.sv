@@ -1280,6 +1280,118 @@ module psc_quadrant_tb;
     end
   endtask
 
+  // READOUT RATE
+  // The readout runs with every credit returned at once, first with free banks, then during an idle pass and during
+  // passes with an update stream. Each window opens RATE_LEAD cycles after the raster, the pass or the stream has
+  // started, so it holds only the steady rate.
+  localparam int RATE_LEAD = 64;
+  localparam int RATE_WINDOW = 384;
+
+  // Update streams that keep to the bank rule at two updates a cycle. The column run takes rows 2i and 2i + 1 of one
+  // word column and moves to the next column after row 127, so each bank gets a new word every fourth cycle. The
+  // four-bank stream takes rows 8j and 8j + 1 and then 8j + 2 and 8j + 3 of word column 0, so banks 0 to 3 each get a
+  // new word every second cycle, the most that the rule allows.
+  localparam int COLUMN_RUN = 0;
+  localparam int FOUR_BANKS = 1;
+
+  int stream_step = 0;
+
+  function automatic int stream_column(input int pattern, input int step);
+    return pattern == COLUMN_RUN ? (step / (SIDE / 2)) % ROW_WORDS : 0;
+  endfunction
+
+  function automatic int stream_row(input int pattern, input int step);
+    if (pattern == COLUMN_RUN)
+      return (2 * step) % SIDE;
+    return (BANKS * (step / 2) + 2 * (step % 2)) % SIDE;
+  endfunction
+
+  // One pair in every cycle in which both lanes hold a credit, every echo non-zero so that none is dropped on arrival
+  task automatic stream_updates(input int pattern, input int count);
+    int x;
+    int y;
+    repeat (count) begin
+      tick();
+      if (returned[0] > spent[0] && returned[1] > spent[1]) begin
+        x = stream_column(pattern, stream_step) * PIXELS;
+        y = stream_row(pattern, stream_step);
+        drive_pair(1'b1, x + int'($urandom_range(PIXELS - 1)), y, 1 + int'($urandom_range(14)),
+                   1'b1, x + int'($urandom_range(PIXELS - 1)), y + 1, 1 + int'($urandom_range(14)), present_rev);
+        stream_step++;
+      end
+    end
+  endtask
+
+  task automatic count_words(output int words);
+    int first;
+    first = received;
+    ticks(RATE_WINDOW);
+    words = received - first;
+  endtask
+
+  task automatic measure_readout();
+    int closed;
+    int words;
+    wait_quiet();
+    raster_mode = 1;
+    ticks(RATE_LEAD);
+    count_words(words);
+    $display("bench: readout with free banks, %0d words in %0d cycles", words, RATE_WINDOW);
+    if (words != RATE_WINDOW)
+      fail($sformatf("readout gave %0d words in %0d cycles with free banks, expected one a cycle", words, RATE_WINDOW));
+
+    shadow_open_pass(1'b0, present_rev);
+    closed = passes_closed;
+    start_pass(1'b0);
+    while (!busy_seen)
+      tick();
+    ticks(RATE_LEAD);
+    count_words(words);
+    if (passes_closed != closed)
+      fail("the pass ended inside the readout window");
+    $display("bench: readout during a pass, %0d words in %0d cycles", words, RATE_WINDOW);
+    wait_pass(closed);
+    ticks(PASS_TAIL_CYCLES);
+    shadow_close_pass();
+    $display("bench: pass with readout, %0d cycles of sweep_busy", last_busy_length);
+
+    measure_readout_with_updates(COLUMN_RUN, "updates");
+    measure_readout_with_updates(FOUR_BANKS, "updates on four banks");
+  endtask
+
+  task automatic measure_readout_with_updates(input int pattern, input string what);
+    int closed;
+    int first_word;
+    int first_update;
+    int words;
+    int updates;
+    wait_quiet();
+    shadow_open_pass(1'b0, present_rev);
+    closed = passes_closed;
+    start_pass(1'b0);
+    passes_with_updates++;
+    while (!busy_seen)
+      tick();
+    stream_step = 0;
+    stream_updates(pattern, RATE_LEAD);
+    first_word = received;
+    first_update = updates_sent;
+    stream_updates(pattern, RATE_WINDOW);
+    words = received - first_word;
+    updates = updates_sent - first_update;
+    if (passes_closed != closed)
+      fail("the pass ended inside the readout window");
+    $display("bench: readout during a pass with %s, %0d words in %0d cycles, %0d updates", what, words, RATE_WINDOW,
+             updates);
+    if (updates != 2 * RATE_WINDOW)
+      fail($sformatf("the stream sent %0d updates in %0d cycles, the bank rule keeps two a cycle", updates,
+                     RATE_WINDOW));
+    wait_pass(closed);
+    ticks(PASS_TAIL_CYCLES);
+    shadow_close_pass();
+    $display("bench: pass with readout and %s, %0d cycles of sweep_busy", what, last_busy_length);
+  endtask
+
   task automatic run_workload();
     string path;
     int pairs;
@@ -1352,7 +1464,8 @@ module psc_quadrant_tb;
     // IDLE PASS
     run_idle_pass(1'b0, present_rev + 1);
     $display("FIGURE sweep_cycles %0d", last_busy_length);
-    check_image("image after the idle pass");
+    measure_readout();
+    check_image("image after the idle pass and the readout rate");
   endtask
 
   `include "psc_quadrant_bist_faults.svh"
