@@ -8,11 +8,13 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 PICTURES_DIR ?= $(BUILD)/pictures
 HANDOFF_QUADRANT_SIGNOFF ?= $(BUILD)/signoff/psc_quadrant
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ravine_psc
+HANDOFF_ECO1_SIGNOFF ?= $(BUILD)/signoff/ravine_psc_eco1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 HANDOFF_QUADRANT_RESULTS = $(BUILD)/psc_quadrant/results/asap7/psc_quadrant/base
 HANDOFF_QUADRANT_VIEWS = $(BUILD)/psc_quadrant/views
 HANDOFF_TOP_RESULTS = $(BUILD)/ravine_psc/results/asap7/ravine_psc/base
+HANDOFF_ECO1_RESULTS = $(BUILD)/ravine_psc_eco1/results/asap7/ravine_psc/base
 
 # VIEWS
 # Each view's name in the hand-off, then the file it is copied from. The SPEF of each corner is the sign-off's own
@@ -34,9 +36,16 @@ HANDOFF_TOP_COPIES = \
     ravine_psc.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),ravine_psc_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef)
 
+# Release 1.1's top is the ECO's. Its views keep the design's name in a folder of their own, beside release 1.0's.
+HANDOFF_ECO1_COPIES = \
+    ravine_psc.gds=$(HANDOFF_ECO1_RESULTS)/6_final.gds \
+    ravine_psc.v=$(HANDOFF_ECO1_RESULTS)/6_final.v \
+    ravine_psc.pg.v=$(HANDOFF_ECO1_SIGNOFF)/layout/final.pg.v \
+    $(foreach corner,$(HANDOFF_CORNERS),ravine_psc_$(corner).spef=$(HANDOFF_ECO1_SIGNOFF)/parasitics/$(corner).spef)
+
 HANDOFF_REPORTS := power.rpt power_instances.tsv ir.rpt VDD.voltage.csv VDD.current.csv VSS.voltage.csv VSS.current.csv
 handoff_expected = $(addprefix $(1)/,$(foreach pair,$(2),$(firstword $(subst =, ,$(pair)))) \
-    $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc) $(HANDOFF_REPORTS))
+    $(foreach mode,$(HANDOFF_MODES),$(3)_$(mode).sdc) $(HANDOFF_REPORTS))
 
 # CONSTRAINTS PER MODE
 # The constraints of each mode are read into the final database with the parasitics of all three corners, so that
@@ -48,11 +57,11 @@ handoff_quadrant_libs = $(call handoff_cells,$(1)) $(BUILD)/views/fakeram_256x64
 handoff_top_libs = $(call handoff_cells,$(1)) $(BUILD)/views/fakeram7_2048x39.lib $(BUILD)/views/fakeram7_256x32.lib \
     $(HANDOFF_QUADRANT_VIEWS)/psc_quadrant_$(call handoff_role,$(1)).lib
 
-# write_sdc(level, database, sign-off folder, libraries)
+# handoff_sdc(folder, database, sign-off folder, libraries, design)
 define handoff_sdc
 for mode in $(HANDOFF_MODES); do \
     SIGNOFF_MODE=$$mode HANDOFF_CORNERS="$(HANDOFF_CORNERS)" HANDOFF_WORK=$(HANDOFF_DIR)/work/$(1) \
-    HANDOFF_ODB=$(2) HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(1).sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(1)_$$mode.sdc \
+    HANDOFF_ODB=$(2) HANDOFF_SDC=$(HANDOFF_ROOT)/constraints/$(5).sdc HANDOFF_SDC_OUT=$(HANDOFF_DIR)/$(1)/$(5)_$$mode.sdc \
     $(foreach corner,$(HANDOFF_CORNERS),HANDOFF_LIBS_$(corner)="$(call $(4),$(corner))" \
         HANDOFF_SPEF_$(corner)=$(3)/parasitics/$(corner).spef) \
     openroad -no_init -exit $(HANDOFF_ROOT)/flow/common/handoff_sdc.tcl > $(HANDOFF_DIR)/work/$(1)_$$mode.log 2>&1 \
@@ -74,21 +83,28 @@ handoff-check:
 	    --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --copy ,$(HANDOFF_TOP_COPIES)) \
 	    --needs $(HANDOFF_TOP_RESULTS)/6_final.odb \
 	    --needs $(BUILD)/views/fakeram7_2048x39.lib --needs $(BUILD)/views/fakeram7_256x32.lib || failed=1; \
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py check --level ravine_psc_eco1 \
+	    --signoff $(HANDOFF_ECO1_SIGNOFF) $(addprefix --copy ,$(HANDOFF_ECO1_COPIES)) \
+	    --needs $(HANDOFF_ECO1_RESULTS)/6_final.odb || failed=1; \
 	exit $$failed
 
 handoff: handoff-check
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/psc_quadrant $(HANDOFF_DIR)/ravine_psc
-	@$(call handoff_sdc,psc_quadrant,$(HANDOFF_QUADRANT_RESULTS)/6_final.odb,$(HANDOFF_QUADRANT_SIGNOFF),handoff_quadrant_libs)
-	@$(call handoff_sdc,ravine_psc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_SIGNOFF),handoff_top_libs)
+	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/psc_quadrant $(HANDOFF_DIR)/ravine_psc $(HANDOFF_DIR)/ravine_psc_eco1
+	@$(call handoff_sdc,psc_quadrant,$(HANDOFF_QUADRANT_RESULTS)/6_final.odb,$(HANDOFF_QUADRANT_SIGNOFF),handoff_quadrant_libs,psc_quadrant)
+	@$(call handoff_sdc,ravine_psc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_SIGNOFF),handoff_top_libs,ravine_psc)
+	@$(call handoff_sdc,ravine_psc_eco1,$(HANDOFF_ECO1_RESULTS)/6_final.odb,$(HANDOFF_ECO1_SIGNOFF),handoff_top_libs,ravine_psc)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level psc_quadrant --into $(HANDOFF_DIR)/psc_quadrant \
 	    --signoff $(HANDOFF_QUADRANT_SIGNOFF) $(addprefix --copy ,$(HANDOFF_QUADRANT_COPIES))
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level ravine_psc --into $(HANDOFF_DIR)/ravine_psc \
 	    --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --copy ,$(HANDOFF_TOP_COPIES)) --merged ravine_psc.gds=psc_quadrant
+	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level ravine_psc_eco1 --into $(HANDOFF_DIR)/ravine_psc_eco1 \
+	    --signoff $(HANDOFF_ECO1_SIGNOFF) $(addprefix --copy ,$(HANDOFF_ECO1_COPIES)) --merged ravine_psc.gds=psc_quadrant
 	rm -rf $(HANDOFF_DIR)/work
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py list --into $(HANDOFF_DIR) --expect \
-	    $(call handoff_expected,psc_quadrant,$(HANDOFF_QUADRANT_COPIES)) \
-	    $(call handoff_expected,ravine_psc,$(HANDOFF_TOP_COPIES))
+	    $(call handoff_expected,psc_quadrant,$(HANDOFF_QUADRANT_COPIES),psc_quadrant) \
+	    $(call handoff_expected,ravine_psc,$(HANDOFF_TOP_COPIES),ravine_psc) \
+	    $(call handoff_expected,ravine_psc_eco1,$(HANDOFF_ECO1_COPIES),ravine_psc)
 
 # PICTURES
 # The routed top for the README and the static drop of each level, from the final layouts and the sign-off's node

@@ -5,7 +5,7 @@ ECO1_SYNTH = $(ECO1_BUILD)/synth
 ECO1_RESULTS = $(ECO1_BUILD)/results/asap7/ravine_psc/base
 
 .PHONY: eco1 eco1-source eco1-synth eco1-bench eco1-mutants eco1-coverage eco1-early eco1-signoff eco1-scan-shift \
-    eco1-reset-x-check eco1-checks
+    eco1-reset-x-check eco1-checks eco1-picture
 
 # The release's databases come first, then the patched sources, their synthesis and the layout ECO. The synthesis
 # serves only the equivalence checks. Each step is a make of its own, so that it sees the files the step before
@@ -79,3 +79,12 @@ eco1-reset-x-check:
 eco1-checks:
 	$(MAKE) --no-print-directory signoff-checks FINAL_TOP_ODB=$(ECO1_RESULTS)/6_final.odb \
 	    TOP_SIGNOFF_DIR=$(ECO1_SIGNOFF_DIR) CHECKS_DIR=$(ECO1_ROOT)/build/checks-eco1
+
+# PICTURE
+# The routed layout around the new cells, drawn in red over the start's cells.
+eco1-picture:
+	mkdir -p $(ECO1_ROOT)/build/pictures
+	ECO_DEF=$(ECO1_RESULTS)/6_final.def ECO_CHANGES=$(ECO1_BUILD)/reports/asap7/ravine_psc/base/5_5_eco1_changes.txt \
+	    TOP_PARTITION_LEF=$(ECO1_ROOT)/build/psc_quadrant/views/psc_quadrant.lef \
+	    ECO_IMAGE=$(ECO1_ROOT)/build/pictures/ravine_psc_eco1_cells.png \
+	    klayout -zz -r $(ECO1_ROOT)/eco/eco1/picture.py

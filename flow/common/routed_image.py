@@ -20,7 +20,8 @@ design.read(os.environ["TOP_DEF"], options)
 top = design.top_cell()
 outline = design.find_layer(pya.LayerInfo("OUTLINE"))
 if outline is None:
-    raise SystemExit(f"{os.environ['TOP_DEF']}: no die outline")
+    # KLayout exits with 0 on a SystemExit that carries a message, so errors are raised as RuntimeError.
+    raise RuntimeError(f"{os.environ['TOP_DEF']}: no die outline")
 
 # INSTANCES BY KIND
 # The picture is drawn from a layout of its own, so that cells, macros and partitions take colours of their own.
@@ -58,7 +59,7 @@ for layer in ("M5", "M6", "M7"):
         cell.shapes(kinds[layer]).insert(top.shapes(index))
 print("cells", counts["cells"], "macros", counts["macros"], "partitions", counts["partitions"])
 if counts["partitions"] != 4 or counts["macros"] != 6:
-    raise SystemExit(f"the top holds {counts['partitions']} partitions and {counts['macros']} macros, 4 and 6 planned")
+    raise RuntimeError(f"the top holds {counts['partitions']} partitions and {counts['macros']} macros, 4 and 6 planned")
 
 # DRAWING
 view = pya.LayoutView()
