@@ -839,8 +839,23 @@ if {[dict size $missing]} {
 # net loses its wires too, and the router starts again.
 set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt -verbose 1 \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+#
+# The router takes every net that has route guides as a net to route, and the final database still holds the guides
+# of the release's global route, so each net that keeps its wires first loses its guides. Only the nets without
+# wires are then routed, around the wires that stand.
+proc clear_kept_guides {} {
+    set kept 0
+    foreach net [$::block getNets] {
+        if {[$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            $net clearGuides
+            incr kept
+        }
+    }
+    utl::info FLW 997 "ECO: $kept routed nets keep their wires and lose their guides."
+}
 proc detailed_route_again {} {
     for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        clear_kept_guides
         utl::teeStringBegin
         set failed [catch {detailed_route {*}$::route_arguments} message]
         set log [utl::teeStringEnd]
