@@ -249,7 +249,8 @@ ECO would be built and in what the documents left unsaid.
      - Each start net that feeds new cells gets a buffer of its own beside its driver for the new loads, and design
        repair then buffers the new nets alone, every start cell and net held by dont_touch. A trial without it had 88
        slew misses on the new logic, all on nets of the intake's pin registers, and none with it.
-     - trial at global route (runs/23); ECO sign-off slew check, not yet run
+     - trial at global route (runs/23); on the final top, design repair added no cell (runs/24); ECO sign-off slew
+       check, not yet run
    * - ECO2
      - 25 new flops on the one nearest clock leaf make it about 8.6 ps later at SS and 4.9 ps at FF, against the top's
        +10.0 ps of hold. The compare flop on a leaf of the spoke input registers moves them by about 1.1 ps, against

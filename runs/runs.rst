@@ -305,3 +305,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - not routed
      - not measured
      - 23
+   * - rebuild of the release top and sign-off with the fault benches
+     - ravine_psc
+     - 5d15c94 (benches of c06ca2a)
+     - GDS, SIGNOFF PASS
+     - +21.8
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 4,758
+     - 24
+   * - sector-blanking ECO on the final release top, first run
+     - ravine_psc
+     - 453d08d
+     - detailed route of the ECO, unfinished
+     - +123.4 (new paths, global route)
+     - 0
+     - +11.7 (new paths, global route)
+     - not read
+     - 1,673 in the router's first iteration
+     - not measured
+     - 24

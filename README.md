@@ -27,11 +27,14 @@ branch of a hold miss, and a flow mode that repairs hold from the reset pins wit
 
 **Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
 RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
-`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL, and so do its mutant and coverage
-checks (`make test`). The layout ECO (`eco/eco1/`, `make eco1`) and its sign-off configuration
-`signoff/ravine_psc_eco1.toml` are written and were tried on earlier databases of the top (runs/23), but they have
-not run on release 1.0's final top, since the rebuild of that top in this work did not reach its final stage. So there
-is no ECO sign-off yet, and no figure of the ECO's layout below.
+`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`), and so did its mutant
+and coverage checks in earlier runs (runs/23). The layout ECO (`eco/eco1/`, `make eco1`) and its sign-off
+configuration `signoff/ravine_psc_eco1.toml` are written. The ECO ran on release 1.0's final top for the first time
+in runs/24, through placement, clock hookup, scan stitching, global routing and hold mending, and it was still in
+detailed routing when this work ended. So there is no ECO sign-off yet, and no figure of the ECO's layout below.
+
+The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
+the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
 
 The benches of both levels now also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
 plusarg, and every fault run finds the exact bit (`doc/specification.rst`, BIST). The top bench asserts the raster
@@ -106,14 +109,26 @@ script is needed.
 - The top bench's runs take about 60 s on this machine, over the 40 s that keeps gate simulation and mutants quick.
   The top and ECO benches are at the limit of twelve runs, so the sector runs follow the `merge` run in one
   simulation and the top's fault BIST follows `bist_drain`.
+- Updates outrank the readout in every bank, so a bank that takes a new word every second cycle, the bank rule's
+  limit, stops its quadrant's readout and then the raster output until that stream ends. The partition bench's
+  workload run measures it (0 words in 384 cycles with four banks at the limit, 162 with the column run during a
+  pass), and the specification (Readout, Credit loops) states it. No bench checks the raster output for gaps.
 - The raster pace assertion reads the bank writes of the SRAM models, not the bank grants, since a bench may not
   reach into the design. It allows a cycle without a beat from 10 cycles before a bank write to 11 after it.
 
 ### Release 1.1
 
-- The layout ECO has not run on release 1.0's final top, so none of its checks has run: the ECO level's sign-off,
-  its release bars, scan shift through the lengthened chain, the reset check, flat timing and the drop at 1.25 times
-  the ECO bench's virus power. The goals on cells added and nets rerouted stand at the ECO's own estimate.
+- The layout ECO has not finished on release 1.0's final top (runs/24), so none of its checks has run: the ECO
+  level's sign-off, its release bars, scan shift through the lengthened chain, the reset check, flat timing and the
+  drop at 1.25 times the ECO bench's virus power. The goals on cells added and nets rerouted stand at the ECO's own
+  estimate, and `runs/signoff.csv` has no row of the ECO level yet.
+- The detailed router routes every net that has route guides, and the final database keeps the release's guides. The
+  ECO therefore clears the guides of every net that keeps its wires. A case on the routed partition showed that the
+  router then takes only the nets without wires. It did not show that the kept wires come out unchanged, which the
+  sign-off's count of rerouted nets will judge.
+- One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
+  the top, and more than an hour for the ECO and the sign-off runs. `make signoff` now runs the partition's sign-off
+  beside the top's build and the ECO beside the top's checks to shorten it.
 - The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. The
   ECO script buffers the new loads of start nets and repairs the new nets, keeps new flops off gated leaves and off
   the leaves of port registers, spreads them over leaves and stitches them into a `clk` chain.
@@ -131,7 +146,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 
 | command | what it does |
 |---|---|
-| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks, mutants and coverage at both levels and at the ECO level, the partition flow through placement with the floorplan and scan check, the top's synthesis and the ECO's, and the early sign-off runs |
+| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks at both levels and at the ECO level, mutants and coverage at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis and the ECO's, and the early sign-off runs |
 | `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, our own checks, then the same for release 1.1's ECO |
 | `make handoff` | the hand-off views of both levels from the routed databases into `build/handoff` |
 | `make pictures` | the routed top and the drop maps of both levels into `build/pictures` |
@@ -145,7 +160,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 | `make model` | the two Murphi models (bank pipeline, APB bridge) |
 | `make -C model cases` | regenerates the bench data in `tests/cases` from the reference model |
 
-CI runs `.ci/run`, which calls `make test`.
+CI runs `.ci/run`, which calls `make test`. The partition's placement, about 25 minutes on this machine's 2.0 GHz
+cores, sets its length, and the benches, mutants, coverage and syntheses run beside it. A run on a clean clone of
+d465946 took 36 minutes beside a top build. The ECO level's mutants and coverage run only in its sign-off under
+`make signoff`.
 
 ## Layout of the repository
 
