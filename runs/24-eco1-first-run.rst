@@ -121,9 +121,15 @@ The ECO on the final top
      - -6.6 ps
      - +11.7 ps
 
-The detailed route of the ECO started on 7,738 guides and was in its first iteration, with 1,673 violations at 60%
-of the die, when this work ended. So the count of violations that it leaves, the nets that it moves, the ECO's time
-and every figure after routing are not known yet.
+The detailed route of the ECO started on 7,738 guides. Its first iteration took 58 minutes and left 3,459
+violations, 1,180 of them shorts, and the second was running when this work ended. That is many for about 520 nets,
+so the router may not see the kept wires as it should, or may have to move them. The count of violations that it
+leaves, the nets that it moves, the ECO's time and every figure after routing are not known yet.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 3459.
+   Short                0    128     20    511      2     30     36    442      0      2      2      7
 
 What failed or went unchecked
 -----------------------------

@@ -324,6 +324,6 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - +11.7 (new paths, global route)
      - not read
-     - 1,673 in the router's first iteration
+     - 3,459 after the router's first iteration
      - not measured
      - 24

@@ -125,7 +125,9 @@ script is needed.
 - The detailed router routes every net that has route guides, and the final database keeps the release's guides. The
   ECO therefore clears the guides of every net that keeps its wires. A case on the routed partition showed that the
   router then takes only the nets without wires. It did not show that the kept wires come out unchanged, which the
-  sign-off's count of rerouted nets will judge.
+  sign-off's count of rerouted nets will judge. On the final top the router's first iteration left 3,459
+  violations, 1,180 of them shorts, for about 520 new and touched nets (runs/24), so this way of routing the ECO is
+  not yet shown to work.
 - One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
   the top, and more than an hour for the ECO and the sign-off runs. `make signoff` now runs the partition's sign-off
   beside the top's build and the ECO beside the top's checks to shorten it.
