@@ -13,7 +13,11 @@ proc wire_signature {net} {
     if {$wire eq "NULL"} {
         return ""
     }
-    return "[$wire getLength] [$wire count]"
+    set signature {}
+    for {set index 0} {$index < [$wire length]} {incr index} {
+        lappend signature [$wire getOpcode $index] [$wire getData $index]
+    }
+    return $signature
 }
 set start_wires {}
 foreach net [$block getNets] {
@@ -33,6 +37,7 @@ global_route -start_incremental
 # Every pin that changes its net goes through attach, which keeps the nets whose pins changed, all of them and
 # those not routed again yet.
 set touched {}
+set rerouted_for {}
 set pending {}
 proc touch {net} {
     dict set ::touched [$net getName] 1
@@ -290,9 +295,13 @@ utl::info FLW 986 "ECO: [dict size $added] cells added from the delta netlist, [
 
 # PLACEMENT
 # Each new cell starts at the mean place of the cells it connects to, the registers beside the taps fixed and the
-# new cells moving, and the legaliser then takes the nearest free sites.
+# new cells moving, and the legaliser then takes the nearest free sites. A cell that drives D pins the new logic
+# took over stays at those registers and pulls no other new cell, since it sits at the end of their start paths
+# and a long wire there would add to them. The register file's read data reaches the bridge's response register
+# inside one core period of the crossing bound, and release 1.0 left that path 26 ps at SS.
 set fixed {}
 set neighbours {}
+set output_drivers {}
 dict for {name inst} $added {
     set points {}
     set others {}
@@ -310,6 +319,7 @@ dict for {name inst} $added {
         }
         foreach port [dict keys $outputs] {
             if {[dict exists $nets $port] && [dict get $nets $port] eq $net} {
+                dict set output_drivers $name 1
                 foreach anchor [dict get $anchors $port] {
                     lappend points [center $anchor]
                 }
@@ -342,7 +352,14 @@ dict for {name inst} $added {
 for {set round 0} {$round < 200} {incr round} {
     set next {}
     dict for {name inst} $added {
-        set points [concat [dict get $fixed $name] [lmap other [dict get $neighbours $name] {dict get $position $other}]]
+        set points [dict get $fixed $name]
+        if {![dict exists $output_drivers $name]} {
+            foreach other [dict get $neighbours $name] {
+                if {![dict exists $output_drivers $other]} {
+                    lappend points [dict get $position $other]
+                }
+            }
+        }
         if {![llength $points]} {
             dict set next $name [dict get $position $name]
             continue
@@ -658,7 +675,9 @@ proc report_endpoints {stage} {
 # MENDING
 # A hold miss gets a delay cell in front of its pin, the next larger one while it still misses, and a second and
 # third in front of the first if the largest is not enough, as long as setup at the slow corner keeps the target.
-# A setup miss gets the SLVT twins of the new cells on its path.
+# A setup miss gets the SLVT twins of the new cells on its path, then those of the start cells on it. A twin has
+# the same outline and pins, so a start cell keeps its place and its wires.
+set swapped {}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # A delay cell in front of a load pin, grown while the endpoint misses hold; 1 if the endpoint still misses hold
@@ -704,20 +723,25 @@ proc mend {missing} {
                 [endpoint_slack $pin min fast] [endpoint_slack $pin max slow]]
         } else {
             set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
-            foreach path_pin [[$path path] pins] {
-                if {[endpoint_slack $pin max slow] >= $::target} {
-                    break
+            foreach cells {new start} {
+                foreach path_pin [[$path path] pins] {
+                    if {[endpoint_slack $pin max slow] >= $::target} {
+                        break
+                    }
+                    if {![$path_pin is_driver] || [$path_pin is_top_level_port]} {
+                        continue
+                    }
+                    set inst [sta::sta_to_db_inst [$path_pin instance]]
+                    set master [[$inst getMaster] getName]
+                    if {[dict exists $::added [$inst getName]] != ($cells eq "new") || ![regsub {_L$} $master {_SL} twin]} {
+                        continue
+                    }
+                    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $twin] 0]
+                    if {$cells eq "start"} {
+                        dict set ::swapped [$inst getName] "$master $twin"
+                    }
+                    incr mended
                 }
-                if {![$path_pin is_driver] || [$path_pin is_top_level_port]} {
-                    continue
-                }
-                set inst [sta::sta_to_db_inst [$path_pin instance]]
-                set master [[$inst getMaster] getName]
-                if {![dict exists $::added [$inst getName]] || ![regsub {_L$} $master {_SL} twin]} {
-                    continue
-                }
-                replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells $twin] 0]
-                incr mended
             }
             puts [format "ECO: setup %.1f ps at slow at %s" [endpoint_slack $pin max slow] $name]
         }
@@ -751,22 +775,26 @@ set missing [route_changes "global route"]
 # every start cell is held by dont_touch while it runs. The resizer cannot buffer a start net whose other loads it may
 # not touch (RSZ-3006), so each start net that feeds new cells first gets a buffer of its own beside its driver, and
 # the new loads hang on that buffer's new net. The buffers it adds are new cells.
+# New loads within 15 um of the driver need no buffer of their own, and one would only add its delay.
 global_route -start_incremental
 set tap_buffers 0
+set tap_reach [expr {15 * $dbu}]
 foreach net [lsort -unique [dict values $taps]] {
     if {[$net getSigType] in {POWER GROUND CLOCK} || [$net getFirstOutput] eq "NULL"} {
         continue
     }
     set loads {}
+    set reach 0
+    set place [center [[$net getFirstOutput] getInst]]
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && [dict exists $added [[$iterm getInst] getName]]} {
             lappend loads [sta_pin $iterm]
+            set reach [expr {max($reach, [distance $place [center [$iterm getInst]]])}]
         }
     }
-    if {![llength $loads]} {
+    if {![llength $loads] || $reach < $tap_reach} {
         continue
     }
-    set place [center [[$net getFirstOutput] getInst]]
     set location [list [expr {[lindex $place 0] / double($dbu)}] [expr {[lindex $place 1] / double($dbu)}]]
     set name "sector_blank_tap[incr tap_buffers]"
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $loads \
@@ -835,14 +863,9 @@ if {[dict size $missing]} {
     set missing [route_changes "global route, mended"]
 }
 
-# An ECO's detailed route can stop with DRT-1231 on a pin beside the new cells whose net was not touched. That
-# net loses its wires too, and the router starts again.
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt -verbose 1 \
-    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
-#
+# DETAILED ROUTING
 # The router takes every net that has route guides as a net to route, and the final database still holds the guides
-# of the release's global route, so each net that keeps its wires first loses its guides. Only the nets without
-# wires are then routed, around the wires that stand.
+# of the release's global route, so each net that keeps its wires first loses its guides.
 proc clear_kept_guides {} {
     set kept 0
     foreach net [$::block getNets] {
@@ -853,30 +876,278 @@ proc clear_kept_guides {} {
     }
     utl::info FLW 997 "ECO: $kept routed nets keep their wires and lose their guides."
 }
-proc detailed_route_again {} {
-    for {set attempt 1} {$attempt <= 5} {incr attempt} {
-        clear_kept_guides
-        utl::teeStringBegin
-        set failed [catch {detailed_route {*}$::route_arguments} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
+
+proc write_guides_of_changes {path} {
+    set file [open $path w]
+    set count 0
+    foreach net [$::block getNets] {
+        set guides [$net getGuides]
+        if {![llength $guides]} {
+            continue
         }
-        if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
-            error $message
+        incr count
+        puts $file [$net getName]
+        puts $file "("
+        foreach guide $guides {
+            set box [$guide getBox]
+            puts $file "[$box xMin] [$box yMin] [$box xMax] [$box yMax] [[$guide getLayer] getName]"
         }
-        set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
-        utl::info FLW 991 "ECO: $inst_name/$pin_name has no access point, net [$net getName] is routed again."
-        global_route -start_incremental
-        dict set ::touched [$net getName] 1
+        puts $file ")"
+    }
+    close $file
+    return $count
+}
+
+# The routed nets come back as the scratch session's wire records, encoded again here with pins, vias and rules
+# found by name. Each wire must come out as long as the router made it.
+proc encode_wires {path} {
+    set tech [$::db getTech]
+    set file [open $path]
+    set records [split [string trimright [read $file] "\n"] "\n"]
+    close $file
+    set count 0
+    for {set index 0} {$index < [llength $records]} {incr index} {
+        set record [lindex $records $index]
+        set rule NULL
+        if {[lindex $record 0] in {path junction short vwire}} {
+            set next [lindex $records [expr {$index + 1}]]
+            if {[lindex $next 0] eq "rule"} {
+                lassign $next - rule_name layer_name
+                set rule_set [$::block findNonDefaultRule $rule_name]
+                if {$rule_set eq "NULL"} {
+                    set rule_set [$tech findNonDefaultRule $rule_name]
+                }
+                set rule [$rule_set getLayerRule [$tech findLayer $layer_name]]
+                incr index
+            }
+        }
+        switch [lindex $record 0] {
+            net {
+                set net [$::block findNet [lindex $record 1]]
+                if {$net eq "NULL" || [$net getWire] ne "NULL"} {
+                    utl::error FLW 972 "Routed net [lindex $record 1] is missing or still has wires."
+                }
+                set wire [odb::dbWire_create $net]
+                set encoder [odb::new_dbWireEncoder]
+                $encoder begin $wire
+                set junctions {}
+            }
+            path {
+                lassign $record - layer_name type
+                set layer [$tech findLayer $layer_name]
+                if {$rule eq "NULL"} {
+                    $encoder newPath $layer $type
+                } else {
+                    $encoder newPath $layer $type $rule
+                }
+            }
+            junction {
+                lassign $record - junction layer_name type
+                if {$rule eq "NULL"} {
+                    $encoder newPath [dict get $junctions $junction] $type
+                } else {
+                    $encoder newPath [dict get $junctions $junction] $type $rule
+                }
+            }
+            short {
+                lassign $record - junction layer_name type
+                $encoder newPathShort [dict get $junctions $junction] [$tech findLayer $layer_name] $type
+            }
+            vwire {
+                lassign $record - junction layer_name type
+                $encoder newPathVirtualWire [dict get $junctions $junction] [$tech findLayer $layer_name] $type
+            }
+            point {
+                lassign $record - x y junction
+                dict set junctions $junction [$encoder addPoint $x $y]
+            }
+            point_ext {
+                lassign $record - x y extension junction
+                dict set junctions $junction [$encoder addPoint $x $y $extension]
+            }
+            tech_via {
+                lassign $record - via_name junction
+                dict set junctions $junction [$encoder addTechVia [$tech findVia $via_name]]
+            }
+            via {
+                lassign $record - via_name junction
+                set via [$::block findVia $via_name]
+                if {$via eq "NULL"} {
+                    utl::error FLW 973 "Via $via_name of the routed wires is not in the database."
+                }
+                dict set junctions $junction [$encoder addVia $via]
+            }
+            rect {
+                $encoder addRect {*}[lrange $record 1 4]
+            }
+            iterm {
+                $encoder addITerm [[$::block findInst [lindex $record 1]] findITerm [lindex $record 2]]
+            }
+            bterm {
+                $encoder addBTerm [$::block findBTerm [lindex $record 1]]
+            }
+            end {
+                $encoder end
+                odb::delete_dbWireEncoder $encoder
+                if {[list [$wire length] [$wire count]] ne [lrange $record 1 2]} {
+                    utl::error FLW 974 "Net [$net getName] came back with [$wire length] entries and [$wire count] shapes,\
+                        routed with [lindex $record 1] and [lindex $record 2]."
+                }
+                incr count
+            }
+            default {
+                utl::error FLW 975 "Unknown wire record: $record"
+            }
+        }
+    }
+    return $count
+}
+
+# A kept wire on M1 or M2 over a pin of a new cell on another net takes that pin's access, and the router cannot
+# move it, so its net is routed again as well.
+proc route_crossing_nets {} {
+    set tile 2000
+    set pins {}
+    dict for {name inst} $::added {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set box [$iterm getBBox]
+            set pin [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$iterm getNet]]
+            for {set column [expr {[$box xMin] / $tile}]} {$column <= [$box xMax] / $tile} {incr column} {
+                for {set row [expr {[$box yMin] / $tile}]} {$row <= [$box yMax] / $tile} {incr row} {
+                    dict lappend pins "$column $row" $pin
+                }
+            }
+        }
+    }
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    set crossing {}
+    foreach net [$::block getNets] {
+        set wire [$net getWire]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        $paths begin $wire
+        set hit 0
+        while {!$hit && [$paths getNextPath $path]} {
+            while {!$hit && [$paths getNextShape $path_shape]} {
+                set shape [odb::dbWirePathShape_shape_get $path_shape]
+                if {[$shape isVia]} {
+                    set via [$shape getTechVia]
+                    if {$via eq "NULL"} {
+                        set via [$shape getVia]
+                    }
+                    set layer [[$via getBottomLayer] getName]
+                } else {
+                    set layer [[$shape getTechLayer] getName]
+                }
+                if {$layer ni {M1 M2}} {
+                    continue
+                }
+                lassign [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] x1 y1 x2 y2
+                for {set column [expr {$x1 / $tile}]} {!$hit && $column <= $x2 / $tile} {incr column} {
+                    for {set row [expr {$y1 / $tile}]} {!$hit && $row <= $y2 / $tile} {incr row} {
+                        if {![dict exists $pins "$column $row"]} {
+                            continue
+                        }
+                        foreach pin [dict get $pins "$column $row"] {
+                            lassign $pin px1 py1 px2 py2 pin_net
+                            if {$pin_net ne $net && $x1 < $px2 && $x2 > $px1 && $y1 < $py2 && $y2 > $py1} {
+                                set hit 1
+                                break
+                            }
+                        }
+                    }
+                }
+            }
+        }
+        if {$hit} {
+            lappend crossing $net
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    utl::info FLW 967 "ECO: [llength $crossing] kept nets cross pins of new cells on M1 or M2 and are routed again."
+    route_again $crossing "crosses a pin of a new cell"
+}
+
+# Nets routed again besides those whose pins changed, with the reason
+proc route_again {nets reason} {
+    global_route -start_incremental
+    foreach net $nets {
+        dict set ::rerouted_for [$net getName] $reason
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        global_route -end_incremental -allow_congestion
     }
-    error "detailed routing found a pin without access point five times"
+    global_route -end_incremental -allow_congestion
 }
-detailed_route_again
+
+# The router runs in a scratch session read from DEF, in which every net that keeps its wires is a special net, so
+# that no wire of the start moves. Each pass encodes the nets that it routed here, and a net that the router left a
+# violation on is routed again in the next pass together with the kept net beside it. An ECO's detailed route can
+# also stop with DRT-1231 on a pin beside the new cells whose net was not touched. That net loses its wires too.
+proc route_changed_nets {} {
+    route_crossing_nets
+    set base $::env(RESULTS_DIR)/5_5_eco1_route
+    set drc $::env(REPORTS_DIR)/5_5_eco1_drc.rpt
+    for {set pass 1} {$pass <= 4} {incr pass} {
+        clear_kept_guides
+        if {![write_guides_of_changes $base.guides]} {
+            utl::info FLW 965 "ECO: pass $pass, no net to route."
+            return
+        }
+        write_def $base.def
+        file delete $drc
+        set failed [catch {exec env ECO_ROUTE_DEF=$base.def ECO_ROUTE_GUIDES=$base.guides ECO_ROUTE_WIRES=$base.wires \
+            ECO_ROUTE_DRC=$drc openroad -no_init -exit $::env(ECO1_DIR)/route_changed_nets.tcl >& $base.log} message]
+        file copy -force $base.log $base.$pass.log
+        set file [open $base.log]
+        set log [read $file]
+        close $file
+        if {$failed} {
+            if {![regexp {DRT-1231\] Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} {
+                utl::error FLW 976 "The scratch route stopped, see $base.$pass.log: $message"
+            }
+            set net [[[$::block findInst $inst_name] findITerm $pin_name] getNet]
+            utl::info FLW 991 "ECO: $inst_name/$pin_name has no access point, net [$net getName] is routed again."
+            route_again [list $net] "pin without access point"
+            continue
+        }
+        regexp {FLW-0968\] ([^\n]*)} $log -> held
+        set violations [lindex [regexp -all -inline {Number of violations = (\d+)} $log] end]
+        if {$violations eq ""} {
+            utl::error FLW 980 "The scratch route of pass $pass gave no count of violations, see $base.$pass.log."
+        }
+        utl::info FLW 978 "ECO: pass $pass, $held"
+        utl::info FLW 979 "ECO: pass $pass, [encode_wires $base.wires] nets routed, $violations violations."
+        if {$violations == 0} {
+            file delete $base.def
+            return
+        }
+        set file [open $drc]
+        set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+        close $file
+        set nets {}
+        foreach name $names {
+            set net [$::block findNet [string range $name 4 end]]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                lappend nets $net
+            }
+        }
+        file copy -force $drc $drc.$pass
+        utl::info FLW 966 "ECO: pass $pass, [llength $nets] nets beside the violations are routed again."
+        route_again $nets "beside a violation of pass $pass"
+    }
+    utl::error FLW 977 "The scratch route still left violations or pins without access after four passes."
+}
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco1_global.odb
+route_changed_nets
 
 # PARASITICS
 # Extraction drops the router's patches, so it runs on a copy in a session of its own.
@@ -897,7 +1168,7 @@ if {[dict size $missing]} {
     mend $missing
     legalize
     route_changes "global route, second round"
-    detailed_route_again
+    route_changed_nets
     read_extraction 5_5_eco1_extract
     set missing [report_endpoints "routed, second round"]
 }
@@ -992,7 +1263,13 @@ foreach net [$block getNets] {
         continue
     }
     if {![dict exists $start_wires $name] || [dict get $start_wires $name] ne [wire_signature $net]} {
-        puts $report "net routed again: $name[expr {[dict exists $touched $name] ? {, pins changed} : {}}]"
+        set cause ""
+        if {[dict exists $touched $name]} {
+            set cause ", pins changed"
+        } elseif {[dict exists $rerouted_for $name]} {
+            set cause ", [dict get $rerouted_for $name]"
+        }
+        puts $report "net routed again: $name$cause"
         incr rerouted
     }
 }
@@ -1003,12 +1280,16 @@ foreach inst [$block getInsts] {
         incr logic_added
     }
 }
+dict for {name masters} $swapped {
+    puts $report "cell swapped: $name [lindex $masters 0] to [lindex $masters 1]"
+}
 foreach name $dropped {
     puts $report "filler removed: $name"
 }
 close $report
 set seconds [expr {[clock seconds] - $eco_start}]
-utl::info FLW 992 "ECO: $logic_added cells added, [llength $dropped] fillers removed and $new_fillers added."
+utl::info FLW 992 "ECO: $logic_added cells added, [dict size $swapped] start cells swapped for their SLVT twins,\
+    [llength $dropped] fillers removed and $new_fillers added."
 utl::info FLW 993 "ECO: $rerouted nets routed again, [dict size $touched] nets with changed pins."
 utl::info FLW 994 [format "ECO: %d min %d s." [expr {$seconds / 60}] [expr {$seconds % 60}]]
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb

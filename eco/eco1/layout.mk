@@ -29,6 +29,6 @@ eco1-layout: $(ECO1_DELTA)/sector_blank.blif $(TOP_RESULTS)/6_final.odb $(TOP_RE
 	mkdir -p $(ECO1_RESULTS)
 	ln -sf $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/release_final.odb
 	ln -sf $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/release_final.sdc
-	ECO1_NETLIST=$< $(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
+	ECO1_NETLIST=$< ECO1_DIR=$(TOP_ROOT)/eco/eco1 $(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
 	$(ECO1_FLOW) do-finish
 	$(ECO1_FLOW) TOP_QUADRANT_GDS=$(TOP_VIEWS)/psc_quadrant.gds do-gds
