@@ -708,10 +708,13 @@ proc delay_cell {load endpoint} {
     return [sta_pin [$buffer findITerm A]]
 }
 
-proc mend {missing} {
+proc mend {missing delays} {
     set mended 0
     unset_dont_use [get_lib_cells $::hold_cells]
     dict for {name delay} $missing {
+        if {$delay ni $delays} {
+            continue
+        }
         set pin [get_pins $name]
         if {$delay eq "min"} {
             set load $pin
@@ -723,8 +726,9 @@ proc mend {missing} {
                 [endpoint_slack $pin min fast] [endpoint_slack $pin max slow]]
         } else {
             set path [lindex [find_timing_paths -to $pin -path_delay max -scenes slow] 0]
+            set path_pins [[$path path] pins]
             foreach cells {new start} {
-                foreach path_pin [[$path path] pins] {
+                foreach path_pin $path_pins {
                     if {[endpoint_slack $pin max slow] >= $::target} {
                         break
                     }
@@ -856,9 +860,11 @@ if {$buffers} {
 }
 set missing [route_changes "global route, repaired"]
 
+# Twins are swapped before incremental routing starts, since a start cell swapped under it crashed the session.
 if {[dict size $missing]} {
+    mend $missing max
     global_route -start_incremental
-    mend $missing
+    mend $missing min
     legalize
     set missing [route_changes "global route, mended"]
 }
@@ -1148,6 +1154,7 @@ proc route_changed_nets {} {
 }
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco1_global.odb
 route_changed_nets
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco1_routed.odb
 
 # PARASITICS
 # Extraction drops the router's patches, so it runs on a copy in a session of its own.
@@ -1164,8 +1171,9 @@ proc read_extraction {name} {
 read_extraction 5_5_eco1_extract
 set missing [report_endpoints routed]
 if {[dict size $missing]} {
+    mend $missing max
     global_route -start_incremental
-    mend $missing
+    mend $missing min
     legalize
     route_changes "global route, second round"
     route_changed_nets

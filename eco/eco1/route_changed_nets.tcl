@@ -64,9 +64,12 @@ utl::info FLW 968 "ECO route: $held nets held as special nets with $shapes shape
 
 # ROUTING
 read_guides $::env(ECO_ROUTE_GUIDES)
+# The count of violations stopped falling after the sixth iteration on the final top, with only nets beside kept
+# wires left, and the ECO routes those again in its next pass. The stubborn-tile iterations after it took four
+# minutes each.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+detailed_route -output_drc $::env(ECO_ROUTE_DRC) -verbose 1 -droute_end_iter 6
 
 # WIRES OF THE ROUTED NETS
 # Each routed net is written as the decoder's sequence of paths, points, vias and patches, with pins by name and
