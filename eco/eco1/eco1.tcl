@@ -1300,5 +1300,5 @@ utl::info FLW 992 "ECO: $logic_added cells added, [dict size $swapped] start cel
     [llength $dropped] fillers removed and $new_fillers added."
 utl::info FLW 993 "ECO: $rerouted nets routed again, [dict size $touched] nets with changed pins."
 utl::info FLW 994 [format "ECO: %d min %d s." [expr {$seconds / 60}] [expr {$seconds % 60}]]
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-exec cp -L $::env(RESULTS_DIR)/release_final.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco1.odb
+exec cp -L $::env(RESULTS_DIR)/release_final.sdc $::env(RESULTS_DIR)/5_5_eco1.sdc

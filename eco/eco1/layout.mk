@@ -20,8 +20,9 @@ $(ECO1_DELTA)/sector_blank.blif: $(TOP_ROOT)/eco/eco1/sector_blank.v $(TOP_ROOT)
 	    yosys -c $(TOP_ROOT)/eco/eco1/sector_blank.tcl > $(@D)/sector_blank.log
 
 # LAYOUT
-# The ECO reads the release's final top through links, writes its routed database as the route stage's result of
-# its own work folder, and the flow's finish steps then give the final database, netlist and merged GDS from it.
+# The ECO reads the release's final top through links and writes its routed database. A second stage swaps the
+# drivers of routed nets over the slew limit for their SLVT twins and writes the route stage's result of the ECO's
+# work folder, and the flow's finish steps then give the final database, netlist and merged GDS from it.
 # Only do- targets run there, which have no prerequisites, so no stage of the release runs again.
 ECO1_FLOW = $(TOP_FLOW) WORK_HOME=$(ECO1_BUILD) NUM_CORES=$(ECO1_THREADS)
 
@@ -30,5 +31,6 @@ eco1-layout: $(ECO1_DELTA)/sector_blank.blif $(TOP_RESULTS)/6_final.odb $(TOP_RE
 	ln -sf $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/release_final.odb
 	ln -sf $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/release_final.sdc
 	ECO1_NETLIST=$< ECO1_DIR=$(TOP_ROOT)/eco/eco1 $(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
+	$(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/slew.tcl RUN_LOG_NAME_STEM=5_6_eco1_slew
 	$(ECO1_FLOW) do-finish
 	$(ECO1_FLOW) TOP_QUADRANT_GDS=$(TOP_VIEWS)/psc_quadrant.gds do-gds
