@@ -529,7 +529,9 @@ foreach flop $flops {
 }
 
 # Each new flop joins a chain of clk where it lengthens the chain's wire least, between the driver of a scan
-# input and its flop. Flops on the tree of clk, through its clock gates, make up the core chains.
+# input and its flop. Flops on the tree of clk, through its clock gates, make up the core chains. A new flop drives
+# only the scan input of a flop whose leaf reaches clk through buffers alone. The walker's gated leaves come up to
+# 70 ps later at FF, and two new flops stitched in front of them missed hold by 16 and 25 ps in sign-off.
 proc scan_clock {net} {
     for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -562,10 +564,10 @@ foreach inst [$block getInsts] {
     }
     set clock_net [[$inst findITerm CLK] getNet]
     if {![dict exists $clock_of [$clock_net getName]]} {
-        dict set clock_of [$clock_net getName] [scan_clock $clock_net]
+        dict set clock_of [$clock_net getName] [list [scan_clock $clock_net] [clock_source $clock_net]]
     }
     set driver [[$input getNet] getFirstOutput]
-    if {[dict get $clock_of [$clock_net getName]] eq "clk" && $driver ne "NULL"} {
+    if {[dict get $clock_of [$clock_net getName]] eq {clk clk} && $driver ne "NULL"} {
         lappend scan_inputs $input
     }
 }
@@ -648,7 +650,10 @@ proc worst {delay scene} {
 }
 
 # Setup and hold at both corners on the new and touched endpoints, with the worst of the whole design
+# Hold keeps 20 ps, since the sign-off of the first routed ECO read scan paths between new flops up to 10.5 ps
+# worse at FF than the ECO's own extraction did.
 set ::target 10.0
+set ::hold_target 20.0
 proc report_endpoints {stage} {
     set missing {}
     foreach scene $::env(CORNERS) {
@@ -661,7 +666,8 @@ proc report_endpoints {stage} {
                     set worst_end $slack
                     set worst_pin [get_full_name $pin]
                 }
-                if {$slack < $::target && ($delay eq "max" && $scene eq "slow" || $delay eq "min" && $scene eq "fast")} {
+                if {$delay eq "max" && $scene eq "slow" && $slack < $::target ||
+                        $delay eq "min" && $scene eq "fast" && $slack < $::hold_target} {
                     dict set missing [get_full_name $pin] $delay
                 }
             }
@@ -692,7 +698,7 @@ proc delay_cell {load endpoint} {
     touch [[$buffer findITerm A] getNet]
     touch [[$buffer findITerm Y] getNet]
     foreach cell [lrange $::hold_cells 1 end] {
-        if {[endpoint_slack $endpoint min fast] >= $::target} {
+        if {[endpoint_slack $endpoint min fast] >= $::hold_target} {
             return 0
         }
         set master [[$buffer getMaster] getName]
@@ -702,7 +708,7 @@ proc delay_cell {load endpoint} {
             return 0
         }
     }
-    if {[endpoint_slack $endpoint min fast] >= $::target} {
+    if {[endpoint_slack $endpoint min fast] >= $::hold_target} {
         return 0
     }
     return [sta_pin [$buffer findITerm A]]
@@ -1010,7 +1016,7 @@ proc encode_wires {path} {
 }
 
 # A kept wire on M1 or M2 over a pin of a new cell on another net takes that pin's access, and the router cannot
-# move it, so its net is routed again as well.
+# move it, so its net is routed again as well. Nets that the ECO has routed already are left out.
 proc route_crossing_nets {} {
     set tile 2000
     set pins {}
@@ -1034,7 +1040,9 @@ proc route_crossing_nets {} {
     set crossing {}
     foreach net [$::block getNets] {
         set wire [$net getWire]
-        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        set name [$net getName]
+        if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $::touched $name] ||
+                [dict exists $::rerouted_for $name]} {
             continue
         }
         $paths begin $wire
@@ -1170,15 +1178,15 @@ proc read_extraction {name} {
 }
 read_extraction 5_5_eco1_extract
 set missing [report_endpoints routed]
-if {[dict size $missing]} {
+for {set round 2} {$round <= 4 && [dict size $missing]} {incr round} {
     mend $missing max
     global_route -start_incremental
     mend $missing min
     legalize
-    route_changes "global route, second round"
+    route_changes "global route, round $round"
     route_changed_nets
     read_extraction 5_5_eco1_extract
-    set missing [report_endpoints "routed, second round"]
+    set missing [report_endpoints "routed, round $round"]
 }
 report_check_types -max_slew -max_capacitance -violators
 
