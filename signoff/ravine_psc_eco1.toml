@@ -7,13 +7,12 @@ odb = "build/ravine_psc_eco1/results/asap7/ravine_psc/base/6_final.odb"
 gds = "build/ravine_psc_eco1/results/asap7/ravine_psc/base/6_final.gds"
 
 # FROZEN DESIGN
-# The ECO starts from release 1.0's final top and may only add cells, reconnect pins and route again. The filled
-# rows leave no free site, so the fillers under the new cells are removed and their gaps filled again.
+# The ECO starts from release 1.0's final top and may only add cells, swap cells for their Vt twins, reconnect pins
+# and route again. The fillers under the new cells are removed and their gaps filled again, which the placement
+# check does not count as a change.
 [frozen]
 start = "build/ravine_psc/results/asap7/ravine_psc/base/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER*"]
-reason = "fillers carry no logic or wire, and those under the new cells make way for them"
 
 # The estimate before the first run on the final top, from the trial on its tree stage: 376 logic cells and up to 20
 # hold delay cells, with about 300 fillers added in the gaps beside them, and about 520 nets whose pins change, with
