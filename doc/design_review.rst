@@ -298,3 +298,28 @@ ECO would be built and in what the documents left unsaid.
      - low
      - Every sector case sends FIRST - 1, FIRST, LAST and LAST + 1.
      - bench ``+then=sector``, ECO mutants
+   * - ECO9
+     - The new read multiplexer for SECTOR_BLANK sat among the sector registers, about 60 um from the bridge's
+       response register and behind a tap buffer. The read data path from the APB request address runs under the
+       crossing bound of one core period, and release 1.0 left it 26.2 ps at SS. Routed, it missed by 177.2 ps.
+     - high
+     - A cell that drives D pins taken over from the release stays at those registers and pulls no other new cell,
+       a start net whose new loads lie within 15 um of its driver gets no tap buffer, and a setup miss also gets the
+       SLVT twins of the start cells on its path.
+     - routed ECO +20.6 ps at SS on the new and touched endpoints by its own extraction (runs/25); ECO sign-off
+       setup, see runs/25
+   * - ECO10
+     - New flops stitched in front of the walker's registers behind its clock gate, whose leaf comes up to 85 ps
+       after its parent at FF, missed hold in sign-off by 24.8 and 16.1 ps. The ECO's own timing read those scan
+       inputs as met.
+     - high
+     - New flops drive only scan inputs of flops on leaves that reach ``clk`` through buffers alone, and the ECO
+       keeps 20 ps of hold over up to three routed rounds.
+     - ECO sign-off hold at FF in both modes, see runs/25
+   * - ECO11
+     - Nets that the ECO routes again without a pin change (across a new pin, or beside a router marker) got no
+       guide from incremental global routing, and 169 of them stayed open in the first complete ECO.
+     - high
+     - One pin of each such net is connected again, so that incremental routing takes it, and the ECO stops if any
+       net of two pins or more has no wires.
+     - ECO sign-off parasitics and LVS, see runs/25
