@@ -327,3 +327,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 3,459 after the router's first iteration
      - not measured
      - 24
+   * - sector-blanking ECO on the final release top, routed in a scratch session
+     - ravine_psc
+     - d827063
+     - GDS of the ECO; sign-off stopped after 22 checks (169 open nets, hold, frozen table)
+     - +20.6 (new paths, ECO's extraction)
+     - 0
+     - -24.8 at FF (sign-off)
+     - 0
+     - 0 (router)
+     - not read
+     - 25
+   * - sector-blanking ECO, scan stitching, hold and open-net fixes
+     - ravine_psc
+     - RUN_COMMIT_PLACEHOLDER
+     - RUN_STAGE_PLACEHOLDER
+     - RUN_WNS_PLACEHOLDER
+     - 0
+     - RUN_HOLD_PLACEHOLDER
+     - 0
+     - RUN_DRC_PLACEHOLDER
+     - not read
+     - 25

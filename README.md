@@ -28,10 +28,13 @@ branch of a hold miss, and a flow mode that repairs hold from the reset pins wit
 **Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
 RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
 `build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`), and so did its mutant
-and coverage checks in earlier runs (runs/23). The layout ECO (`eco/eco1/`, `make eco1`) and its sign-off
-configuration `signoff/ravine_psc_eco1.toml` are written. The ECO ran on release 1.0's final top for the first time
-in runs/24, through placement, clock hookup, scan stitching, global routing and hold mending, and it was still in
-detailed routing when this work ended. So there is no ECO sign-off yet, and no figure of the ECO's layout below.
+and coverage checks in earlier runs (runs/23). The layout ECO (`eco/eco1/`, `make eco1`) now routes the changed nets
+in a scratch session in which every kept wire is a special net, so that no wire of the release moves, and encodes
+the routed wires back by name (runs/25). On release 1.0's final top it ran to GDS in about half an hour: 355 cells
+added, 794 nets routed again, 13 start cells swapped for their SLVT twins. The sign-off of that database (d827063)
+found 169 open nets, hold misses at FF from new flops into the scan inputs of gated registers, and a frozen table
+that listed an exception matching nothing. The fixes are in the ECO script and the configuration, and their run is
+described in runs/25. ECO1_STATUS_PLACEHOLDER
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -118,16 +121,19 @@ script is needed.
 
 ### Release 1.1
 
-- The layout ECO has not finished on release 1.0's final top (runs/24), so none of its checks has run: the ECO
-  level's sign-off, its release bars, scan shift through the lengthened chain, the reset check, flat timing and the
-  drop at 1.25 times the ECO bench's virus power. The goals on cells added and nets rerouted stand at the ECO's own
-  estimate, and `runs/signoff.csv` has no row of the ECO level yet.
-- The detailed router routes every net that has route guides, and the final database keeps the release's guides. The
-  ECO therefore clears the guides of every net that keeps its wires. A case on the routed partition showed that the
-  router then takes only the nets without wires. It did not show that the kept wires come out unchanged, which the
-  sign-off's count of rerouted nets will judge. On the final top the router's first iteration left 3,459
-  violations, 1,180 of them shorts, for about 520 new and touched nets (runs/24), so this way of routing the ECO is
-  not yet shown to work.
+- The ECO level has no SIGNOFF PASS, and its release bars, its DRC, our own checks on its top, scan shift through the
+  lengthened chain and the reset check have not run on a complete ECO database (runs/25). `runs/signoff.csv` has no
+  row of the ECO level yet, and the goals on cells added and nets rerouted stand at the ECO's own estimate.
+- The ECO judges timing in its own session from its own extraction, with both corners loaded and without the
+  sign-off's derates. On the first complete ECO the sign-off read scan hold between new flops 10.5 ps worse at FF,
+  and the ECO did not see the scan inputs behind the walker's clock gate at all. It now keeps 20 ps of hold and
+  stitches new flops only in front of flops on ungated leaves.
+- Nets that the ECO routes again without a pin change depend on guides: incremental global routing gave some of them
+  none, and they stayed open. The ECO now reconnects one pin of each, writes the guides that they had before for any
+  that still has none, and stops on any net of two pins or more without wires.
+- Global routing in the ECO's session has no wire model for the nets that keep their wires, so its whole-design
+  figures (-86.0 ps of hold at SS, +63.7 ps of setup) and the new paths' setup through start nets are not
+  trustworthy. The routed rounds with the ECO's own extraction decide the mending.
 - One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
   the top, and more than an hour for the ECO and the sign-off runs. `make signoff` now runs the partition's sign-off
   beside the top's build and the ECO beside the top's checks to shorten it.
@@ -155,7 +161,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 | `make quadrant-finish`, `make quadrant-views` | the partition to GDS, and its abstract and one timing model per corner from the routed database |
 | `make top-eco` | the top's routed ECO, which swaps cells between their LVT and SLVT twins against slew, late port registers, setup and hold |
 | `make top-finish` | the top to GDS on the partition's views, with the partition's GDS merged in |
-| `make eco1` | release 1.1: the patched sources, their synthesis and the layout ECO on release 1.0's final top into `build/ravine_psc_eco1` |
+| `make eco1` | release 1.1: the patched sources, their synthesis, the layout ECO on release 1.0's final top and its routed slew stage into `build/ravine_psc_eco1` |
 | `make eco1-bench`, `make eco1-signoff`, `make eco1-checks` | the ECO level's bench, its sign-off, and our own checks on its databases |
 | `make top-bumps` | writes the bump sources of `signoff/ravine_psc.bumps.toml` from the top's floorplan |
 | `make signoff-checks`, `make scan-shift`, `make reset-x-check` | our own checks alone |
@@ -164,8 +170,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 
 CI runs `.ci/run`, which calls `make test`. The partition's placement, about 25 minutes on this machine's 2.0 GHz
 cores, sets its length, and the benches, mutants, coverage and syntheses run beside it. A run on a clean clone of
-d465946 took 36 minutes beside a top build. The ECO level's mutants and coverage run only in its sign-off under
-`make signoff`.
+695974a with an empty HOME took 33 minutes beside the ECO's layout run. The ECO level's mutants and coverage run
+only in its sign-off under `make signoff`.
 
 ## Layout of the repository
 
