@@ -340,12 +340,12 @@ standard-cell areas without the macros. The records beside this table give the c
      - 25
    * - sector-blanking ECO, scan stitching, hold and open-net fixes
      - ravine_psc
-     - RUN_COMMIT_PLACEHOLDER
-     - RUN_STAGE_PLACEHOLDER
-     - RUN_WNS_PLACEHOLDER
+     - 7717ccf
+     - first routed round of the ECO, stopped by EST-0104 in hold mending
+     - +10.1 (new paths, ECO's extraction, after swaps)
      - 0
-     - RUN_HOLD_PLACEHOLDER
+     - +17.7 (new paths, ECO's extraction)
      - 0
-     - RUN_DRC_PLACEHOLDER
+     - 0 (router)
      - not read
      - 25

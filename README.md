@@ -29,12 +29,15 @@ branch of a hold miss, and a flow mode that repairs hold from the reset pins wit
 RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
 `build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`), and so did its mutant
 and coverage checks in earlier runs (runs/23). The layout ECO (`eco/eco1/`, `make eco1`) now routes the changed nets
-in a scratch session in which every kept wire is a special net, so that no wire of the release moves, and encodes
-the routed wires back by name (runs/25). On release 1.0's final top it ran to GDS in about half an hour: 355 cells
+in a scratch session in which every kept wire is a special net, so that the router moves none of the wires that the
+ECO keeps, and encodes the routed wires back by name (runs/25). On release 1.0's final top it ran to GDS in about half an hour: 355 cells
 added, 794 nets routed again, 13 start cells swapped for their SLVT twins. The sign-off of that database (d827063)
 found 169 open nets, hold misses at FF from new flops into the scan inputs of gated registers, and a frozen table
 that listed an exception matching nothing. The fixes are in the ECO script and the configuration, and their run is
-described in runs/25. ECO1_STATUS_PLACEHOLDER
+described in runs/25. The run of those fixes (7717ccf) routed with no open net and no router marker, and brought the read data path to
++10.1 ps at SS and hold on the new paths to +17.7 ps at FF by the ECO's own extraction, then stopped in its second
+round's hold mending on a resizer error that 46929f7 addresses. That fix has not run, so there is no ECO database
+past its first routed round and no ECO figure in the tables below.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
