@@ -18,8 +18,8 @@ Kept wires over new pins
 ------------------------
 
 The first scratch route took the 519 nets whose pins changed. Its count of violations fell from 823 after the first
-iteration to 12 shorts on M2 at the tenth, each between a new net and a kept net whose M2 wire crossed a pin of a new cell. The
-router cannot move that wire, so the new pin had no clean access.
+iteration to 12 shorts on M2 at the tenth, each between a new net and a kept net whose M2 wire crossed a pin of a new
+cell. The router cannot move that wire, so the new pin had no clean access.
 
 .. code-block:: text
 
@@ -28,9 +28,9 @@ router cannot move that wire, so the new pin had no clean access.
            bbox = (149.8990, 220.8060) - (150.0760, 220.8240) on Layer M2
 
 Every kept net with an M1 or M2 shape over a pin of a new cell on another net is now routed again with the changed
-nets. On the final top these are 272 to 303 nets, and the 11 kept nets of the 12 shorts were among them. The second route
-left 6 end-of-line and spacing markers on M2 between routed nets and two kept nets beside them. The ECO now routes in
-passes: a net named in a marker is routed again in the next pass, kept or not.
+nets. On the final top these are 272 to 303 nets, and the 11 kept nets of the 12 shorts were among them. The second
+route left 6 end-of-line and spacing markers on M2 between routed nets and two kept nets beside them. The ECO now
+routes in passes: a net named in a marker is routed again in the next pass, kept or not.
 
 .. code-block:: text
 
@@ -78,10 +78,11 @@ the swaps had freed it. Both are fixed.
 A complete ECO and its sign-off
 -------------------------------
 
-With these changes the ECO of d827063 ran to GDS on the final top in 30 min 37 s for its main stage, against 18,153 s
-for the whole top build (runs/24), and its slew stage swapped five drivers of new nets that were 3.9 to 19.2 ps over
-the 320 ps limit. Its own extraction read the new and touched endpoints at +20.6 ps setup at SS and +5.3 ps hold at
-FF after the second round.
+With these changes the ECO ran to GDS on the final top in 30 min 37 s for its main stage, against 18,153 s for the
+whole top build (runs/24). Its main stage ran with the script of 887ce58, whose database d827063 writes under the name
+``5_5_eco1.odb``, and the slew stage of d827063 then swapped five drivers of new nets that were 3.9 to 19.2 ps over
+the 320 ps limit. Its own extraction read the new and touched endpoints at +20.6 ps setup at SS and +5.3 ps hold at FF
+after the second round.
 
 .. code-block:: text
 
@@ -106,15 +107,16 @@ three had failed and two of them showed faults of the layout.
    FAIL  frozen       5 of 6 items passed, 194 s
            fail listed: 1 frozen.except names that match no change: FILLER*
 
-- The 169 open nets had lost their wires without a pin change, 168 in the second round and one beside a marker.
-  Incremental global routing takes a net only when a pin of it changes, so they kept no guide and the scratch
-  router never saw them. The second round took them at all only because the crossing rule also took the ECO's own
-  nets. The ECO now connects one pin of such a net again, leaves its own nets out of the crossing rule, and stops if
-  any net of two pins or more has no wires.
-- The worst hold misses run from new flops into the scan inputs of the walker's registers behind its clock gate,
-  whose leaf came 85 ps after its parent at FF. New flops now drive only scan inputs of flops whose leaf reaches
-  ``clk`` through buffers alone. The third miss (-5.2 ps, ``sector_last[2]`` into ``sector_last[5]``) lay 10.5 ps
-  below the ECO's own figure for it, so the ECO now keeps 20 ps of hold and mends for up to three routed rounds.
+- By the counts of the log, the 169 open nets had lost their wires without a pin change, 168 in the second round and
+  one beside a marker. Incremental global routing takes a net only when a pin of it changes, so they kept no guide and
+  the scratch router never saw them. The second round took them at all only because the crossing rule also took the
+  ECO's own nets. The ECO now connects one pin of such a net again, leaves its own nets out of the crossing rule, and
+  stops if any net of two pins or more has no wires.
+- The worst hold misses run from new flops into the scan inputs of the walker's registers behind its clock gate, whose
+  leaf came 85 ps after its parent at FF. New flops now drive only scan inputs of flops whose leaf reaches ``clk``
+  through buffers alone. The third miss (-5.2 ps, ``sector_last[2]`` into ``sector_last[5]``) lay at least 10.5 ps
+  below the ECO's own figure, whose worst new endpoint read +5.3 ps, so the ECO now keeps 20 ps of hold and mends for
+  up to three routed rounds.
 - Removed fillers are no placement change to the frozen check, so the table lists no exception now.
 
 The run of the fixes
@@ -190,7 +192,7 @@ What failed or went unchecked
   the ECO level and none of our own checks ran on an ECO database, and the scan shift and reset simulations of the
   d827063 netlist were stopped before their verdicts.
 - Setup at 10.1 ps on the read data path rests on the ECO's own extraction with both corners loaded. The sign-off's
-  derates were not applied there, and on the d827063 database the sign-off read scan hold 10.5 ps worse.
+  derates were not applied there, and on the d827063 database the sign-off read scan hold at least 10.5 ps worse.
 - The whole-design hold at FF of 0.9 ps by the ECO's extraction is below the 3.7 ps that the release's routed ECO
   read on the release top. Which start paths lost it was not looked into.
 - The crossing rule takes every kept net whose M1 or M2 shape lies over a new pin, about 300 nets, where the router
