@@ -142,7 +142,8 @@ script is needed.
   beside the top's build and the ECO beside the top's checks to shorten it.
 - The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. The
   ECO script buffers the new loads of start nets and repairs the new nets, keeps new flops off gated leaves and off
-  the leaves of port registers, spreads them over leaves and stitches them into a `clk` chain.
+  the leaves of port registers, spreads them over leaves and stitches them into a `clk` chain. ECO9 to ECO11 are
+  faults of the layout ECO found while routing it (runs/25).
 - The ECO was tried on the release top's tree-stage database and on a second top build (runs/23): equiv PASS
   against the patched RTL, setup +108.5 ps on the new paths and no slew miss at global route. Scan shift passed on
   the second top build with the script before its slew repair, and was not run again after it.
