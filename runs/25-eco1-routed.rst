@@ -140,8 +140,21 @@ passed.
 
 The twin swaps brought the four read data endpoints to +10.1 ps or more. Hold at FF stood at +17.7 ps against the new
 20 ps target, and the first delay cell of the second round stopped the session: the resizer inserts no buffer on
-parasitics read from SPEF. The hold mending of a routed round now works on the placement estimate (46929f7), which
-has not run. The session's time ended before another run, so this ECO has no database past its first routed round.
+parasitics read from SPEF. The hold mending of a routed round now works on the placement estimate (46929f7).
+
+The run of cabacb6, whose ECO scripts are those of 46929f7, got past that point. Its second round put four delay
+cells in front of new scan and FIFO inputs, routed 8 nets, and its third routed 3, each with no marker and no open
+net. Its slew stage swapped the same five drivers as before, and its finish steps were running when this work ended,
+so it has no sign-off.
+
+.. code-block:: text
+
+   ECO: routed, round 3 setup at slow: new and touched endpoints 10.1 ps (u_apb_bridge.response_read_data_held[6]$_SDFFCE_PN0P_/D), design 10.1 ps
+   ECO: routed, round 3 hold at fast: new and touched endpoints 29.6 ps (u_spoke_intake.g_fifo[1].entry[13]$_DFF_P_/D), design 0.9 ps
+   ECO: 360 cells added, 12 start cells swapped for their SLVT twins, 554 fillers removed and 586 added.
+   ECO: 775 nets routed again, 496 nets with changed pins.
+   ECO: 30 min 4 s.
+   ECO: 5 drivers swapped for their SLVT twins against slew and capacitance.
 
 .. list-table:: Sector-blanking ECO on the final top
    :header-rows: 1
@@ -149,31 +162,35 @@ has not run. The session's time ended before another run, so this ECO has no dat
    * - figure
      - release 1.0 (runs/21)
      - ECO of d827063
-     - ECO of 7717ccf
+     - ECO of cabacb6
    * - cells added
      - no ECO
      - 355
-     - not finished
+     - 360
    * - nets routed again (ECO's count)
      - no ECO
      - 794
-     - 788 in the first routed round, and 4 beside markers
+     - 775
    * - router markers left
      - 0
      - 0
-     - 0 in the first routed round
+     - 0
    * - setup at SS, new and touched endpoints (ECO's extraction)
      - +26.2 ps on the read data path
      - +20.6 ps
-     - +10.1 ps after swaps, first round
+     - +10.1 ps
    * - hold at FF, new and touched endpoints (ECO's extraction)
      - no ECO
      - +5.3 ps
-     - +17.7 ps, first round
+     - +29.6 ps
    * - hold at FF, sign-off
      - +10.0 ps
      - -24.8 ps
      - not run
+   * - whole-design hold at FF (ECO's extraction)
+     - +3.7 ps (release's routed ECO)
+     - +2.0 ps
+     - +0.9 ps
    * - open nets (sign-off parasitics)
      - 0
      - 169
@@ -181,7 +198,7 @@ has not run. The session's time ended before another run, so this ECO has no dat
    * - time of the ECO's main stage
      - 18,153 s for the whole top build
      - 1,837 s
-     - not finished
+     - 1,804 s
 
 
 What failed or went unchecked
@@ -197,4 +214,5 @@ What failed or went unchecked
   read on the release top. Which start paths lost it was not looked into.
 - The crossing rule takes every kept net whose M1 or M2 shape lies over a new pin, about 300 nets, where the router
   flagged 12. The goal of 820 rerouted nets holds with it, but not by much.
-- The layout picture ``runs/ravine_psc_eco1_cells.png`` shows the new cells of the d827063 database.
+- The layout picture ``runs/ravine_psc_eco1_cells.png`` shows the new cells of the d827063 database, not those of
+  cabacb6.

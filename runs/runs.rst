@@ -349,3 +349,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0 (router)
      - not read
      - 25
+   * - sector-blanking ECO, routed hold mending on the placement estimate
+     - ravine_psc
+     - cabacb6
+     - routed ECO and slew stage, finish steps running at the end of this work
+     - +10.1 (new paths, ECO's extraction)
+     - 0
+     - +29.6 (new paths, ECO's extraction)
+     - 0
+     - 0 (router)
+     - not read
+     - 25

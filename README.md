@@ -36,8 +36,10 @@ found 169 open nets, hold misses at FF from new flops into the scan inputs of ga
 that listed an exception matching nothing. The fixes are in the ECO script and the configuration, and their run is
 described in runs/25. The run of those fixes (7717ccf) routed with no open net and no router marker, and brought the read data path to
 +10.1 ps at SS and hold on the new paths to +17.7 ps at FF by the ECO's own extraction, then stopped in its second
-round's hold mending on a resizer error that 46929f7 addresses. That fix has not run, so there is no ECO database
-past its first routed round and no ECO figure in the tables below.
+round's hold mending on a resizer error. The run of cabacb6, with that fixed, mended in three routed rounds to
++10.1 ps of setup at SS and +29.6 ps of hold at FF on the new and touched paths (360 cells added, 775 nets routed
+again) and was in its finish steps when this work ended, so it has no sign-off and no ECO figure stands in the tables
+below.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
