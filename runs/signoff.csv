@@ -9,7 +9,7 @@ psc_quadrant,excepted_endpoints,0
 psc_quadrant,exceptions,4
 psc_quadrant,hold_slack_ns,0.005044
 psc_quadrant,period_ns,0.889
-psc_quadrant,power_mw,31.0284
+psc_quadrant,power_mw,31.0384
 psc_quadrant,setup_slack_ns,0.005816
 psc_quadrant,synth_cells,45896
 psc_quadrant,timed_endpoints,31628
@@ -21,16 +21,16 @@ ravine_psc,bench_sweep_cycles,512
 ravine_psc,bench_updates_per_kcycle,2000
 ravine_psc,bench_virus_end_ns,81247
 ravine_psc,bench_virus_start_ns,59232
-ravine_psc,cell_area_um2,4754.54
+ravine_psc,cell_area_um2,4757.86
 ravine_psc,core_area_um2,122303
 ravine_psc,die_area_um2,122491
 ravine_psc,excepted_endpoints,1758
 ravine_psc,exceptions,10
-ravine_psc,hold_slack_ns,0.001629
+ravine_psc,hold_slack_ns,0.01
 ravine_psc,max_delays_ns,10.889
 ravine_psc,period_ns,0.889
-ravine_psc,power_mw,151.977
-ravine_psc,setup_slack_ns,0.016042
+ravine_psc,power_mw,152.015
+ravine_psc,setup_slack_ns,0.021835
 ravine_psc,synth_cells,21106
 ravine_psc,timed_endpoints,22245
-ravine_psc,wire_length_um,267599
+ravine_psc,wire_length_um,267655
