@@ -323,3 +323,19 @@ ECO would be built and in what the documents left unsaid.
      - One pin of each such net is connected again, so that incremental routing takes it, and the ECO stops if any
        net of two pins or more has no wires.
      - ECO sign-off parasitics and LVS, see runs/25
+   * - ECO12
+     - The scratch router does not judge corner spacing against the kept wires, which it holds as special nets. The
+       sign-off of the ECO of cabacb6 found 103 corner-spacing violations beside the ECO's wires (routing check, and
+       M2.S.6 and M3.S.6 in the deck).
+     - high
+     - Each clean route is checked again in a fresh session read from DEF, in which every net is regular. Routing both
+       nets of each violation again did not converge, so the next pass keeps the nets at each violation regular with
+       their wires for the router to mend. Not yet closed.
+     - ECO sign-off routing and drc, see runs/26
+   * - ECO13
+     - The ECO's own session read a scan hold path between new flops at +29.6 ps or better in its last routed round,
+       where a fresh session on the same database and extraction, and sign-off, read -0.4 ps at FF.
+     - high
+     - Each routed round is judged in a fresh session on the extracted copy, the mending is sized against the
+       difference, and hold is kept at 10 ps. Not yet closed.
+     - ECO sign-off slack, see runs/26

@@ -214,5 +214,5 @@ What failed or went unchecked
   read on the release top. Which start paths lost it was not looked into.
 - The crossing rule takes every kept net whose M1 or M2 shape lies over a new pin, about 300 nets, where the router
   flagged 12. The goal of 820 rerouted nets holds with it, but not by much.
-- The layout picture ``runs/ravine_psc_eco1_cells.png`` shows the new cells of the d827063 database, not those of
-  cabacb6.
+- The layout picture ``runs/ravine_psc_eco1_cells.png`` showed the new cells of the d827063 database here. Since
+  runs/26 it shows those of cabacb6.

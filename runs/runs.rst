@@ -360,3 +360,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0 (router)
      - not read
      - 25
+   * - sign-off of the sector-blanking ECO
+     - ravine_psc
+     - cabacb6
+     - GDS of the ECO, SIGNOFF FAIL (routing, drc, slack)
+     - +10.1 (sign-off)
+     - 0
+     - -0.4 at FF (sign-off)
+     - 0
+     - 103 corner-spacing violations (sign-off routing check)
+     - not read
+     - 26
+   * - sector-blanking ECO with the route check and fresh timing
+     - ravine_psc
+     - 15603de
+     - route passes, stopped when routing the nets at violations again did not converge (159, then 105)
+     - not reached
+     - not reached
+     - not reached
+     - 0
+     - 105 (ECO's route check)
+     - not read
+     - 26

@@ -27,19 +27,23 @@ branch of a hold miss, and a flow mode that repairs hold from the reset pins wit
 
 **Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
 RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
-`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`), and so did its mutant
-and coverage checks in earlier runs (runs/23). The layout ECO (`eco/eco1/`, `make eco1`) now routes the changed nets
-in a scratch session in which every kept wire is a special net, so that the router moves none of the wires that the
-ECO keeps, and encodes the routed wires back by name (runs/25). On release 1.0's final top it ran to GDS in about half an hour: 355 cells
-added, 794 nets routed again, 13 start cells swapped for their SLVT twins. The sign-off of that database (d827063)
-found 169 open nets, hold misses at FF from new flops into the scan inputs of gated registers, and a frozen table
-that listed an exception matching nothing. The fixes are in the ECO script and the configuration, and their run is
-described in runs/25. The run of those fixes (7717ccf) routed with no open net and no router marker, and brought the read data path to
-+10.1 ps at SS and hold on the new paths to +17.7 ps at FF by the ECO's own extraction, then stopped in its second
-round's hold mending on a resizer error. The run of cabacb6, with that fixed, mended in three routed rounds to
-+10.1 ps of setup at SS and +29.6 ps of hold at FF on the new and touched paths (360 cells added, 775 nets routed
-again) and was in its finish steps when this work ended, so it has no sign-off and no ECO figure stands in the tables
-below.
+`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`). The layout ECO
+(`eco/eco1/`, `make eco1`) routes the changed nets in a scratch session in which every kept wire is a special net,
+so that the router moves none of the wires that the ECO keeps, and encodes the routed wires back by name (runs/25).
+
+The ECO of cabacb6 ran to GDS (360 cells added, 770 nets routed again by sign-off's count, main stage 30 min against
+about 5 h for a top build) and was signed off with `--record` (runs/26). Of its 30 checks, 27 passed, among them
+equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals, power, ir and lvs. Three failed.
+
+- routing and drc: 103 corner-spacing violations between the ECO's wires and kept wires, which the scratch router
+  does not judge against special nets.
+- slack: hold at FF -0.4 ps from one new flop into the scan input of another, which the ECO's own session had read
+  at +29.6 ps or better. A fresh session on the same database read -0.4 ps, as sign-off did.
+
+The ECO now judges its routed rounds in a fresh session and checks each clean route in a fresh session with every
+net regular (15603de). That check finds the 103 violations. Routing both nets of each violation again did not
+converge, and the present script keeps the nets at each violation regular for the router to mend instead. No ECO
+with these changes has run to its end yet, so the ECO level has no SIGNOFF PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -100,8 +104,9 @@ script is needed.
 
 `signoff/pending` lists no open item. These are the known weaknesses.
 
-- `runs/signoff.csv` holds the partition's figures of runs/17 and the top's of runs/20. The clean run's record check
-  found every figure within 2% of them, and the partition's are identical.
+- `runs/signoff.csv` holds the figures of the partition of runs/22 and the top of runs/24, both rebuilt from 5d15c94
+  and signed off again with `--record` on the present benches (SIGNOFF PASS at both levels, runs/26). It holds no
+  row of the ECO level, and none from a clean run of one commit.
 - The sweep bound of 11,070 cycles keeps a term that no walk has been shown to reach; the directed walk reaches 3,789.
 - The flow's own mode takes the inputs 15 ps ahead of the top's mean to cover the flat check's reference, which lay
   9.0 ps earlier at FF in runs/20. The tree stage and the repair after global routing stopped short of their hold
@@ -126,29 +131,28 @@ script is needed.
 
 ### Release 1.1
 
-- The ECO level has no SIGNOFF PASS, and its release bars, its DRC, our own checks on its top, scan shift through the
-  lengthened chain and the reset check have not run on a complete ECO database (runs/25). `runs/signoff.csv` has no
-  row of the ECO level yet, and the goals on cells added and nets rerouted stand at the ECO's own estimate.
-- The ECO judges timing in its own session from its own extraction, with both corners loaded and without the
-  sign-off's derates. On the first complete ECO the sign-off read scan hold between new flops 10.5 ps worse at FF,
-  and the ECO did not see the scan inputs behind the walker's clock gate at all. It now keeps 20 ps of hold and
-  stitches new flops only in front of flops on ungated leaves.
+- The ECO level has no SIGNOFF PASS. Its first complete sign-off (runs/26, ECO of cabacb6) failed routing, drc and
+  slack, and no run of the fixes has reached its end. Its release bars, our own checks on its top and `make handoff`
+  of release 1.1 have not run. Scan shift through the lengthened chain and the reset check passed on the database of
+  cabacb6 only.
+- The scratch router does not see corner spacing against kept wires. The check in a fresh session finds the
+  violations, but routing both nets of each again only moved them onto other kept wires (159, then 105). The pass
+  that keeps the nets at each violation regular with their wires took the router over 20 minutes on 337 nets in a
+  trial on the database of cabacb6, and whether it converges is not known yet (runs/26).
+- The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
+  state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
+- The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
+  path under the pclk-to-clk crossing bound, which the ECO's own setup target of 10 ps allows.
 - Nets that the ECO routes again without a pin change depend on guides: incremental global routing gave some of them
   none, and they stayed open. The ECO now reconnects one pin of each, writes the guides that they had before for any
   that still has none, and stops on any net of two pins or more without wires.
 - Global routing in the ECO's session has no wire model for the nets that keep their wires, so its whole-design
   figures (-86.0 ps of hold at SS, +63.7 ps of setup) and the new paths' setup through start nets are not
-  trustworthy. The routed rounds with the ECO's own extraction decide the mending.
+  trustworthy.
 - One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
-  the top, and more than an hour for the ECO and the sign-off runs. `make signoff` now runs the partition's sign-off
-  beside the top's build and the ECO beside the top's checks to shorten it.
-- The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. The
-  ECO script buffers the new loads of start nets and repairs the new nets, keeps new flops off gated leaves and off
-  the leaves of port registers, spreads them over leaves and stitches them into a `clk` chain. ECO9 to ECO11 are
-  faults of the layout ECO found while routing it (runs/25).
-- The ECO was tried on the release top's tree-stage database and on a second top build (runs/23): equiv PASS
-  against the patched RTL, setup +108.5 ps on the new paths and no slew miss at global route. Scan shift passed on
-  the second top build with the script before its slew repair, and was not run again after it.
+  the top, and more than an hour for the ECO and the sign-off runs. runs/21 took 4 h 41 min on a faster machine.
+- The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. ECO9 to
+  ECO13 are faults of the layout ECO found while routing and signing it off (runs/25, runs/26).
 - The ECO level's bench sees a write of SECTOR_BLANK land on the same edge as a header only by reading the RTL; the
   ports cannot aim at that edge.
 
