@@ -58,6 +58,16 @@ We stopped that run. The next pass now keeps every net with a shape on the layer
 mends it there. A version with windows of 0.5 um on every layer left 1,917 nets regular, and its first router
 iteration had reached 30% with 469 violations after 17 minutes, so we stopped it too.
 
+We tried the pass of 400b7f1 alone, in a scratch session on the final DEF of cabacb6 with a window at each of the 103
+corners that sign-off reported. It left 337 nets regular. The router rerouted them along their guides rather than
+mending the corners in place: its first iteration took 27 minutes and ended with 208 violations, and its second had
+reached 60% with 208 after 13 minutes, at 22 GB, when we stopped it.
+
+.. code-block:: text
+
+   ECO route: 32149 nets held as special nets with 626635 shapes, 337 nets in the check's windows left regular.
+   [INFO DRT-0199]   Number of violations = 208.
+
 A hold path that the ECO's session did not see
 -----------------------------------------------
 
@@ -155,7 +165,8 @@ What failed or went unchecked
 -----------------------------
 
 - No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure.
-- The window pass has not been seen to converge. Its router iteration on 337 regular nets is the slow part.
+- The window pass has not been seen to converge, and in its trial the router took its regular nets as nets to route
+  again, not as wires to mend. It needs another way to make the router judge corners against kept wires.
 - The ECO level's release bars and our own checks on its top did not run, since its sign-off failed.
 - The engine's drop at 1.25 times the virus power, the SLVT share and the flat timing of the ECO's top were not run.
 - The layout picture ``runs/ravine_psc_eco1_cells.png`` now shows the new cells of the cabacb6 database.

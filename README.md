@@ -42,8 +42,9 @@ equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals
 
 The ECO now judges its routed rounds in a fresh session and checks each clean route in a fresh session with every
 net regular (15603de). That check finds the 103 violations. Routing both nets of each violation again did not
-converge, and the present script keeps the nets at each violation regular for the router to mend instead. No ECO
-with these changes has run to its end yet, so the ECO level has no SIGNOFF PASS.
+converge, and a trial of keeping the nets at each violation regular for the router to mend (400b7f1) still had 208
+violations when we stopped it. No ECO with these changes has run to its end yet, so the ECO level has no SIGNOFF
+PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -137,8 +138,8 @@ script is needed.
   cabacb6 only.
 - The scratch router does not see corner spacing against kept wires. The check in a fresh session finds the
   violations, but routing both nets of each again only moved them onto other kept wires (159, then 105). The pass
-  that keeps the nets at each violation regular with their wires took the router over 20 minutes on 337 nets in a
-  trial on the database of cabacb6, and whether it converges is not known yet (runs/26).
+  that keeps the nets at each violation regular with their wires left 208 violations after the router's first
+  iteration of 27 minutes in a trial on the database of cabacb6, and was stopped in its second (runs/26).
 - The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
   state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
 - The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
