@@ -68,6 +68,14 @@ reached 60% with 208 after 13 minutes, at 22 GB, when we stopped it.
    ECO route: 32149 nets held as special nets with 626635 shapes, 337 nets in the check's windows left regular.
    [INFO DRT-0199]   Number of violations = 208.
 
+A second trial, whose script is not in the project, kept every kept net special, put a routing obstruction of
+60 nm by 60 nm on the marker's layer at each of the 103 corners, and routed only the 69 ECO nets at them again, on
+guides drawn over their old shapes. The router went from 1,036 violations after its first iteration to 35 after its
+sixth (shorts, spacing and end-of-line markers of its own), in 31 minutes at 12 threads. Its wires, encoded into
+the cabacb6 database, left 33 corner-spacing violations in the route check, 32 of them at the rerouted nets, against
+103, and 16 other markers at those nets. Obstructions at each new corner, pass by pass, are the next thing to try in
+the ECO itself.
+
 A hold path that the ECO's session did not see
 -----------------------------------------------
 
@@ -166,7 +174,8 @@ What failed or went unchecked
 
 - No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure.
 - The window pass has not been seen to converge, and in its trial the router took its regular nets as nets to route
-  again, not as wires to mend. It needs another way to make the router judge corners against kept wires.
+  again, not as wires to mend. The obstruction trial cut the corners from 103 to 33 in one pass, and was not tried
+  inside the ECO.
 - The ECO level's release bars and our own checks on its top did not run, since its sign-off failed.
 - The engine's drop at 1.25 times the virus power, the SLVT share and the flat timing of the ECO's top were not run.
 - The layout picture ``runs/ravine_psc_eco1_cells.png`` now shows the new cells of the cabacb6 database.

@@ -139,7 +139,8 @@ script is needed.
 - The scratch router does not see corner spacing against kept wires. The check in a fresh session finds the
   violations, but routing both nets of each again only moved them onto other kept wires (159, then 105). The pass
   that keeps the nets at each violation regular with their wires left 208 violations after the router's first
-  iteration of 27 minutes in a trial on the database of cabacb6, and was stopped in its second (runs/26).
+  iteration of 27 minutes in a trial on the database of cabacb6, and was stopped in its second. A trial with routing
+  obstructions at the corners, only the ECO's nets routed again, left 33 of the 103 (runs/26).
 - The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
   state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
 - The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
