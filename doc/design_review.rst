@@ -328,9 +328,9 @@ ECO would be built and in what the documents left unsaid.
        sign-off of the ECO of cabacb6 found 103 corner-spacing violations beside the ECO's wires (routing check, and
        M2.S.6 and M3.S.6 in the deck).
      - high
-     - Each clean route is checked again in a fresh session read from DEF, in which every net is regular. Routing both
-       nets of each violation again did not converge, so the next pass keeps the nets at each violation regular with
-       their wires for the router to mend. Not yet closed.
+     - Each clean route is checked again in a fresh session read from DEF, in which every net is regular. The ECO's
+       nets at each violation are routed again with a routing obstruction over every violation found so far, which
+       left 33 of the 103 corners in a trial. Not yet closed.
      - ECO sign-off routing and drc, see runs/26
    * - ECO13
      - The ECO's own session read a scan hold path between new flops at +29.6 ps or better in its last routed round,

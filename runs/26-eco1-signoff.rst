@@ -73,8 +73,9 @@ A second trial, whose script is not in the project, kept every kept net special,
 guides drawn over their old shapes. The router went from 1,036 violations after its first iteration to 35 after its
 sixth (shorts, spacing and end-of-line markers of its own), in 31 minutes at 12 threads. Its wires, encoded into
 the cabacb6 database, left 33 corner-spacing violations in the route check, 32 of them at the rerouted nets, against
-103, and 16 other markers at those nets. Obstructions at each new corner, pass by pass, are the next thing to try in
-the ECO itself.
+103, and 16 other markers at those nets. The ECO now does this pass by pass. The
+ECO's nets at each violation of the check are routed again, and every later scratch pass gets an obstruction of
+30 nm round each violation found so far. The window pass of 400b7f1 is gone. No ECO has run with it yet.
 
 A hold path that the ECO's session did not see
 -----------------------------------------------
@@ -174,8 +175,8 @@ What failed or went unchecked
 
 - No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure.
 - The window pass has not been seen to converge, and in its trial the router took its regular nets as nets to route
-  again, not as wires to mend. The obstruction trial cut the corners from 103 to 33 in one pass, and was not tried
-  inside the ECO.
+  again, not as wires to mend. The obstruction trial cut the corners from 103 to 33 in one pass. The ECO now uses
+  obstructions, and has not run with them.
 - The ECO level's release bars and our own checks on its top did not run, since its sign-off failed.
 - The engine's drop at 1.25 times the virus power, the SLVT share and the flat timing of the ECO's top were not run.
 - The layout picture ``runs/ravine_psc_eco1_cells.png`` now shows the new cells of the cabacb6 database.

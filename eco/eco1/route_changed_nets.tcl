@@ -10,39 +10,14 @@ set block [ord::get_db_block]
 # Every net that keeps its wires becomes a special net whose shapes are special wires, so that the router keeps
 # them exactly and routes only the nets without wires around them. The router moves regular wires of nets that
 # it was not asked to route, and marking them FIXED stalls it.
-# The router does not judge corner spacing against special wires. A net with a shape on the layer of a violation
-# that the ECO's check found, and within 0.1 um of it, stays a regular net with its wires and gets guides over its
-# shapes, so that the router sees the violation and mends it there.
-set windows {}
-set file [open $::env(ECO_ROUTE_WINDOWS)]
-foreach line [split [string trim [read $file]] "\n"] {
-    if {[llength $line] == 5} {
-        lappend windows $line
-    }
-}
-close $file
-
-proc in_window {layers x0 y0 x1 y1} {
-    foreach window $::windows {
-        lassign $window left bottom right top layer
-        if {$layer in $layers && $x0 <= $right && $x1 >= $left && $y0 <= $top && $y1 >= $bottom} {
-            return 1
-        }
-    }
-    return 0
-}
-
 set held 0
 set shapes 0
-set regular {}
-set guides {}
 foreach net [$block getNets] {
     set wire [$net getWire]
     if {$wire eq "NULL" || [$net isSpecial]} {
         continue
     }
-    # Shapes as layer and box, vias as via and point
-    set net_shapes {}
+    set swire [odb::dbSWire_create $net ROUTED]
     set paths [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set path_shape [odb::new_dbWirePathShape]
@@ -56,10 +31,11 @@ foreach net [$block getNets] {
                 if {$via eq "NULL"} {
                     set via [$shape getVia]
                 }
-                lappend net_shapes [list via $via [$point getX] [$point getY]]
+                odb::dbSBox_create $swire $via [$point getX] [$point getY] NONE
             } else {
-                lappend net_shapes [list wire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+                odb::dbSBox_create $swire [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
             }
+            incr shapes
         }
     }
     odb::delete_dbWirePathItr $paths
@@ -73,82 +49,38 @@ foreach net [$block getNets] {
         if {$opcode == $::odb::dbWireDecoder_RECT} {
             lassign [$decoder getPoint] x y
             set index [$decoder getJunctionId]
-            lappend net_shapes [list wire [$decoder getLayer] \
+            odb::dbSBox_create $swire [$decoder getLayer] \
                 [expr {$x + [$wire getData $index]}] [expr {$y + [$wire getData [expr {$index + 1}]]}] \
-                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}]]
+                [expr {$x + [$wire getData [expr {$index + 2}]]}] [expr {$y + [$wire getData [expr {$index + 3}]]}] NONE
+            incr shapes
         }
     }
     odb::delete_dbWireDecoder $decoder
-
-    set near 0
-    foreach entry $net_shapes {
-        if {[lindex $entry 0] eq "via"} {
-            lassign $entry - via x y
-            set near [in_window [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]] $x $y $x $y]
-        } else {
-            set near [in_window [[lindex $entry 1] getName] {*}[lrange $entry 2 5]]
-        }
-        if {$near} {
-            break
-        }
-    }
-    if {$near} {
-        lappend regular [$net getName]
-        set boxes {}
-        foreach entry $net_shapes {
-            if {[lindex $entry 0] eq "via"} {
-                lassign $entry - via x y
-                foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-                    lappend boxes [list [expr {$x - 100}] [expr {$y - 100}] [expr {$x + 100}] [expr {$y + 100}] \
-                        [$layer getName]]
-                }
-            } else {
-                lassign $entry - layer x0 y0 x1 y1
-                lappend boxes [list $x0 $y0 $x1 $y1 [$layer getName]]
-            }
-        }
-        dict set guides [$net getName] $boxes
-        continue
-    }
-
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach entry $net_shapes {
-        if {[lindex $entry 0] eq "via"} {
-            lassign $entry - via x y
-            odb::dbSBox_create $swire $via $x $y NONE
-        } else {
-            lassign $entry - layer x0 y0 x1 y1
-            odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 NONE
-        }
-        incr shapes
-    }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
 }
-utl::info FLW 968 "ECO route: $held nets held as special nets with $shapes shapes, [llength $regular] nets in\
-    the check's windows left regular."
-set file [open $::env(ECO_ROUTE_REGULAR) w]
-puts $file [join $regular "\n"]
-close $file
 
-# GUIDES
-# The guides of the changed nets, and those over the shapes of the nets left regular
-set guide_file $::env(ECO_ROUTE_GUIDES).all
-file copy -force $::env(ECO_ROUTE_GUIDES) $guide_file
-set file [open $guide_file a]
-dict for {name boxes} $guides {
-    puts $file $name
-    puts $file "("
-    foreach box $boxes {
-        puts $file [join $box " "]
+# OBSTRUCTIONS
+# The router does not judge corner spacing against special wires. Each corner that the ECO's check of the routes
+# found beside an ECO wire gets a routing obstruction on its layer, so that the net routed again there keeps its
+# distance. In a trial on the first signed-off ECO this left 33 of 103 such corners.
+set obstructions 0
+set tech [ord::get_db_tech]
+set file [open $::env(ECO_ROUTE_OBSTRUCTIONS)]
+foreach line [split [string trim [read $file]] "\n"] {
+    if {[llength $line] == 5} {
+        lassign $line x0 y0 x1 y1 layer
+        odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
+        incr obstructions
     }
-    puts $file ")"
 }
 close $file
+utl::info FLW 968 "ECO route: $held nets held as special nets with $shapes shapes, $obstructions obstructions at\
+    corners of earlier passes."
 
 # ROUTING
-read_guides $guide_file
+read_guides $::env(ECO_ROUTE_GUIDES)
 # The count of violations stopped falling after the sixth iteration on the final top, with only nets beside kept
 # wires left, and the ECO routes those again in its next pass. The stubborn-tile iterations after it took four
 # minutes each.

@@ -43,8 +43,8 @@ equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals
 The ECO now judges its routed rounds in a fresh session and checks each clean route in a fresh session with every
 net regular (15603de). That check finds the 103 violations. Routing both nets of each violation again did not
 converge, and a trial of keeping the nets at each violation regular for the router to mend (400b7f1) still had 208
-violations when we stopped it. No ECO with these changes has run to its end yet, so the ECO level has no SIGNOFF
-PASS.
+violations when we stopped it. A trial with routing obstructions at the corners left 33 of the 103, and the ECO now
+uses them. No ECO with these changes has run to its end yet, so the ECO level has no SIGNOFF PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
