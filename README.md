@@ -32,8 +32,9 @@ RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make e
 so that the router moves none of the wires that the ECO keeps, and encodes the routed wires back by name (runs/25).
 
 The ECO of cabacb6 ran to GDS (360 cells added, 770 nets routed again by sign-off's count, main stage 30 min against
-about 5 h for a top build) and was signed off with `--record` (runs/26). Of its 30 checks, 27 passed, among them
-equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals, power, ir and lvs. Three failed.
+about 5 h for a top build) and was signed off with `--record` (runs/26). Of the 30 checks that judged it, 27 passed,
+among them equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals, power, ir and lvs. Three
+failed.
 
 - routing and drc: 103 corner-spacing violations between the ECO's wires and kept wires, which the scratch router
   does not judge against special nets.
