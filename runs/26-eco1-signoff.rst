@@ -75,7 +75,15 @@ sixth (shorts, spacing and end-of-line markers of its own), in 31 minutes at 12 
 the cabacb6 database, left 33 corner-spacing violations in the route check, 32 of them at the rerouted nets, against
 103, and 16 other markers at those nets. The ECO now does this pass by pass. The
 ECO's nets at each violation of the check are routed again, and every later scratch pass gets an obstruction of
-30 nm round each violation found so far. The window pass of 400b7f1 is gone. No ECO has run with it yet.
+30 nm round each violation found so far. The window pass of 400b7f1 is gone. The run of 81205c6 was still in its
+route passes when this work ended.
+
+.. code-block:: text
+
+   ECO: pass 2, 159 violations in the check of the routed wires, 75 of the ECO's nets at them.
+   ECO: pass 2, 107 obstructions at the violations for the next passes.
+   ECO: pass 3, 75 nets routed, 38 violations.
+   ECO: pass 3, 24 nets beside the violations are routed again.
 
 A hold path that the ECO's session did not see
 -----------------------------------------------
@@ -173,7 +181,8 @@ SIGNOFF PASS. Against the old rows, the partition's power moved from 31.028 to 3
 What failed or went unchecked
 -----------------------------
 
-- No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure.
+- No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure. The
+  run of 81205c6 was stopped in its fourth route pass, before any route check after the obstructions.
 - The window pass has not been seen to converge, and in its trial the router took its regular nets as nets to route
   again, not as wires to mend. The obstruction trial cut the corners from 103 to 33 in one pass. The ECO now uses
   obstructions, and has not run with them.
