@@ -84,6 +84,10 @@ route passes when this work ended.
    ECO: pass 2, 107 obstructions at the violations for the next passes.
    ECO: pass 3, 75 nets routed, 38 violations.
    ECO: pass 3, 24 nets beside the violations are routed again.
+   ECO: pass 4, 24 nets routed, 29 violations.
+   ECO: pass 4, 21 nets beside the violations are routed again.
+
+The router's own markers beside the obstructions fell slowly (38, then 29), so the six passes may not be enough.
 
 A hold path that the ECO's session did not see
 -----------------------------------------------
@@ -182,7 +186,7 @@ What failed or went unchecked
 -----------------------------
 
 - No ECO with the fixes of this record has run to its end, so neither fix has been seen to close its failure. The
-  run of 81205c6 was stopped in its fourth route pass, before any route check after the obstructions.
+  run of 81205c6 was stopped in its fifth route pass, before any route check after the obstructions.
 - The window pass has not been seen to converge, and in its trial the router took its regular nets as nets to route
   again, not as wires to mend. The obstruction trial cut the corners from 103 to 33 in one pass. The ECO now uses
   obstructions, and has not run with them.
