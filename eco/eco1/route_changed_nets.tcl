@@ -64,7 +64,7 @@ foreach net [$block getNets] {
 # OBSTRUCTIONS
 # The router does not judge corner spacing against special wires. Each corner that the ECO's check of the routes
 # found beside an ECO wire gets a routing obstruction on its layer, so that the net routed again there keeps its
-# distance. In a trial on the first signed-off ECO this left 33 of 103 such corners.
+# distance.
 set obstructions 0
 set tech [ord::get_db_tech]
 set file [open $::env(ECO_ROUTE_OBSTRUCTIONS)]
