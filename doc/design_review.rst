@@ -329,9 +329,10 @@ ECO would be built and in what the documents left unsaid.
        M2.S.6 and M3.S.6 in the deck).
      - high
      - Each clean route is checked again in a fresh session read from DEF, in which every net is regular. The ECO's
-       nets at each violation are routed again with a routing obstruction over every violation found so far, which
-       left 33 of the 103 corners in a trial. Not yet closed.
-     - ECO sign-off routing and drc, see runs/26
+       nets at each violation are routed again with a routing obstruction over the gap between the two corners, in
+       every later pass. The run of 30f34f4 left no corner at the ECO's nets after twelve passes by that check. Not
+       yet closed, since no sign-off has judged such a route.
+     - ECO sign-off routing and drc, see runs/26 and runs/27
    * - ECO13
      - The ECO's own session read a scan hold path between new flops at +29.6 ps or better in its last routed round,
        where a fresh session on the same database and extraction, and sign-off, read -0.4 ps at FF.
@@ -339,3 +340,11 @@ ECO would be built and in what the documents left unsaid.
      - Each routed round is judged in a fresh session on the extracted copy, the mending is sized against the
        difference, and hold is kept at 10 ps. Not yet closed.
      - ECO sign-off slack, see runs/26
+   * - ECO14
+     - Design repair judges the new tap nets by their global-route estimate. One of 180 um, from a BUFx2 beside its
+       start driver, came out at 320.14 ps against the 320 ps slew limit at SS when routed, and the routed slew stage
+       had no twin left to swap.
+     - medium
+     - Design repair keeps 10% of slew and capacitance in hand (e78be70). Not yet closed, since its run had not
+       ended.
+     - ECO's routed slew stage and sign-off, see runs/27

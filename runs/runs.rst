@@ -382,3 +382,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - 105 (ECO's route check)
      - not read
      - 26
+   * - sector-blanking ECO with obstructions at the corner gaps
+     - ravine_psc
+     - 30f34f4
+     - route passes converged (12, then 6), routed slew stage stopped on one net 0.14 ps over its limit
+     - +10.8 (new paths, fresh session)
+     - 0
+     - +1.0 at FF (fresh session)
+     - 0
+     - 0 corners at the ECO's nets (ECO's route check)
+     - not read
+     - 27

@@ -44,8 +44,12 @@ failed.
 The ECO now judges its routed rounds in a fresh session and checks each clean route in a fresh session with every
 net regular (15603de). That check finds the 103 violations. Routing both nets of each violation again did not
 converge, and a trial of keeping the nets at each violation regular for the router to mend (400b7f1) still had 208
-violations when we stopped it. A trial with routing obstructions at the corners left 33 of the 103, and the ECO now
-uses them. No ECO with these changes has run to its end yet, so the ECO level has no SIGNOFF PASS.
+violations when we stopped it. The ECO now routes its nets at each violation again with a routing obstruction over
+the gap between the two corners. In the run of 30f34f4 its route passes converged after twelve passes with no
+corner left at the ECO's nets by its own check, and its new paths read +10.8 ps of setup at SS and +10.6 ps of hold
+at FF in a fresh session (runs/27). Its routed slew stage then stopped on one tap net 0.14 ps over the slew limit,
+so that database has no GDS and no sign-off. The fix (e78be70) was still running when this work ended, and the ECO
+level has no SIGNOFF PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -138,10 +142,16 @@ script is needed.
   of release 1.1 have not run. Scan shift through the lengthened chain and the reset check passed on the database of
   cabacb6 only.
 - The scratch router does not see corner spacing against kept wires. The check in a fresh session finds the
-  violations, but routing both nets of each again only moved them onto other kept wires (159, then 105). The pass
-  that keeps the nets at each violation regular with their wires left 208 violations after the router's first
-  iteration of 27 minutes in a trial on the database of cabacb6, and was stopped in its second. A trial with routing
-  obstructions at the corners, only the ECO's nets routed again, left 33 of the 103 (runs/26).
+  violations, and the ECO routes its nets at them again with an obstruction over each gap. Each check still finds
+  new corners beside other kept wires, so the route took twelve passes and 117 min in the run of 30f34f4 (runs/27),
+  and no sign-off has yet judged a route made this way.
+- Design repair judges the new tap nets by their global-route estimate, and one tap net came out 0.14 ps over the
+  slew limit when routed in the run of 30f34f4. Repair now keeps 10% of slew and capacitance in hand (e78be70),
+  which no finished run has tried.
+- The whole-design hold at FF read +1.0 ps in the ECO's fresh session in the run of 30f34f4, outside the new and
+  touched endpoints, against +10.0 ps at release 1.0's sign-off. We did not read that path.
+- Two runs of the same commit gave different shape counts after their first scratch pass, so the ECO's route does
+  not repeat exactly at 8 threads.
 - The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
   state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
 - The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
@@ -155,7 +165,7 @@ script is needed.
 - One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
   the top, and more than an hour for the ECO and the sign-off runs. runs/21 took 4 h 41 min on a faster machine.
 - The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. ECO9 to
-  ECO13 are faults of the layout ECO found while routing and signing it off (runs/25, runs/26).
+  ECO14 are faults of the layout ECO found while routing and signing it off (runs/25 to runs/27).
 - The ECO level's bench sees a write of SECTOR_BLANK land on the same edge as a header only by reading the RTL; the
   ports cannot aim at that edge.
 
