@@ -345,6 +345,6 @@ ECO would be built and in what the documents left unsaid.
        start driver, came out at 320.14 ps against the 320 ps slew limit at SS when routed, and the routed slew stage
        had no twin left to swap.
      - medium
-     - Design repair keeps 10% of slew and capacitance in hand (e78be70). Not yet closed, since its run had not
-       ended.
+     - Design repair keeps 10% of slew and capacitance in hand (e78be70). Not yet closed, since its run stopped in
+       the route passes.
      - ECO's routed slew stage and sign-off, see runs/27

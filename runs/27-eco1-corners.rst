@@ -91,8 +91,11 @@ What failed or went unchecked
   driver to ``sector_blank_191/A`` 173 um away, read 320.14 ps against the 320 ps limit at SS. The stage swapped the
   buffer for its SLVT twin and could do no more. A trial that also swapped the cell before it (a register of the APB
   bridge) made the slew 320.24 ps and was dropped. e78be70 gives the ECO's design repair 10% of slew and
-  capacitance in hand, since it judges the tap nets by their global-route estimate. Its run was started in
-  ``build/ravine_psc_eco1_run3`` and had not reached its route passes when this work ended.
+  capacitance in hand, since it judges the tap nets by their global-route estimate. Its run, in
+  ``build/ravine_psc_eco1_run3``, added 36 repair cells (28 before) and stopped with FLW-0977 after fourteen route
+  passes. Its checks fell from 71 ECO nets at violations to 36 and 21, and from the ninth pass on the router left
+  one marker between the same two nets in every pass, which routing them again did not clear. Its database was not
+  written.
 - No finish steps, GDS or sign-off ran on this database, so the ECO level still has no SIGNOFF PASS, and the ECO's
   corner-spacing figure is its own check's, not the deck's.
 - The whole-design hold at FF of +1.0 ps lies outside the new and touched endpoints, against +10.0 ps at release

@@ -48,8 +48,8 @@ violations when we stopped it. The ECO now routes its nets at each violation aga
 the gap between the two corners. In the run of 30f34f4 its route passes converged after twelve passes with no
 corner left at the ECO's nets by its own check, and its new paths read +10.8 ps of setup at SS and +10.6 ps of hold
 at FF in a fresh session (runs/27). Its routed slew stage then stopped on one tap net 0.14 ps over the slew limit,
-so that database has no GDS and no sign-off. The fix (e78be70) was still running when this work ended, and the ECO
-level has no SIGNOFF PASS.
+so that database has no GDS and no sign-off. The run of the fix (e78be70) stopped after fourteen route passes on one
+router marker that stayed between the same two nets, and the ECO level has no SIGNOFF PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -146,8 +146,8 @@ script is needed.
   new corners beside other kept wires, so the route took twelve passes and 117 min in the run of 30f34f4 (runs/27),
   and no sign-off has yet judged a route made this way.
 - Design repair judges the new tap nets by their global-route estimate, and one tap net came out 0.14 ps over the
-  slew limit when routed in the run of 30f34f4. Repair now keeps 10% of slew and capacitance in hand (e78be70),
-  which no finished run has tried.
+  slew limit when routed in the run of 30f34f4. Repair now keeps 10% of slew and capacitance in hand (e78be70).
+  Its run stopped in the route passes (runs/27), so the margin is untried on a routed database.
 - The whole-design hold at FF read +1.0 ps in the ECO's fresh session in the run of 30f34f4, outside the new and
   touched endpoints, against +10.0 ps at release 1.0's sign-off. We did not read that path.
 - Two runs of the same commit gave different shape counts after their first scratch pass, so the ECO's route does
