@@ -26,11 +26,18 @@ $(ECO1_DELTA)/sector_blank.blif: $(TOP_ROOT)/eco/eco1/sector_blank.v $(TOP_ROOT)
 # Only do- targets run there, which have no prerequisites, so no stage of the release runs again.
 ECO1_FLOW = $(TOP_FLOW) WORK_HOME=$(ECO1_BUILD) NUM_CORES=$(ECO1_THREADS)
 
+# The scripts run from a copy in the work folder. The flow reads a script command by command as it runs, so an
+# edit of the checkout during a run changed the text under two runs of cd208b9 and stopped both.
+ECO1_SCRIPTS = $(ECO1_BUILD)/scripts
+
 eco1-layout: $(ECO1_DELTA)/sector_blank.blif $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.sdc
 	mkdir -p $(ECO1_RESULTS)
+	rm -rf $(ECO1_SCRIPTS)
+	mkdir -p $(ECO1_SCRIPTS)
+	cp $(TOP_ROOT)/eco/eco1/*.tcl $(ECO1_SCRIPTS)/
 	ln -sf $(TOP_RESULTS)/6_final.odb $(ECO1_RESULTS)/release_final.odb
 	ln -sf $(TOP_RESULTS)/6_final.sdc $(ECO1_RESULTS)/release_final.sdc
-	ECO1_NETLIST=$< ECO1_DIR=$(TOP_ROOT)/eco/eco1 $(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
-	$(ECO1_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/eco/eco1/slew.tcl RUN_LOG_NAME_STEM=5_6_eco1_slew
+	ECO1_NETLIST=$< ECO1_DIR=$(ECO1_SCRIPTS) $(ECO1_FLOW) run RUN_SCRIPT=$(ECO1_SCRIPTS)/eco1.tcl RUN_LOG_NAME_STEM=5_5_eco1
+	$(ECO1_FLOW) run RUN_SCRIPT=$(ECO1_SCRIPTS)/slew.tcl RUN_LOG_NAME_STEM=5_6_eco1_slew
 	$(ECO1_FLOW) do-finish
 	$(ECO1_FLOW) TOP_QUADRANT_GDS=$(TOP_VIEWS)/psc_quadrant.gds do-gds
