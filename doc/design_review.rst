@@ -330,9 +330,11 @@ ECO would be built and in what the documents left unsaid.
      - high
      - Each clean route is checked again in a fresh session read from DEF, in which every net is regular. The ECO's
        nets at each violation are routed again with a routing obstruction over the gap between the two corners, in
-       every later pass. The run of 30f34f4 left no corner at the ECO's nets after twelve passes by that check. Not
-       yet closed, since no sign-off has judged such a route.
-     - ECO sign-off routing and drc, see runs/26 and runs/27
+       every later pass. The run of 30f34f4 left no corner at the ECO's nets after twelve passes by that check. A router
+       marker that comes back, or ECO nets that stay at the check's violations, get the nets within 0.5 um routed
+       again with them (bb9446e, 7c4610b), and the route may take twenty-four passes. The 6-thread run of cd208b9
+       closed its first round after fifteen passes. Not yet closed, since no sign-off has judged such a route.
+     - ECO sign-off routing and drc, see runs/26, runs/27 and runs/28
    * - ECO13
      - The ECO's own session read a scan hold path between new flops at +29.6 ps or better in its last routed round,
        where a fresh session on the same database and extraction, and sign-off, read -0.4 ps at FF.

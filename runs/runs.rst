@@ -393,3 +393,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0 corners at the ECO's nets (ECO's route check)
      - not read
      - 27
+   * - sector-blanking ECO, markers that come back, twenty-four passes
+     - ravine_psc
+     - cd208b9
+     - first round converged at 6 threads (15 passes), 8 threads left one net at a corner; both stopped after their route passes when the script was edited under them
+     - +11.9 (new paths, fresh session, 8 threads)
+     - 0
+     - +0.7 at FF (fresh session, 8 threads)
+     - 0
+     - 0 corners at the ECO's nets at 6 threads, 1 at 8 threads (ECO's route check)
+     - not read
+     - 28

@@ -49,7 +49,12 @@ the gap between the two corners. In the run of 30f34f4 its route passes converge
 corner left at the ECO's nets by its own check, and its new paths read +10.8 ps of setup at SS and +10.6 ps of hold
 at FF in a fresh session (runs/27). Its routed slew stage then stopped on one tap net 0.14 ps over the slew limit,
 so that database has no GDS and no sign-off. The run of the fix (e78be70) stopped after fourteen route passes on one
-router marker that stayed between the same two nets, and the ECO level has no SIGNOFF PASS.
+router marker that stayed between the same two nets. Nets near a marker that comes back are now routed again with
+it, and the route may take twenty-four passes (cd208b9). At 6 threads that commit's first routed round closed after
+fifteen passes with no corner at the ECO's nets. At 8 threads it left one net at one corner, and its second round
+read +11.9 ps of setup at SS and +11.3 ps of hold at FF on the new paths (runs/28). Both runs stopped after their
+route passes, since the script was edited in the checkout while the flow read it, and neither wrote a database.
+The ECO level has no SIGNOFF PASS.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
 the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
@@ -143,15 +148,19 @@ script is needed.
   cabacb6 only.
 - The scratch router does not see corner spacing against kept wires. The check in a fresh session finds the
   violations, and the ECO routes its nets at them again with an obstruction over each gap. Each check still finds
-  new corners beside other kept wires, so the route took twelve passes and 117 min in the run of 30f34f4 (runs/27),
-  and no sign-off has yet judged a route made this way.
+  new corners beside other kept wires, so the first routed round takes twelve to eighteen passes and most of two
+  hours (runs/27, runs/28), and no sign-off has yet judged a route made this way.
+- The 8-thread run of cd208b9 left one ECO net at one kept corner through two checks. 7c4610b routes the nets near
+  such markers again once before leaving them to sign-off. That change has not run.
+- Two extractions of the same port path at FF (release 1.0's final SPEF and the ECO's own) put the capture clock of
+  ``u_raster_merge.m_axis_raster_tlast`` 4.3 ps apart, on a clock leaf that the ECO did not touch, and the path's
+  hold from +5.2 ps to +1.0 ps in the flow's mode (runs/28). We did not find the cause.
 - Design repair judges the new tap nets by their global-route estimate, and one tap net came out 0.14 ps over the
   slew limit when routed in the run of 30f34f4. Repair now keeps 10% of slew and capacitance in hand (e78be70).
   Its run stopped in the route passes (runs/27), so the margin is untried on a routed database.
-- The whole-design hold at FF read +1.0 ps in the ECO's fresh session in the run of 30f34f4, outside the new and
-  touched endpoints, against +10.0 ps at release 1.0's sign-off. We did not read that path.
-- Two runs of the same commit gave different shape counts after their first scratch pass, so the ECO's route does
-  not repeat exactly at 8 threads.
+- Two runs of the same commit gave different shape counts after their first scratch pass (runs/27), while the
+  8-thread runs of bb9446e and cd208b9 printed the same counts line for line through twelve passes (runs/28). We did
+  not find what made the first pair differ.
 - The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
   state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
 - The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
