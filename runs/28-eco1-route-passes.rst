@@ -21,7 +21,8 @@ Fix
 - cd208b9: the limit is twenty-four passes in place of fourteen.
 - 7c4610b: where a check finds the same ECO nets at violations after they were routed again, the nets within
   0.5 um of those markers are routed again with them once, before the nets are left to sign-off. The layout
-  scripts also run from a copy in the work folder (see below). No run of 7c4610b has ended.
+  scripts also run from a copy in the work folder (see below). The one run of 7c4610b was stopped in its
+  thirteenth pass, before that step could act.
 
 Runs
 ----
@@ -59,8 +60,9 @@ violation left, and its fresh session read +11.9 ps of setup at SS and +11.3 ps 
 endpoints.
 
 The run of cd208b9 at 8 threads printed the same counts as the run of bb9446e at 8 threads through the twelfth
-pass, line for line. The route repeats at a fixed thread count here, and so will the run of 7c4610b up to its
-eighteenth pass.
+pass, line for line. The run of 7c4610b at 8 threads, beside a CI run, did not: its first check found 150
+violations and 68 ECO nets against 154 and 71. We stopped it in its thirteenth pass to land, with its checks at
+68, 39, 21, 13 and 8 ECO nets and a marker that came back in its sixth pass (53 nets routed again).
 
 Results
 -------
@@ -100,8 +102,8 @@ What failed or went unchecked
   The flow reads its script command by command as it runs, and the checkout's ``eco1.tcl`` was edited in place
   while they ran. Neither wrote ``5_5_eco1.odb``. 7c4610b copies the scripts into the work folder before a run.
 - The stop of the bb9446e pair matched the wrong run by process name and ended the 6-thread run in its eighth pass.
-- No finish steps, GDS or sign-off ran this session, so the ECO level still has no SIGNOFF PASS. The marker fix of
-  7c4610b has not run.
+- No finish steps, GDS or sign-off ran on any of these runs, so the ECO level still has no SIGNOFF PASS. The step
+  of 7c4610b for nets that stay at the check's violations has not acted in a run.
 - The main session's slew report after the routed rounds lists tap nets up to 347 ps (``sector_blank_215/B``). It
   reads the main session's parasitics. The routed slew stage, which extracts first, read one net over the limit in
   the run of 30f34f4, by 0.14 ps, and has not run on these databases.

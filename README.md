@@ -151,16 +151,16 @@ script is needed.
   new corners beside other kept wires, so the first routed round takes twelve to eighteen passes and most of two
   hours (runs/27, runs/28), and no sign-off has yet judged a route made this way.
 - The 8-thread run of cd208b9 left one ECO net at one kept corner through two checks. 7c4610b routes the nets near
-  such markers again once before leaving them to sign-off. That change has not run.
+  such markers again once before leaving them to sign-off. That step has not acted in a run.
 - Two extractions of the same port path at FF (release 1.0's final SPEF and the ECO's own) put the capture clock of
   ``u_raster_merge.m_axis_raster_tlast`` 4.3 ps apart, on a clock leaf that the ECO did not touch, and the path's
   hold from +5.2 ps to +1.0 ps in the flow's mode (runs/28). We did not find the cause.
 - Design repair judges the new tap nets by their global-route estimate, and one tap net came out 0.14 ps over the
   slew limit when routed in the run of 30f34f4. Repair now keeps 10% of slew and capacitance in hand (e78be70).
   Its run stopped in the route passes (runs/27), so the margin is untried on a routed database.
-- Two runs of the same commit gave different shape counts after their first scratch pass (runs/27), while the
-  8-thread runs of bb9446e and cd208b9 printed the same counts line for line through twelve passes (runs/28). We did
-  not find what made the first pair differ.
+- The ECO's route does not repeat exactly at 8 threads. The 8-thread runs of bb9446e and cd208b9 printed the same
+  counts line for line through twelve passes, but the run of 7c4610b, beside a CI run, differed from its first
+  check, and two runs of one commit differed in runs/27. We did not find the cause.
 - The ECO's long session reads routed timing that a fresh session does not confirm (ECO13). We did not find which
   state of the session causes it. Its figures now only size the mending, and a fresh session judges each round.
 - The top's setup slack at SS fell from +21.8 ps (release 1.0) to +10.1 ps in the ECO of cabacb6, on the read data
