@@ -27,7 +27,8 @@ Fix
 Runs
 ----
 
-All runs are ``make eco1-layout`` on release 1.0's top. Four ran side by side in pairs, at 8 and at 6 threads.
+All runs are ``make eco1-layout`` on release 1.0's top. The first four ran side by side in pairs, at 8 and at 6
+threads.
 
 .. code-block:: text
 
