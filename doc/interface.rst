@@ -425,6 +425,7 @@ or not tlast is set there. Beats that break this format are handled as follows, 
 * A data beat outside a spoke is dropped.
 * A header inside a spoke, or a tlast before the 128th data beat, drops the partial spoke. The header still counts for
   the revolution rule and starts a new spoke.
+* A header with tlast set is taken as a header. Its tlast is ignored.
 * The slot of a dropped spoke is written again by the next spoke, and nothing of it is walked.
 
 Each amplitude A becomes a 4-bit level, the number of thresholds ``THRESHOLD_0`` to ``THRESHOLD_14`` that are at most A.
@@ -437,11 +438,13 @@ The thresholds need not be in order. With the reset thresholds the level is A / 
 * ``CTRL.ENABLE`` is 0,
 * the beat FIFO is full, which happens when both spoke-buffer slots hold spokes that are not yet walked and the next
   spoke is not blanked, or when a header that would advance ``cur_rev`` waits for the clearing of the previous advance
-  (Revolution count).
+  (Revolution count),
+* the beat FIFO has filled while a walk reads the spoke buffers, because each beat write waits for the walker's
+  lookups. Spokes sent back to back then take 129 cycles each plus about the walk cycles of the spoke before.
 
 ``CTRL.ENABLE`` acts on the next beat, also in the middle of a spoke. A spoke that is partly taken when ENABLE falls
-resumes when ENABLE rises again, unless BIST has run in between, which drops it. With the input otherwise free, the
-intake takes one beat a cycle.
+resumes when ENABLE rises again, unless BIST has run in between, which drops it. With no walk running and the input
+otherwise free, the intake takes one beat a cycle.
 
 Sector blanking
 ---------------
@@ -506,7 +509,10 @@ A bank takes a new word on average at most every second cycle. Updates that reac
 merge with it and take no new slot, and the two lanes of one cycle that reach one word count as one new word. Two
 updates a cycle are therefore sustained when no bank receives more than one new word in two cycles. A run of
 consecutive rows in one word column does that. Updates that keep to one bank, for example x = 0 with rows 0, 1, 8, 9,
-16, 17 and so on, which use only banks 0 and 1, run at about half that rate.
+16, 17 and so on, which use only banks 0 and 1, run at about half that rate. On 1,024-entry segments a bench accepts
+1,000 to 1,150 updates per 1,000 cycles by UPDATES x 1000 / WALK_CYCLES. A single walk that starts with empty lane
+buffers reads near the top of that range, because about 100 updates enter the buffers ahead of the banks, and walks
+back to back read near 1,000.
 
 Revolution count
 ================
@@ -612,8 +618,10 @@ Passes
   A full pass also serves a clear-only request that waits beside it.
 * All four partitions always run the same pass together.
 * An interval that ends while a full pass is requested and not yet started, or is running, adds one to
-  ``SWEEP_OVERRUNS``. Requests of one kind do not queue, so intervals that end while a full pass waits start only one
-  pass.
+  ``SWEEP_OVERRUNS``. The full pass that the ending interval requests itself is not counted, so an interval that ends
+  during a clear-only pass with no full pass waiting adds nothing. Its full pass starts when the clear-only pass ends,
+  and no aging is lost. Requests of one kind do not queue, so intervals that end while a full pass waits start only
+  one pass.
 * A write to ``SWEEP_INTERVAL`` acts on the running interval. It ends when its count reaches the new length, or in
   the next cycle if the count is already past it.
 
@@ -660,8 +668,9 @@ The APB port follows AMBA 3 APB. A transfer has a setup phase (``apb_sel`` high,
 phase (both high) that ends in the cycle in which ``apb_ready`` is high. ``apb_slverr`` and ``apb_rdata`` are valid in
 that cycle only. The registers are 32-bit words at byte addresses that are multiples of four.
 
-The registers live in the core domain, so every access crosses to ``clk`` and back. The access phase lasts a few pclk
-cycles. A bench allows up to 8.
+The registers live in the core domain, so every access crosses to ``clk`` and back, through two clk synchronizer
+stages and then two pclk stages for the acknowledge. The access phase lasts a few pclk cycles, and at every ratio of
+the two clocks at most 8 pclk periods plus 6 clk periods, which a bench allows.
 
 Addresses that the map does not list, including every address with ``apb_addr[1:0]`` not zero, read 0 and ignore
 writes, without an error. A write to a read-only register and a read of a write-only one do the same.
@@ -772,7 +781,8 @@ Register notes
   the next core reset.
 * STATUS.IDLE is 1 when the intake holds no beat, no spoke waits in a spoke-buffer slot, the walker has no segment and
   no update that the walker has issued still waits in a partition or in a bank pipeline. A spoke that is partly taken
-  while ENABLE is 0 does not hold IDLE low.
+  does not hold IDLE low once its beats have left the beat FIFO, whatever ENABLE is. A header still in the beat FIFO,
+  a held one included, holds IDLE low.
 * STATUS.BIST_DONE rises when BIST and the re-initialization after it have ended, and holds until the next START or
   core reset. STATUS.BIST_FAIL is the OR of every bit of BIST_FAIL_BANKS and BIST_FAIL_TOP, valid with BIST_DONE.
 * UPDATES counts every update the walker issues, zero echoes included.
@@ -870,10 +880,12 @@ is that of the two resets one after the other.
 First access after a reset
 --------------------------
 
-An APB access whose setup phase begins in the first pclk cycle after the release of either reset completes with
-``apb_slverr`` and has no effect, because the bridge is still blocked. An access that begins eight pclk periods or more
-after the later release is served. An access in between is either refused with ``apb_slverr`` or served, never both,
-and a refused access has no effect. The longest wait is that of the APB reset, whose release passes the pclk
+An APB access whose setup phase holds the release of either reset completes with ``apb_slverr`` and has no effect,
+because the bridge is still blocked. So does an access set up in the next pclk cycle after the APB reset, since the
+echo keeps the pclk side blocked for several more cycles. After the core reset, an access set up in the next pclk
+cycle may be refused or served, by the phase of the release against pclk. An access that begins eight pclk periods or
+more after the later release is served. An access in between is either refused with ``apb_slverr`` or served, never
+both, and a refused access has no effect. The longest wait is that of the APB reset, whose release passes the pclk
 synchronizer and distribution register, the clk synchronizer and the pclk synchronizer of the echo, about six pclk
 periods.
 
@@ -885,7 +897,7 @@ Minimum length
 
 Each reset must be held low for at least four pclk periods, 40 ns, which is 45 clk cycles. Both clocks must run
 throughout, and a pclk period must hold at least three clk periods. Without resets the APB handshake works at any
-ratio of the two clocks.
+ratio of the two clocks, and pclk may stop between accesses, since nothing is in flight after ``apb_ready``.
 
 The binding case is the core reset alone with an APB transfer in flight and both toggles at 1. The pclk side must
 sample the core reset low on two clean edges. It is blocked after the first and clears its request toggle at the
@@ -958,6 +970,10 @@ the order is free. A bench that meets a free order accepts every listed outcome.
      - ``apb_slverr``, no effect.
    * - any APB access during either reset
      - ``apb_slverr``, read data 0, no effect.
+   * - a THRESHOLD write while a spoke's beats are taken
+     - Each beat is quantized with the old or the new thresholds. Beats taken before the write's setup phase use the
+       old value, beats taken after the cycle in which ``apb_ready`` is high use the new one, and in between the order
+       is free.
    * - a DECAY_FACTOR write during a pass
      - Which words of that pass use the new factor is free. Every later pass uses it.
    * - a SECTOR_BLANK write while a header beat is taken
@@ -977,12 +993,15 @@ the order is free. A bench that meets a free order accepts every listed outcome.
    * - a second advance before a pass that started after the first one has ended
      - The second header waits at the head of the intake until that pass has ended.
    * - a sweep interval that ends during a pass
-     - One overrun if the pass is a full pass or a full pass waits. The next full pass starts when the running pass
-       ends.
+     - One overrun if the pass is a full pass or a full pass waits. The full pass that the interval requests itself
+       is not counted, so an end during a clear-only pass with no full pass waiting adds none. The next full pass
+       starts when the running pass ends.
    * - a header while both spoke-buffer slots wait to be walked
      - ``s_axis_spoke_tready`` falls once the beat FIFO is full and rises when a slot has been walked. No beat is lost.
    * - the first APB access after a reset ends
-     - ``apb_slverr`` and no effect in the first pclk cycle, served from eight pclk periods on, by Resets.
+     - ``apb_slverr`` and no effect if its setup phase holds the release, or is the next pclk cycle after the APB
+       reset. Set up in the next pclk cycle after the core reset, refused or served by the phase of the release.
+       Served from eight pclk periods on, by Resets.
    * - the first spoke beat after the core reset ends
      - Not taken before STATUS.INIT_DONE. Beats before a header are ignored.
    * - the first raster beat after the core reset

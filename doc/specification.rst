@@ -525,14 +525,16 @@ that reach one word are one operation, so neither counts as a new word.
   as four pairs in four cycles, each pair on one word, so each bank again sees a new word every fourth cycle and the
   walk keeps two updates a cycle. Taken one lane at a time, the same walk would fall to one update a cycle.
 * Pairs at x = 0 on rows 0, 1, 8, 9, 16, 17 and so on fall in different banks, but always banks 0 and 1. Each of the
-  two banks then takes one new word every second cycle, and the walk runs at one update a cycle, about 1,000 per 1,000
-  cycles. The bench records this rate, measured in runs/.
+  two banks then takes one new word every second cycle, and once the lane buffers have filled the walk runs at one
+  update a cycle. The interface (Banks and rate) gives the range that a bench accepts, and the bench records the
+  rate.
 
 The locked goal is 2,000 updates per 1,000 cycles on 1,024-entry segments, measured by the bench as
 UPDATES x 1000 / WALK_CYCLES, so a single bubble inside a segment misses it.
 
-Real spokes break the rule only briefly. The lane buffers and credits absorb that, and a segment of the real table is
-short enough that the walk is hidden behind the 129 beats of the next spoke.
+Real spokes break the rule only briefly, and the lane buffers and credits absorb that. The walk is not hidden behind
+the next spoke's input. Its lookups take the spoke buffers first, so the next spoke's beat writes wait for the walk's
+cycles (interface, Spoke input).
 
 Credit loops
 ============
