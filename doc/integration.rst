@@ -266,6 +266,12 @@ March C- runs at speed on all 38 SRAM macros from the register file.
    table macros in bits 3 to 0, spoke buffers in bits 5 and 4).
 5. Every macro holds zero afterwards, so software loads the conversion table again before the next spoke.
 
+The top of release 1.0 (5d15c94) does not set the walker's take pointer back to slot 0 with the intake's fill
+pointer during BIST. After an odd number of spokes since the last core reset or BIST, the first spoke after BIST is
+then never walked and IDLE stays 0 until a core reset. Software for that release applies a core reset after every
+BIST, which sets both pointers to slot 0, and writes the registers again. The present RTL mends this (specification,
+BIST).
+
 Views
 =====
 

@@ -670,7 +670,7 @@ that cycle only. The registers are 32-bit words at byte addresses that are multi
 
 The registers live in the core domain, so every access crosses to ``clk`` and back, through two clk synchronizer
 stages and then two pclk stages for the acknowledge. The access phase lasts a few pclk cycles, and at every ratio of
-the two clocks at most 8 pclk periods plus 6 clk periods, which a bench allows.
+the two clocks at most 8 pclk periods plus 6 clk periods.
 
 Addresses that the map does not list, including every address with ``apb_addr[1:0]`` not zero, read 0 and ignore
 writes, without an error. A write to a read-only register and a read of a write-only one do the same.
@@ -807,12 +807,12 @@ run. A write of 0 to BIST_CTRL does nothing and is never refused.
 BIST
 ====
 
-A START write runs March C- on every SRAM macro of the engine, the 32 bank macros, the four table macros and both spoke
-buffers. During BIST the spoke input is stopped and the raster output paused, as listed under Spoke input and Raster
-output, and no sweep pass starts. Afterwards every macro holds zero, the partitions run their initialization again, and
-then STATUS.BIST_DONE rises. The
-tables must be loaded again before the next spoke. A BIST run takes about 21,000 clk cycles, set by the table macros,
-and a bench allows up to 30,000.
+A START write runs March C- on every SRAM macro of the engine, the 32 bank macros, the four table macros and both
+spoke buffers. During BIST the spoke input is stopped and the raster output paused, as listed under Spoke input and
+Raster output, and no sweep pass starts. Afterwards every macro holds zero, the partitions run their initialization
+again, and then STATUS.BIST_DONE rises. A spoke that is partly taken when BIST starts is dropped. The tables must be
+loaded again before the next spoke, and every complete spoke after that is walked as after a core reset. A BIST run
+takes about 21,000 clk cycles, set by the table macros, and a bench allows up to 30,000.
 
 Software starts BIST as follows.
 

@@ -122,11 +122,11 @@ cycle as long as credits last.
 Routing
 -------
 
-The quadrant {Y[7], X[7]} selects the partition. The top keeps one credit counter per partition and lane. A pair
-waits in the queue until both of its lanes hold a credit for their partitions, so both lanes stall together and the
-order of each lane holds. A counter holds at 16, so the credits that a partition returns again after BIST leave it
-unchanged. Every other signal to and from a partition passes one top register in the spine, beside the partition's
-own edge register.
+The quadrant {Y[7], X[7]} selects the partition. The top keeps one credit counter per partition and lane. A pair waits
+in the queue until both of its lanes hold a credit for their partitions, so both lanes stall together and the order of
+each lane holds. A partition hands out its credits after the initialization that follows a core reset, not after BIST,
+and the counters keep their count through BIST. Every other signal to and from a partition passes one top register in
+the spine, beside the partition's own edge register.
 
 Partition
 =========
@@ -744,6 +744,12 @@ controller per partition tests its eight bank macros in parallel with a comparat
 one controller tests the four table macros, 20,480 cycles, and one tests the two spoke buffers, 2,560 cycles. The
 table macros set the length of a BIST run. Every macro holds zero afterwards, and the partitions run their
 initialization again.
+
+BIST also ends the spoke-buffer handover. While it runs, the intake empties both slots, drops a spoke that it is
+still assembling and sets its fill pointer to slot 0, and the walker sets its take pointer to slot 0 with it. The two
+pointers therefore agree after BIST whatever number of spokes came before. The rest of the top keeps its state
+through BIST on both sides of each interface: the revolution rule and ``cur_rev``, the sweep control's pending
+passes, the update credits, and the readout and merge positions.
 
 The benches show BIST failing as well as passing. Each macro has a simulation model of our own that takes one fault
 by plusarg: a stuck-at bit, a cell that fails one transition, or a coupling fault in which a rising write to an

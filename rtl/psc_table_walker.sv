@@ -151,8 +151,9 @@ module psc_table_walker
   assign index_issue = spoke_ready & !next_reading & !next_ready & !macro_busy[index_macro] & !table_write_q;
   assign load_current = next_ready & (!current_active | pair_issue & pair_last);
 
+  // BIST empties both slots and sends the intake back to slot 0, so the walker starts again from slot 0 too.
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset | bist_busy) begin
       take_slot <= 1'b0;
       taken <= 2'b00;
     end else begin
@@ -489,8 +490,6 @@ module psc_table_walker
     end
   end
 
-  // A counter holds at UPDATE_CREDITS, so a partition that hands back its credits again after BIST, when
-  // every credit is already home, leaves the count unchanged.
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_in <= '0;

@@ -345,12 +345,41 @@
   endtask
 
   // BIST
+  // Spoke 159 of the table has four entries. The lone-spoke phase walks it in octant 0 before BIST and in octant 2
+  // after it.
+  localparam int LONE_SPOKE = 159;
+  localparam logic [11:0] LONE_SPOKE_AZIMUTHS [2] = '{12'd159, 12'd1183};
+
+  // From the clk edge that takes a spoke's last beat, the beat passes the pin and compare registers and the beat FIFO
+  // of eight entries into its spoke buffer (2 + 8 + 1 cycles), the walker reads the index word and issues the two pairs
+  // of a four-entry segment (4 + 2), each pair reaches its partition and bank queue 10 cycles after issue, and IDLE
+  // rises 19 cycles after the last update enters its bank queue. That is 46 cycles, which the bound rounds up to 60.
+  // The ENABLE write and the last two STATUS reads come on top, each at most a setup and an idle pclk cycle around an
+  // access phase of 8 pclk periods plus 6 clk periods.
+  function automatic longint lone_spoke_idle_cycles();
+    return 60 + 3 * (6 + longint'($ceil(10.0 * pclk_period / clk_period)));
+  endfunction
+
+  task automatic wait_lone_spoke_idle(input longint taken, input string what);
+    logic [31:0] status;
+    longint bound;
+    bound = lone_spoke_idle_cycles();
+    do
+      apb_read_check(STATUS, status);
+    while (!status[STATUS_IDLE] && cycle - taken <= bound);
+    if (!status[STATUS_IDLE] || cycle - taken > bound)
+      fail($sformatf("%s: STATUS.IDLE not seen within %0d clk cycles of the spoke's last beat (STATUS %02h after %0d)",
+                     what, bound, status[4:0], cycle - taken));
+    $display("%s: IDLE seen %0d clk cycles after the spoke's last beat, bound %0d", what, cycle - taken, bound);
+  endtask
+
   task automatic run_bist();
     logic [31:0] status;
     logic [31:0] value;
     logic [31:0] updates_before;
     logic [31:0] updates_after;
     longint start;
+    longint taken;
     bit dropped;
     bit busy_seen;
     watchdog_cycles = 150000;
@@ -445,6 +474,46 @@
     apb_read_check(STATUS, value);
     if (value[STATUS_INIT_DONE] !== 1'b1 || value[STATUS_BIST_DONE] !== 1'b1 || value[STATUS_BIST_FAIL] !== 1'b0)
       fail($sformatf("STATUS %02h at the end of the BIST run", value[4:0]));
+
+    // LONE SPOKE BEFORE BIST
+    // One spoke since the core reset leaves the second spoke-buffer slot next in turn when BIST starts. After BIST and
+    // the reload, the next complete spoke must still be walked and the image must show it alone.
+    core_reset(minimum_reset_ns());
+    wait_apb_served();
+    wait_init_done("lone spoke start");
+    reset_thresholds_model();
+    need_no_spokes();
+    spoke_needed[LONE_SPOKE] = 1'b1;
+    load_table("table", 1'b0);
+    apb_write_check(CTRL, 32'h1);
+    build_spoke(LONE_SPOKE_AZIMUTHS[0], 16'd5, 1'b0, 8'd255);
+    send_predicted("lone spoke before BIST");
+    taken = cycle;
+    apb_write_check(CTRL, 32'h0);
+    wait_lone_spoke_idle(taken, "lone spoke before BIST");
+    apb_write_check(BIST_CTRL, 32'h1);
+    wait_status(STATUS_BIST_DONE, 1'b1, 30000, "BIST after the lone spoke");
+    apb_expect(STATUS, 32'h1f, 32'h0b, "after BIST after the lone spoke");
+
+    // LONE SPOKE AFTER BIST
+    forget_table();
+    load_table("table", 1'b0);
+    apb_read_check(UPDATES, updates_before);
+    apb_write_check(CTRL, 32'h1);
+    clear_model();
+    updates_model = 0;
+    build_spoke(LONE_SPOKE_AZIMUTHS[1], 16'd5, 1'b0, 8'd160);
+    send_predicted("lone spoke after BIST");
+    taken = cycle;
+    apb_write_check(CTRL, 32'h0);
+    wait_lone_spoke_idle(taken, "lone spoke after BIST");
+    apb_read_check(UPDATES, updates_after);
+    if (longint'(updates_after - updates_before) != updates_model)
+      fail($sformatf("UPDATES rose by %0d for the spoke after BIST, its segment has %0d entries",
+                     updates_after - updates_before, updates_model));
+    wait_cycles(200);
+    frame_from_model();
+    check_frame("lone spoke after BIST", 30000);
   endtask
 
   // SWEEP BOUND
