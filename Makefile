@@ -66,7 +66,6 @@ include model/model.mk
 include scripts/checks.mk
 include scripts/scan.mk
 include flow/handoff.mk
-include eco/eco1/eco1.mk
 
 # SIGN-OFF
 # Both levels from synthesis to GDS, the signoff command at each level, and the project's own checks.

@@ -247,7 +247,7 @@ The scan flops have an inverting output, so a chain with an odd number of flops 
 The longest chain takes 1,896 shift cycles. Our own simulation shifted a pattern through every chain of both final
 netlists and passed (runs/21).
 
-Release 1.1 adds 26 scan flops to the top. In trials of its ECO all of them joined chain 17, which grew from 1,273
+Release 1.1's sector-blanking ECO, which runs on release 1.0's top at commit 7291140, adds 26 scan flops. In trials of its ECO all of them joined chain 17, which grew from 1,273
 to 1,299 flops and changed its polarity (runs/23), and so they did in both routed runs on release 1.0's final top
 (runs/25). The ECO's own log names the chain, and test patterns of release 1.0 do not carry over to it.
 

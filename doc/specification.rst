@@ -63,7 +63,7 @@ travels in bit 13 of the header's FIFO entry, which is 0 in release 1.0. A blank
 other header, with its advance, saved count and ``cur_rev``, but starts no assembly. Its data beats then leave the FIFO
 unwritten, as the beats of a dropped spoke do, and no slot is handed to the walker. The change adds 26 flops to the
 top: the 25 bits of SECTOR_BLANK and the registered compare result. It is made as an ECO on release 1.0's routed top
-(Functional ECO), and the committed RTL keeps release 1.0's function.
+(Functional ECO), and the committed RTL has no sector blanking.
 
 Table walker
 ============
@@ -1248,8 +1248,10 @@ Functional ECO
 ==============
 
 Release 1.1 adds sector blanking to release 1.0's final top without building the top again. The partition and every
-start cell of the top stay as they are. The committed RTL, constraints and flow scripts keep release 1.0, and the
-change lives in ``eco/eco1``.
+start cell of the top stay as they are, and the change lives in ``eco/eco1``. The ECO is built on release 1.0's RTL
+and top at commit 7291140. The walker's BIST reset of its take pointer (BIST) changed the top's RTL after that, so
+the ECO's patch, scripts and configuration stay in the tree but are not part of ``make``, ``make signoff`` or CI, and
+they run only at that commit.
 
 * The RTL, bench and model changes are one patch. ``make eco1-source`` applies it to a copy and makes the bench's
   cases again with the patched model, and ``make eco1-synth`` synthesizes the patched RTL, against which the ECO

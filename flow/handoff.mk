@@ -8,13 +8,11 @@ HANDOFF_DIR ?= $(BUILD)/handoff
 PICTURES_DIR ?= $(BUILD)/pictures
 HANDOFF_QUADRANT_SIGNOFF ?= $(BUILD)/signoff/psc_quadrant
 HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/ravine_psc
-HANDOFF_ECO1_SIGNOFF ?= $(BUILD)/signoff/ravine_psc_eco1
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 HANDOFF_QUADRANT_RESULTS = $(BUILD)/psc_quadrant/results/asap7/psc_quadrant/base
 HANDOFF_QUADRANT_VIEWS = $(BUILD)/psc_quadrant/views
 HANDOFF_TOP_RESULTS = $(BUILD)/ravine_psc/results/asap7/ravine_psc/base
-HANDOFF_ECO1_RESULTS = $(BUILD)/ravine_psc_eco1/results/asap7/ravine_psc/base
 
 # VIEWS
 # Each view's name in the hand-off, then the file it is copied from. The SPEF of each corner is the sign-off's own
@@ -35,13 +33,6 @@ HANDOFF_TOP_COPIES = \
     ravine_psc.v=$(HANDOFF_TOP_RESULTS)/6_final.v \
     ravine_psc.pg.v=$(HANDOFF_TOP_SIGNOFF)/layout/final.pg.v \
     $(foreach corner,$(HANDOFF_CORNERS),ravine_psc_$(corner).spef=$(HANDOFF_TOP_SIGNOFF)/parasitics/$(corner).spef)
-
-# Release 1.1's top is the ECO's. Its views keep the design's name in a folder of their own, beside release 1.0's.
-HANDOFF_ECO1_COPIES = \
-    ravine_psc.gds=$(HANDOFF_ECO1_RESULTS)/6_final.gds \
-    ravine_psc.v=$(HANDOFF_ECO1_RESULTS)/6_final.v \
-    ravine_psc.pg.v=$(HANDOFF_ECO1_SIGNOFF)/layout/final.pg.v \
-    $(foreach corner,$(HANDOFF_CORNERS),ravine_psc_$(corner).spef=$(HANDOFF_ECO1_SIGNOFF)/parasitics/$(corner).spef)
 
 HANDOFF_REPORTS := power.rpt power_instances.tsv ir.rpt VDD.voltage.csv VDD.current.csv VSS.voltage.csv VSS.current.csv
 handoff_expected = $(addprefix $(1)/,$(foreach pair,$(2),$(firstword $(subst =, ,$(pair)))) \
@@ -83,28 +74,21 @@ handoff-check:
 	    --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --copy ,$(HANDOFF_TOP_COPIES)) \
 	    --needs $(HANDOFF_TOP_RESULTS)/6_final.odb \
 	    --needs $(BUILD)/views/fakeram7_2048x39.lib --needs $(BUILD)/views/fakeram7_256x32.lib || failed=1; \
-	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py check --level ravine_psc_eco1 \
-	    --signoff $(HANDOFF_ECO1_SIGNOFF) $(addprefix --copy ,$(HANDOFF_ECO1_COPIES)) \
-	    --needs $(HANDOFF_ECO1_RESULTS)/6_final.odb || failed=1; \
 	exit $$failed
 
 handoff: handoff-check
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/psc_quadrant $(HANDOFF_DIR)/ravine_psc $(HANDOFF_DIR)/ravine_psc_eco1
+	mkdir -p $(HANDOFF_DIR)/work $(HANDOFF_DIR)/psc_quadrant $(HANDOFF_DIR)/ravine_psc
 	@$(call handoff_sdc,psc_quadrant,$(HANDOFF_QUADRANT_RESULTS)/6_final.odb,$(HANDOFF_QUADRANT_SIGNOFF),handoff_quadrant_libs,psc_quadrant)
 	@$(call handoff_sdc,ravine_psc,$(HANDOFF_TOP_RESULTS)/6_final.odb,$(HANDOFF_TOP_SIGNOFF),handoff_top_libs,ravine_psc)
-	@$(call handoff_sdc,ravine_psc_eco1,$(HANDOFF_ECO1_RESULTS)/6_final.odb,$(HANDOFF_ECO1_SIGNOFF),handoff_top_libs,ravine_psc)
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level psc_quadrant --into $(HANDOFF_DIR)/psc_quadrant \
 	    --signoff $(HANDOFF_QUADRANT_SIGNOFF) $(addprefix --copy ,$(HANDOFF_QUADRANT_COPIES))
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level ravine_psc --into $(HANDOFF_DIR)/ravine_psc \
 	    --signoff $(HANDOFF_TOP_SIGNOFF) $(addprefix --copy ,$(HANDOFF_TOP_COPIES)) --merged ravine_psc.gds=psc_quadrant
-	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py pack --level ravine_psc_eco1 --into $(HANDOFF_DIR)/ravine_psc_eco1 \
-	    --signoff $(HANDOFF_ECO1_SIGNOFF) $(addprefix --copy ,$(HANDOFF_ECO1_COPIES)) --merged ravine_psc.gds=psc_quadrant
 	rm -rf $(HANDOFF_DIR)/work
 	$(HANDOFF_PYTHON) $(HANDOFF_ROOT)/flow/common/handoff.py list --into $(HANDOFF_DIR) --expect \
 	    $(call handoff_expected,psc_quadrant,$(HANDOFF_QUADRANT_COPIES),psc_quadrant) \
-	    $(call handoff_expected,ravine_psc,$(HANDOFF_TOP_COPIES),ravine_psc) \
-	    $(call handoff_expected,ravine_psc_eco1,$(HANDOFF_ECO1_COPIES),ravine_psc)
+	    $(call handoff_expected,ravine_psc,$(HANDOFF_TOP_COPIES),ravine_psc)
 
 # PICTURES
 # The routed top for the README and the static drop of each level, from the final layouts and the sign-off's node

@@ -73,11 +73,8 @@ step cases-check make cases-check
 # FUNCTION
 background bench-quadrant make bench-quadrant
 background bench-top make bench-top
-background eco1-bench bash -c "make eco1-source && make eco1-bench"
-join bench-quadrant bench-top eco1-bench
+join bench-quadrant bench-top
 
-# The ECO level's mutants and coverage run in its sign-off under make signoff, since they repeat the top's draw
-# with the few new lines of the patch and would double the load beside the flow steps.
 background mutants-quadrant make mutants-quadrant
 background mutants-top make mutants-top
 background coverage-quadrant make coverage-quadrant
@@ -88,15 +85,11 @@ join quadrant-place
 background early-quadrant make early-quadrant
 step quadrant-views make quadrant-views QUADRANT_VIEW_SOURCE=3_place
 step top-views make top-views
-background top-synth make top-synth
-background eco1-synth make eco1-synth
-background eco1-delta make eco1-delta
-join top-synth eco1-synth eco1-delta
+step top-synth make top-synth
 
 # CONSTRAINTS BEFORE ROUTING
 background early-top make early-top
-background eco1-early make eco1-early
-join early-quadrant early-top eco1-early
+join early-quadrant early-top
 
 join mutants-quadrant mutants-top coverage-quadrant coverage-top
 

@@ -50,26 +50,16 @@ step quadrant-release signoff run signoff/psc_quadrant.toml --release --out buil
 # TOP
 step top-build make top-finish || { wait; summary; exit 1; }
 
-# The top's sign-off and the two simulations read only the final databases, and the ECO of release 1.1 only the
-# final top, so all of them run side by side.
+# The top's sign-off and the two simulations read only the final databases, so they run side by side.
 step top-signoff signoff run signoff/ravine_psc.toml &
 step scan-shift make scan-shift &
 step reset-x-check make reset-x-check &
-step eco1-build make eco1
-eco1_status=$?
 wait
 
 # RELEASE BARS AND OWN CHECKS
-# Release 1.1 gets the same checks as release 1.0. The own checks read the sign-off folder of their level, so the
-# ECO's follow its sign-off.
+# The own checks read the sign-off folder of their level, so they follow its sign-off.
 step top-release signoff run signoff/ravine_psc.toml --release --out build/signoff-release/ravine_psc &
 step checks make signoff-checks &
-if [ "$eco1_status" -eq 0 ]; then
-    (step eco1-signoff make eco1-signoff; step eco1-checks make eco1-checks) &
-    step eco1-release signoff run signoff/ravine_psc_eco1.toml --release --out build/signoff-release/ravine_psc_eco1 &
-    step eco1-scan-shift make eco1-scan-shift &
-    step eco1-reset-x-check make eco1-reset-x-check &
-fi
 wait
 
 summary
