@@ -218,9 +218,18 @@ check or flow run that covers it.
      - The flow's own mode holds both reset pins against their clocks and lets every input arrive 15 ps before the
        top's mean. Sign-off modes are unchanged.
      - flat timing check, hold +5.2 ps at FF, runs/21
+   * - DR29
+     - After BIST the intake fills spoke-buffer slot 0, while release 1.0's walker kept its take pointer. One spoke,
+       BIST, the table loaded again and one more spoke leave the second spoke unwalked, STATUS.IDLE at 0 and every
+       table write and BIST START refused until a core reset.
+     - high
+     - The walker sets its take pointer to slot 0 while its BIST runs. Every other state that BIST clears or keeps
+       was read on both sides of its interface and agrees.
+     - top bench ``+test=bist``, its phase after BIST, runs/29
 
 DR13 and DR14 come from the second review. DR15 to DR18 were found while the design was built, and DR19 to DR28 by
-reading the built design against its reports, and all were reviewed the same way. The first review found the octant
+reading the built design against its reports, and all of these were reviewed the same way. DR29 was found after
+release 1.0 in a bench case with BIST between spokes. The first review found the octant
 mirroring, the quadrant split, the bank map, the table capacity, the IR split arithmetic, the SRAM read time and
 hold, the partition pin count and the port budgets sound.
 

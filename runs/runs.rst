@@ -404,3 +404,25 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0 corners at the ECO's nets at 6 threads, 1 at 8 threads (ECO's route check)
      - not read
      - 28
+   * - partition rebuilt beside the walker's BIST fix, make signoff with the release bars
+     - psc_quadrant
+     - 7291140 and a694794
+     - GDS, SIGNOFF PASS, release PASS, byte for byte as runs/21
+     - +5.8
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 6,856 (50.9%)
+     - 29
+   * - top with the walker's BIST fix
+     - ravine_psc
+     - a694794
+     - detailed routing, third iteration
+     - not read
+     - not read
+     - +1.8 after global routing (flow's terms)
+     - 0
+     - 1,409 after the third iteration
+     - not read
+     - 29

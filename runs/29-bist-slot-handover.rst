@@ -1,0 +1,97 @@
+Spoke-buffer slots after BIST
+=============================
+
+Cause
+-----
+
+A bench case on release 1.0's RTL sent one spoke, ran BIST, loaded the table again and sent one more spoke. The
+second spoke was never walked, STATUS read 0x09 (INIT_DONE and BIST_DONE, IDLE 0) for more than 20,000 cycles, and
+every later table write and BIST START was refused.
+
+While BIST runs, ``psc_spoke_intake`` clears ``assembling``, its fill pointer ``assembly_slot`` and ``slot_full``,
+so the next spoke fills slot 0. ``psc_table_walker`` cleared its take pointer ``take_slot`` only with the core reset.
+After an odd number of spokes since the last core reset or BIST it waited on slot 1, which nothing filled. With
+more spokes, each was walked only after the next had filled the other slot, in reverse order.
+
+Fix
+---
+
+The walker clears ``take_slot`` and ``taken`` while its BIST runs (a7f5005). Both BIST controllers of the top start
+in the same cycle and no spoke enters while BIST runs, so the two pointers are at slot 0 together when it ends.
+
+We read every other state that BIST clears or keeps at an interface between units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - state
+     - through BIST
+   * - intake and walker
+     - slot flags, fill and take pointers, the spoke being assembled
+     - cleared on both sides (the take pointer from a7f5005)
+   * - intake and sweep control
+     - revolution rule, ``cur_rev``, a pending clearing pass and its wait
+     - kept on both sides
+   * - walker and partitions
+     - update credits
+     - kept on both sides, since a partition hands out its credits only after the initialization of a core reset
+   * - sweep control and partitions
+     - pending passes, a running pass
+     - kept on both sides, the pass resumes after the re-initialization
+   * - merge and partitions
+     - readout position and raster credits
+     - kept on both sides, the readout resumes from its next word
+
+The specification said that partitions return their credits again after BIST and that the walker's counters hold
+at 16 for that. The RTL does not return them, so the text and the walker's comment were corrected.
+
+Bench
+-----
+
+The top bench is at its limit of twelve runs, so the case is a phase at the end of ``+test=bist``: a core reset of
+minimum length, one spoke of four entries in octant 0, BIST, the table loaded again, the same segment in octant 2,
+IDLE within 114 clk cycles of the last beat (60 cycles of pipeline and drain, counted from the specification, and
+three APB accesses), UPDATES up by four, and the frame compared with the model beat by beat.
+
+.. code-block:: text
+
+   release 1.0's walker (ed14f8b):
+   lone spoke before BIST: IDLE seen 46 clk cycles after the spoke's last beat, bound 114
+   BENCH FAIL bist: lone spoke after BIST: STATUS.IDLE not seen within 114 clk cycles of the spoke's last beat
+   (STATUS 09 after 116)
+
+   a7f5005: all 12 runs PASS, SIGNOFF PARTIAL (lock, design, bench)
+
+With the bound raised to 20,000 cycles in a scratch copy, IDLE was still 0 at the end on ed14f8b. The ``bist`` run
+takes 2.3 s instead of 1.4 s, and the bench check 61 s instead of 56 s.
+
+Layout
+------
+
+The change goes into the layout by a new run of the top, not by an ECO on release 1.0's final top. The routed ECO
+of sector blanking on that top did not converge in its route passes (runs/27, runs/28), and the build folder of
+release 1.0 had to be rebuilt first in either case. The partition's RTL is unchanged.
+
+The partition was built from an empty build folder at 7291140, whose partition sources and scripts are those of
+a694794, and ``make signoff`` of a694794 then ran on it and built the top. The partition came out byte for byte as
+in runs/21 (md5 of ``psc_quadrant_slow.lib`` d4326409) in 6,049 s and passed its sign-off with and without the
+release bars.
+
+.. code-block:: text
+
+   SIGNOFF PASS psc_quadrant: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   figures: setup_slack_ns=0.005816 hold_slack_ns=0.005044 power_mw=31.038
+
+The top's run started at 16:21 on the partition's views. Synthesis gave 21,319 cells. Its repair after global
+routing again stopped short of the 35 ps hold margin with 6 hold buffers (RSZ-0064), as in runs/21, with every
+endpoint at +1.8 ps or more in the flow's terms. Detailed routing left 11,346 violations after its first
+iteration, 2,058 after the second and 1,409 after the third.
+
+Not done
+--------
+
+- The top of a694794 had not finished detailed routing when this record was written, so it has no routed ECO, GDS,
+  sign-off, own checks, scan shift, reset check or hand-off. Release 1.0's views do not carry the fix.
+- The partition was built from the checkout at 7291140 and ``make signoff`` of a694794 continued in the same build
+  folder, so this is not one clean ``make signoff`` of one commit.

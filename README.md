@@ -16,8 +16,7 @@ registers.
 an empty build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in
 both modes, SIGNOFF PASS again under `signoff run --release` at both levels on the same databases, and a pass from
 every one of our own checks and simulations (runs/21). `signoff/pending` lists no open item. The git tag
-`release-1.0` marks the commit. Its RTL, constraints and flow scripts are unchanged since, so `make` still builds
-its databases.
+`release-1.0` marks the commit, and `make` at that tag builds its databases.
 
 The closure work of the design review is in 5d15c94 (DR19 to DR28 in `doc/design_review.rst`): a minimum sweep
 interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the partition's unread
@@ -25,48 +24,37 @@ interval of 11,264 cycles from the worst-case pass, BIST only after the partitio
 tree balanced at both corners, 35 ps of hold kept after the top's global routing, a routed ECO that climbs the clock
 branch of a hold miss, and a flow mode that repairs hold from the reset pins with the inputs taken 15 ps early.
 
-**Release 1.1 adds sector blanking as a functional ECO on release 1.0's final top, and it is not signed off.** The
-RTL, bench and model changes are one patch, `eco/eco1/eco1.patch`, which `make eco1-source` applies to a copy under
-`build/ravine_psc_eco1/src`. The ECO level's bench passes on the patched RTL (`make test`). The layout ECO
-(`eco/eco1/`, `make eco1`) routes the changed nets in a scratch session in which every kept wire is a special net,
-so that the router moves none of the wires that the ECO keeps, and encodes the routed wires back by name (runs/25).
+**Release 1.0's top has a BIST defect that the present RTL mends, and the mended top is not signed off.** During BIST
+the intake empties both spoke-buffer slots and starts again at slot 0, but release 1.0's walker keeps its take
+pointer. After an odd number of spokes since the last core reset or BIST, the first spoke after BIST is never
+walked, STATUS.IDLE stays 0, and every table write and BIST START is refused until a core reset. The walker now
+sets its take pointer to slot 0 while its BIST runs, as the intake does (`doc/specification.rst`, BIST). The other
+state that BIST clears on one side of an interface between the top's units and the partitions is kept or cleared
+alike on both sides. The top bench's `+test=bist` run ends with the failing sequence, which fails on release 1.0's
+RTL and passes on the present RTL (runs/29). The integration notes give release 1.0's software workaround, a core
+reset after BIST. The partition's RTL is unchanged. The change goes into the layout by a new run of the top on the
+partition's views. The partition, built again from an empty folder, came out byte for byte as in runs/21 and passed
+its sign-off with and without the release bars. The top's new run was still in detailed routing when this commit was
+made, so the present top has no routed layout, sign-off or hand-off yet (runs/29).
 
-The ECO of cabacb6 ran to GDS (360 cells added, 770 nets routed again by sign-off's count, main stage 30 min against
-about 5 h for a top build) and was signed off with `--record` (runs/26). Of the 30 checks that judged it, 27 passed,
-among them equiv and rtl against the patched RTL, gatesim, mutants, coverage, frozen, goals, power, ir and lvs. Three
-failed.
-
-- routing and drc: 103 corner-spacing violations between the ECO's wires and kept wires, which the scratch router
-  does not judge against special nets.
-- slack: hold at FF -0.4 ps from one new flop into the scan input of another, which the ECO's own session had read
-  at +29.6 ps or better. A fresh session on the same database read -0.4 ps, as sign-off did.
-
-The ECO now judges its routed rounds in a fresh session and checks each clean route in a fresh session with every
-net regular (15603de). That check finds the 103 violations. Routing both nets of each violation again did not
-converge, and a trial of keeping the nets at each violation regular for the router to mend (400b7f1) still had 208
-violations when we stopped it. The ECO now routes its nets at each violation again with a routing obstruction over
-the gap between the two corners. In the run of 30f34f4 its route passes converged after twelve passes with no
-corner left at the ECO's nets by its own check, and its new paths read +10.8 ps of setup at SS and +10.6 ps of hold
-at FF in a fresh session (runs/27). Its routed slew stage then stopped on one tap net 0.14 ps over the slew limit,
-so that database has no GDS and no sign-off. The run of the fix (e78be70) stopped after fourteen route passes on one
-router marker that stayed between the same two nets. Nets near a marker that comes back are now routed again with
-it, and the route may take twenty-four passes (cd208b9). At 6 threads that commit's first routed round closed after
-fifteen passes with no corner at the ECO's nets. At 8 threads it left one net at one corner, and its second round
-read +11.9 ps of setup at SS and +11.3 ps of hold at FF on the new paths (runs/28). Both runs stopped after their
-route passes, since the script was edited in the checkout while the flow read it, and neither wrote a database.
-The ECO level has no SIGNOFF PASS.
+**Release 1.1, sector blanking as a functional ECO on release 1.0's final top, is not signed off and is set aside.**
+Its patch, scripts and sign-off configuration (`eco/eco1/`, `signoff/ravine_psc_eco1.toml`) are built on release
+1.0's RTL and top and run at commit 7291140. The walker's fix changed the top's RTL, so they are not part of `make`,
+`make signoff` or CI. At that commit the ECO level's bench passes on the patched RTL, its first complete sign-off
+(ECO of cabacb6) failed routing, drc and slack (runs/26), and the runs of its fixes stopped in their route passes
+(runs/27, runs/28). Its open items are listed under Open.
 
 The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
-the present benches gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
+the benches of that time gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
 
-The benches of both levels now also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
+The benches of both levels also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
 plusarg, and every fault run finds the exact bit (`doc/specification.rst`, BIST). The top bench asserts the raster
 pace that the interface states. The partition, rebuilt from 5d15c94, came out identical to runs/21 and passed its
 whole sign-off again with these benches, gate simulation of the fault runs included (runs/22).
 
 ## Targets and results
 
-All figures are from the clean run of commit 5d15c94 (runs/21).
+All figures are from the clean run of commit 5d15c94 (runs/21), release 1.0. The present top has not been built.
 
 | target | required | measured | run |
 |---|---|---|---|
@@ -115,6 +103,11 @@ script is needed.
 
 `signoff/pending` lists no open item. These are the known weaknesses.
 
+- The present top, with the walker's BIST fix, has no routed layout, sign-off or hand-off. Release 1.0's views do
+  not carry the fix (runs/29).
+- A clean `make signoff` of the two levels took 4 h 41 min in runs/21. On the machine of runs/29 the partition took
+  6,049 s and its sign-off 850 s.
+
 - `runs/signoff.csv` holds the figures of the partition of runs/22 and the top of runs/24, both rebuilt from 5d15c94
   and signed off again with `--record` on the present benches (SIGNOFF PASS at both levels, runs/26). It holds no
   row of the ECO level, and none from a clean run of one commit.
@@ -131,8 +124,8 @@ script is needed.
   changes, which the interface leaves free). None is listed as kept. The inverted March element direction is now
   caught by the coupling-fault runs.
 - The top bench's runs take about 60 s on this machine, over the 40 s that keeps gate simulation and mutants quick.
-  The top and ECO benches are at the limit of twelve runs, so the sector runs follow the `merge` run in one
-  simulation and the top's fault BIST follows `bist_drain`.
+  The top bench is at the limit of twelve runs, so the top's fault BIST follows `bist_drain` and the spoke after BIST
+  follows the other phases of `bist` in one simulation.
 - Updates outrank the readout in every bank, so a bank that takes a new word every second cycle, the bank rule's
   limit, stops its quadrant's readout and then the raster output until that stream ends. The partition bench's
   workload run measures it (0 words in 384 cycles with four banks at the limit, 162 with the column run during a
@@ -141,6 +134,8 @@ script is needed.
   reach into the design. It allows a cycle without a beat from 10 cycles before a bank write to 11 after it.
 
 ### Release 1.1
+
+These hold at commit 7291140, where the ECO runs.
 
 - The ECO level has no SIGNOFF PASS. Its first complete sign-off (runs/26, ECO of cabacb6) failed routing, drc and
   slack, and no run of the fixes has reached its end. Its release bars, our own checks on its top and `make handoff`
@@ -171,8 +166,6 @@ script is needed.
 - Global routing in the ECO's session has no wire model for the nets that keep their wires, so its whole-design
   figures (-86.0 ps of hold at SS, +63.7 ps of setup) and the new paths' setup through start nets are not
   trustworthy.
-- One clean `make signoff` takes longer than a working session on this machine: about 4 h for the partition, 5 h for
-  the top, and more than an hour for the ECO and the sign-off runs. runs/21 took 4 h 41 min on a faster machine.
 - The design review of the change (ECO1 to ECO8 in `doc/design_review.rst`) found no fault in the function. ECO9 to
   ECO14 are faults of the layout ECO found while routing and signing it off (runs/25 to runs/27).
 - The ECO level's bench sees a write of SECTOR_BLANK land on the same edge as a header only by reading the RTL; the
@@ -186,24 +179,21 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and, for `make m
 
 | command | what it does |
 |---|---|
-| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks at both levels and at the ECO level, mutants and coverage at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis and the ECO's, and the early sign-off runs |
-| `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, our own checks, then the same for release 1.1's ECO |
+| `make test` | the CI steps: model tests, case check, lock, design and bench sign-off checks at both levels, mutants and coverage at both levels, the partition flow through placement with the floorplan and scan check, the top's synthesis, and the early sign-off runs |
+| `make signoff` | both levels to GDS, the sign-off command at each level with and without the release bars, and our own checks |
 | `make handoff` | the hand-off views of both levels from the routed databases into `build/handoff` |
 | `make pictures` | the routed top and the drop maps of both levels into `build/pictures` |
 | `make quadrant-finish`, `make quadrant-views` | the partition to GDS, and its abstract and one timing model per corner from the routed database |
 | `make top-eco` | the top's routed ECO, which swaps cells between their LVT and SLVT twins against slew, late port registers, setup and hold |
 | `make top-finish` | the top to GDS on the partition's views, with the partition's GDS merged in |
-| `make eco1` | release 1.1: the patched sources, their synthesis, the layout ECO on release 1.0's final top and its routed slew stage into `build/ravine_psc_eco1` |
-| `make eco1-bench`, `make eco1-signoff`, `make eco1-checks` | the ECO level's bench, its sign-off, and our own checks on its databases |
 | `make top-bumps` | writes the bump sources of `signoff/ravine_psc.bumps.toml` from the top's floorplan |
 | `make signoff-checks`, `make scan-shift`, `make reset-x-check` | our own checks alone |
 | `make model` | the two Murphi models (bank pipeline, APB bridge) |
 | `make -C model cases` | regenerates the bench data in `tests/cases` from the reference model |
 
-CI runs `.ci/run`, which calls `make test`. The partition's placement, about 25 minutes on this machine's 2.0 GHz
-cores, sets its length, and the benches, mutants, coverage and syntheses run beside it. A run on a clean clone of
-695974a with an empty HOME took 33 minutes beside the ECO's layout run. The ECO level's mutants and coverage run
-only in its sign-off under `make signoff`.
+CI runs `.ci/run`, which calls `make test`. The partition's placement sets its length, and the benches, mutants,
+coverage and synthesis run beside it. The ECO of release 1.1 (`eco/eco1/`, `make eco1` and its targets) runs only
+at commit 7291140, from a checkout of that commit.
 
 ## Layout of the repository
 
