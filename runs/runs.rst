@@ -418,11 +418,11 @@ standard-cell areas without the macros. The records beside this table give the c
    * - top with the walker's BIST fix
      - ravine_psc
      - a694794
-     - detailed routing, third iteration
-     - not read
-     - not read
-     - +1.8 after global routing (flow's terms)
+     - GDS, sign-off failed record only (against release 1.0's figures), rerun not ended
+     - +2.7
      - 0
-     - 1,409 after the third iteration
-     - not read
+     - +2.2
+     - 0
+     - 0
+     - 4,787
      - 29

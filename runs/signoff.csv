@@ -26,11 +26,11 @@ ravine_psc,core_area_um2,122303
 ravine_psc,die_area_um2,122491
 ravine_psc,excepted_endpoints,1758
 ravine_psc,exceptions,10
-ravine_psc,hold_slack_ns,0.01
+ravine_psc,hold_slack_ns,0.00224
 ravine_psc,max_delays_ns,10.889
 ravine_psc,period_ns,0.889
 ravine_psc,power_mw,152.015
-ravine_psc,setup_slack_ns,0.021835
+ravine_psc,setup_slack_ns,0.00272
 ravine_psc,synth_cells,21106
 ravine_psc,timed_endpoints,22245
 ravine_psc,wire_length_um,267655

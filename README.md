@@ -8,7 +8,7 @@ ASAP7 at 1.125 GHz (889 ps) with OpenROAD-flow-scripts and our own Tcl hooks: a 
 intake, the table walker with four 2048x39 table macros and two 256x32 spoke buffers, the raster merge and the APB
 registers.
 
-![Routed top: four partition copies around the spine](runs/ravine_psc_routed.png)
+![Routed top of a694794: four partition copies around the spine](runs/ravine_psc_routed.png)
 
 ## Status
 
@@ -34,8 +34,12 @@ alike on both sides. The top bench's `+test=bist` run ends with the failing sequ
 RTL and passes on the present RTL (runs/29). The integration notes give release 1.0's software workaround, a core
 reset after BIST. The partition's RTL is unchanged. The change goes into the layout by a new run of the top on the
 partition's views. The partition, built again from an empty folder, came out byte for byte as in runs/21 and passed
-its sign-off with and without the release bars. The top's new run was still in detailed routing when this commit was
-made, so the present top has no routed layout, sign-off or hand-off yet (runs/29).
+its sign-off with and without the release bars. The top of a694794 was built to GDS on it by `make signoff`. Its
+sign-off passed 29 checks in both modes and failed only record, since its setup slack at SS (+2.7 ps, hold +2.2 ps
+at FF) lay outside 2% of the period from release 1.0's recorded +21.8 ps. Scan shift through every chain and the
+reset check passed on its netlist. We recorded the new slack figures (`--record --only slack`), and the sign-off and
+release runs that judge them, our own checks on the new top and the hand-off had not ended when this commit was made,
+so the present top is not signed off (runs/29).
 
 **Release 1.1, sector blanking as a functional ECO on release 1.0's final top, is not signed off and is set aside.**
 Its patch, scripts and sign-off configuration (`eco/eco1/`, `signoff/ravine_psc_eco1.toml`) are built on release
@@ -103,7 +107,9 @@ script is needed.
 
 `signoff/pending` lists no open item. These are the known weaknesses.
 
-- The present top, with the walker's BIST fix, has no routed layout, sign-off or hand-off. Release 1.0's views do
+- The present top, with the walker's BIST fix, is routed but not signed off. Its first sign-off failed only record
+  against release 1.0's figures, the run after the new figures were recorded had not ended, and our own checks
+  (flat timing, drop, SLVT share, M6, bumps, channels) and the hand-off have not run on it. Release 1.0's views do
   not carry the fix (runs/29).
 - A clean `make signoff` of the two levels took 4 h 41 min in runs/21. On the machine of runs/29 the partition took
   6,049 s and its sign-off 850 s.
