@@ -6,7 +6,8 @@ ravine-psc is one PPI scan-converter engine, and the display processor carries f
 The engine is delivered as the hard block ``ravine_psc``. Inside it four copies of the partition ``psc_quadrant``
 stand two on each side of a central spine. This note gives what chip integration needs to place, feed, clock, reset
 and test the block, and which views it receives. What the ports and registers do is fixed in the interface document.
-Figures measured on the layout come from the clean ``make signoff`` of commit 5d15c94 (runs/21) and name their run.
+Figures measured on the layout come from the sign-off of the top of commit a694794 and its partition (runs/29) and
+name their run.
 
 Block outline and ports
 =======================
@@ -15,7 +16,7 @@ The block is 346.842 um wide and 353.16 um high, 122,491 um2, with its origin at
 leaves one row above and below. All signal ports are on M5 pins at the south and north edges, between the pin edges
 of the west and east partition copies (x from 113.4 to 233.4 um).
 
-.. list-table:: Port placement (runs/21)
+.. list-table:: Port placement (runs/29)
    :header-rows: 1
 
    * - Edge
@@ -56,7 +57,7 @@ edge in its own frame, 125 pins spread from 44.2 to 127.1 um above its lower edg
 From south to north they come in the order test, BIST, decay, update lane 0, ``clk`` and ``rst_n``, update lane 1
 with the credits, and raster. Its abstract blocks M1 to M6 over its whole area.
 
-.. list-table:: Partition copies in the block (runs/21)
+.. list-table:: Partition copies in the block (runs/29)
    :header-rows: 1
 
    * - Instance
@@ -80,7 +81,7 @@ with the credits, and raster. Its abstract blocks M1 to M6 over its whole area.
   places where the top keeps M6 free.
 * Each copy's lower edge lies on a multiple of 0.192 um, where the partition's M4 and M6 tracks fall on the top's.
 * The channels measure 10.000 um west of the spine, 10.042 um east of it and 10.068 um between the two copies of a
-  side, against at most 12 um (runs/21).
+  side, against at most 12 um (runs/29).
 
 M6 stripes for the chip's buses
 -------------------------------
@@ -92,7 +93,7 @@ tracks and the 28 stripes hold 875 of the partition's 2,674. The partition draws
 and the top places an M6 obstruction over each stripe of each copy, 112 in all. M6 runs east-west, so the stripes
 cross the copy from its outer edge to its pin edge. They end at the copy's edges, and the channels and the spine
 keep no M6 track for the chip. Our own check found all 28 stripes free of M6 in the partition and over each of the
-four copies (runs/21).
+four copies (runs/29).
 
 Power
 =====
@@ -106,12 +107,12 @@ The bumps are the block's only supply feed.
   indices add to an even number and VSS where they add to an odd one, 25 VDD and 24 VSS.
 * Each bump lands on a 16 um pad over the M9 straps of its own net. The block's supply pins are the parts of those
   straps under the pads, 50 shapes on VDD and 48 on VSS, and it has no other supply pin.
-* Under the virus load the engine draws 151.98 mW, 217 mA at 0.70 V, about 8.7 mA a VDD bump. This figure is an
-  estimate (runs/21, see the power note).
+* Under the virus load the engine draws 151.86 mW, 217 mA at 0.70 V, about 8.7 mA a VDD bump. This figure is an
+  estimate (runs/29, see the power note).
 
 The power note gives the static drop of each level. With the bumps as ideal sources the engine's worst drop at 1.25
-times the virus power is 12.70 mV on VSS, against the 19 mV allowed, as our own drop check adds the two levels
-(runs/21). The package and the bumps' own resistance are not in that figure.
+times the virus power is 12.53 mV on VSS, against the 19 mV allowed, as our own drop check adds the two levels
+(runs/29). The package and the bumps' own resistance are not in that figure.
 
 Partition supply pins
 ---------------------
@@ -146,7 +147,7 @@ views are typical only and carry 10%.
 Both clocks are built inside the block. The chip sees each clock port as a pin with the insertion delay to the
 block's registers, and every port budget counts from the mean clock arrival at those registers.
 
-.. list-table:: Mean clock arrival at the top's registers (runs/21)
+.. list-table:: Mean clock arrival at the top's registers (runs/29)
    :header-rows: 1
 
    * - Clock
@@ -154,17 +155,17 @@ block's registers, and every port budget counts from the mean clock arrival at t
      - TT
      - FF
    * - ``clk``
-     - 506.4 ps
-     - 396.6 ps
-     - 335.3 ps
+     - 504.3 ps
+     - 396.5 ps
+     - 336.4 ps
    * - ``pclk``
-     - 76.4 ps
-     - 58.7 ps
-     - 48.7 ps
+     - 75.5 ps
+     - 58.0 ps
+     - 48.0 ps
 
 The figures count the top's own registers. The top's tree stage brings the partitions' registers to the mean arrival
-of the top's registers at both SS and FF. On placement parasitics the partitions came within 5.4 ps of it at SS and
-5.8 ps at FF (runs/21).
+of the top's registers at both SS and FF. On placement parasitics the partitions came within 7.5 ps of it at SS and
+6.8 ps at FF (runs/29).
 
 Port budgets
 ------------
@@ -224,7 +225,7 @@ Every flop is a scan flop on one of 21 chains, stitched by placement. Shift runs
 ``test_mode`` and ``scan_en`` at 1. The clock gates' test pins follow ``scan_en``, so every gate is open during shift.
 The scan flops have an inverting output, so a chain with an odd number of flops inverts between its ports.
 
-.. list-table:: Scan chains (runs/21)
+.. list-table:: Scan chains (runs/29)
    :header-rows: 1
 
    * - Ports
@@ -245,7 +246,7 @@ The scan flops have an inverting output, so a chain with an odd number of flops 
      - true
 
 The longest chain takes 1,896 shift cycles. Our own simulation shifted a pattern through every chain of both final
-netlists and passed (runs/21).
+netlists and passed (runs/29).
 
 Release 1.1's sector-blanking ECO, which runs on release 1.0's top at commit 7291140, adds 26 scan flops. In trials of its ECO all of them joined chain 17, which grew from 1,273
 to 1,299 flops and changed its polarity (runs/23), and so they did in both routed runs on release 1.0's final top
@@ -260,7 +261,7 @@ March C- runs at speed on all 38 SRAM macros from the register file.
    pipelines and every update credit is home.
 2. Write 1 to BIST_CTRL.START (0x010). The write is refused with ``apb_slverr`` unless STATUS.IDLE is 1, CTRL.ENABLE
    is 0 and STATUS.BIST_BUSY is 0.
-3. Poll STATUS (0x004) until BIST_DONE rises, about 20,500 clk cycles later (20,492 in the top bench, runs/21), set
+3. Poll STATUS (0x004) until BIST_DONE rises, about 20,500 clk cycles later (20,492 in the top bench, runs/29), set
    by the table macros.
 4. Read STATUS.BIST_FAIL, then BIST_FAIL_BANKS (0x014, bit 8q + b for bank b of quadrant q) and BIST_FAIL_TOP (0x018,
    table macros in bits 3 to 0, spoke buffers in bits 5 and 4).
@@ -328,19 +329,17 @@ What was not checked
   those corners. The SRAM power is a fixed figure, so the power and the drop are estimates.
 * The sign-off times the partitions through their timing models, which it does not compare with their layout. Our own
   flat timing check times both levels' final netlists and parasitics together, and it passed in func and shift at SS
-  and FF (runs/21).
-* The routed port registers lie at most 28.5 ps from the mean clock arrival at SS, 25.4 ps at TT and 25.2 ps at FF,
-  against 44.45 ps allowed (runs/21). By the routed ECO's own extraction they stood 40.1 ps from the mean at SS before
-  it swapped a leaf buffer of the register tree for its SLVT twin, and 30.5 ps after its swaps.
+  and FF (runs/29).
+* The routed port registers lie at most 17.2 ps from the mean clock arrival at SS, 21.1 ps at TT and 27.5 ps at FF,
+  against 44.45 ps allowed (runs/29).
 * No chip bus was routed in the M6 stripes, so coupling between such a bus and the partition's wires beside the
   stripes was not analysed.
 * The drop is static, with the bumps as ideal sources. Dynamic drop, current density, electromigration and the
   package were not analysed. The bump pads are the analysis's feed points and the block's pin shapes, not drawn pads.
 * Scan was checked by shift simulation only. Capture, ATPG patterns and fault coverage were not checked.
 * BIST ran in simulation on fault-free macro models and on models with one stuck-at, transition or coupling fault,
-  in the partition's bench and gate simulation and in the top's bench (runs/22). The top's gate simulation of the
-  fault runs has not run yet.
-* The closure design was built by the clean ``make signoff`` of commit 5d15c94 (runs/21). Its partition came out
-  with the same views as the partition build of runs/17, and its top was built once. The design before the closure
+  in both levels' benches and gate simulations (runs/22, runs/29).
+* The present block was built in runs/29. Its partition, built from an empty folder, came out byte for byte as in
+  the clean ``make signoff`` of release 1.0 (runs/21), and its top was built once on it. The design before the closure
   commits was built twice from clean checkouts at the same thread counts, in runs/15 and runs/18, and gave the same
   databases. Other thread counts were not tried.

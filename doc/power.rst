@@ -5,10 +5,10 @@ ravine-psc power and static drop
 ravine-psc is built as four copies of the partition ``psc_quadrant`` around the spine of the top ``ravine_psc``. This
 note gives the engine's power under the power virus and the static drop of both supply rails at each level, as the
 sign-off command and our own scripts measured them on the final databases. Every figure names its run. All of them
-come from the clean ``make signoff`` of commit 5d15c94 (runs/21), which built both levels from a fresh clone into an
-empty build folder and passed at both. Its partition has the same views as the partition build of runs/17. The clean
-runs of runs/15 and runs/18 measured the design before the closure commits, at the former minimum sweep interval of
-640 cycles.
+come from the sign-off of the top of commit a694794 and of its partition (runs/29), which passed at both levels. The
+partition there came out byte for byte as in the clean ``make signoff`` of release 1.0 (runs/21), and its figures
+differ from that run's only through the benches that drive the activity. The clean runs of runs/15 and runs/18
+measured the design before the closure commits, at the former minimum sweep interval of 640 cycles.
 
 Power and drop rest on the fixed SRAM power figures of the requirements, and the SRAM views are characterized at the
 typical corner only. Every power and drop figure below is therefore an estimate, and the tables say so.
@@ -55,7 +55,7 @@ The top's run adds ``+pclk_ns=10``. The power step runs no clock faster than its
 loads tables and accesses registers over a 1 ns pclk to save simulation time. The run switches to a 10 ns pclk before
 the virus, so only the earlier loads take longer.
 
-.. list-table:: Virus windows (runs/21)
+.. list-table:: Virus windows (runs/29)
    :header-rows: 1
 
    * - Level
@@ -75,11 +75,11 @@ the virus, so only the earlier loads take longer.
      - 299,548 to 328,698 ns
      - 29,150 ns, 32,790 cycles
      - 232 spokes, 3 whole frames
-     - 100% of 106,664
+     - 100% of 107,589
 
 The sweep kept up at both levels. In the top's run the last passes before the end of the virus held ``sweep_busy``
 for 512, 512, 568 and 570 cycles (NW, NE, SW, SE), and SWEEP_OVERRUNS read zero. In the partition's run the longest
-pass took 569 cycles from ``sweep_start``, 565 of them with ``sweep_busy`` high (runs/21).
+pass took 569 cycles from ``sweep_start``, 565 of them with ``sweep_busy`` high (runs/29).
 
 Virus power
 ===========
@@ -87,9 +87,9 @@ Virus power
 The standard cells' power comes from the measured activity. Each SRAM macro counts its fixed analysis figure, which
 the sign-off adds to the macro's own Liberty power. The run-time copies of the three SRAM views that make writes under
 ``build/views`` carry no internal power, so each macro counts exactly its figure, plus a few microwatts of switching
-on its pins. At the top each partition copy counts with the 31.03 mW of the partition's own run.
+on its pins. At the top each partition copy counts with the 31.04 mW of the partition's own run.
 
-.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/21)
+.. list-table:: Virus power per level, typical corner at 0.70 V, all estimates (runs/29)
    :header-rows: 1
 
    * - Level
@@ -101,7 +101,7 @@ on its pins. At the top each partition copy counts with the 31.03 mW of the part
      - standard cells
      - 48,160
      -
-     - 11.02 mW
+     - 11.04 mW
    * - psc_quadrant
      - bank macros, ``fakeram_256x64``
      - 8
@@ -111,12 +111,12 @@ on its pins. At the top each partition copy counts with the 31.03 mW of the part
      - total
      -
      -
-     - 31.03 mW
+     - 31.04 mW
    * - ravine_psc
      - standard cells of the top
-     - 31,824
+     - 32,017
      -
-     - 8.86 mW
+     - 8.71 mW
    * - ravine_psc
      - table macros, ``fakeram7_2048x39``
      - 4
@@ -130,22 +130,22 @@ on its pins. At the top each partition copy counts with the 31.03 mW of the part
    * - ravine_psc
      - partition copies
      - 4
-     - 31.03 mW
-     - 124.11 mW
+     - 31.04 mW
+     - 124.15 mW
    * - ravine_psc
      - engine total
      -
      -
-     - 151.98 mW
+     - 151.86 mW
 
-The partition's standard cells split into 4.44 mW of clock, 5.42 mW of sequential and 1.16 mW of combinational
-power, or 7.73 mW internal, 3.23 mW switching and 0.07 mW leakage. The top's split into 5.27, 2.98 and 0.62 mW, or
-6.41, 2.39 and 0.07 mW. Over the engine the standard cells draw 52.94 mW and the SRAMs 99.0 mW, 65% of the total. The
-engine's 151.98 mW is 217 mA at 0.70 V, and 190.0 mW at 1.25 times (runs/21).
+The partition's standard cells split into 4.44 mW of clock, 5.42 mW of sequential and 1.17 mW of combinational
+power, or 7.73 mW internal, 3.24 mW switching and 0.07 mW leakage. The top's split into 5.13, 2.97 and 0.61 mW, or
+6.33, 2.31 and 0.07 mW. Over the engine the standard cells draw 52.86 mW and the SRAMs 99.0 mW, 65% of the total. The
+engine's 151.86 mW is 217 mA at 0.70 V, and 189.8 mW at 1.25 times (runs/29).
 
 At the former minimum interval of 640 cycles the engine drew 182.98 mW (runs/15). Most of the difference is the
 sweep, which now runs once every 11,264 cycles instead of every 640. The partition's power also comes from its own
-bench now, so the two totals do not compare the design like for like (runs/21).
+bench now, so the two totals do not compare the design like for like. Release 1.0's top drew 151.98 mW (runs/21).
 
 Static drop
 ===========
@@ -157,9 +157,9 @@ The sign-off's drop step solves each rail statically at the virus power above, a
 the kit's layer resistances.
 
 * The partition is fed at its own supply pins, the shapes of each net on its M6 straps (76 on VDD and 78 on VSS in
-  runs/21), as ideal sources.
+  runs/29), as ideal sources.
 * The top is fed only at the bumps, 980 source points on the M9 straps under the 16 um pads (500 on the 25 VDD bumps
-  and 480 on the 24 VSS bumps). Each partition copy draws its 31.03 mW through its M6 supply pins, which the top's M7
+  and 480 on the 24 VSS bumps). Each partition copy draws its 31.04 mW through its M6 supply pins, which the top's M7
   straps join.
 
 The two drops add, because a partition's supply pins sit at the top's drop. The specification shares the required 3%
@@ -187,7 +187,7 @@ check-ir``) reads both levels' sign-off reports, scales each drop by 1.25 and ad
 Results
 -------
 
-.. list-table:: Static drop per rail and level, all estimates (runs/21)
+.. list-table:: Static drop per rail and level, all estimates (runs/29)
    :header-rows: 1
 
    * - Level
@@ -199,71 +199,71 @@ Results
      - Place (um)
    * - psc_quadrant
      - VDD
-     - 2.86 mV, 0.408%
+     - 2.85 mV, 0.407%
      - 0.5%
-     - 3.57 mV, 0.510%
+     - 3.56 mV, 0.508%
      - ``delaybuf_0_clk``
      - (90.3, 159.0)
    * - psc_quadrant
      - VSS
-     - 2.65 mV, 0.378%
+     - 2.61 mV, 0.373%
      - 0.5%
-     - 3.31 mV, 0.473%
+     - 3.27 mV, 0.467%
      - ``delaybuf_0_clk``
      - (90.3, 158.8)
    * - ravine_psc
      - VDD
-     - 5.93 mV, 0.847%
+     - 5.98 mV, 0.855%
      - 1.6%
-     - 7.41 mV, 1.059%
-     - ``clkbuf_leaf_39_clk_regs``
-     - (115.9, 185.8)
+     - 7.48 mV, 1.068%
+     - ``wire6295``
+     - (231.7, 237.1)
    * - ravine_psc
      - VSS
-     - 7.51 mV, 1.073%
+     - 7.41 mV, 1.059%
      - 1.6%
-     - 9.39 mV, 1.341%
-     - ``wire6280``
+     - 9.27 mV, 1.324%
+     - ``wire6295``
      - (231.7, 236.8)
    * - engine
      - VDD
-     - 8.78 mV, 1.255%
+     - 8.83 mV, 1.261%
      -
-     - 10.98 mV, 1.569%
+     - 11.03 mV, 1.576%
      - top and partition added
      -
    * - engine
      - VSS
-     - 10.16 mV, 1.451%
+     - 10.03 mV, 1.432%
      -
-     - 12.70 mV, 1.814%
+     - 12.53 mV, 1.791%
      - top and partition added
      -
 
 Places are in each level's own frame. Both levels passed their locked limits. Our own check adds the two levels'
-worst nodes per rail, as the engine rows do, and passed (runs/21).
+worst nodes per rail, as the engine rows do, and passed (runs/29).
 
 .. code-block:: text
 
-   PASS IR: 12.70 mV (1.814%) at 1.25 times the virus power (at most 3% and 19 mV)
+   PASS IR: 12.53 mV (1.791%) at 1.25 times the virus power (at most 3% and 19 mV)
 
 This sum adds each level's worst node wherever it lies, so it bounds the drop at every cell of the engine. A
 partition's cells see the top's drop at that copy's supply pins plus the partition's own. The top's voltage files give
-each copy one node, at worst 5.16 mV on VDD (``u_quad_nw``) and 4.28 mV on VSS (``u_quad_ne``). With those, a
-partition cell sees about 10.02 mV on VDD and 8.65 mV on VSS at 1.25 times. The 12.70 mV on VSS adds the top's worst
-node, ``wire6280``, a repeater of the partitions' clock branch in the channel east of the spine, which lies outside
-every partition (runs/21).
+each copy one node, at worst 5.16 mV on VDD (``u_quad_nw``) and 4.27 mV on VSS (``u_quad_ne``). With those, a
+partition cell sees about 10.01 mV on VDD and 8.60 mV on VSS at 1.25 times. The 12.53 mV on VSS adds the top's worst
+node, ``wire6295``, a repeater of the partitions' clock branch in the channel east of the spine, which lies outside
+every partition (runs/29).
 
 Drop maps
 ---------
 
 .. figure:: ../runs/psc_quadrant_drop.png
 
-   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/21).
+   Static drop of the partition at the virus power, in its own frame, spine edge on the west (runs/29).
 
 .. figure:: ../runs/ravine_psc_drop.png
 
-   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/21).
+   Static drop of the top at the virus power, the partition copies drawn as blocks (runs/29).
 
 Hot spots
 =========
@@ -290,7 +290,7 @@ It runs on each level's sign-off output.
 Partition
 ---------
 
-.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/21)
+.. list-table:: Drop at the partition's hot spots at the virus power, all estimates (runs/29)
    :header-rows: 1
 
    * - Place
@@ -310,33 +310,33 @@ Partition
      - the macros themselves
    * - cells along the north bank edges
      - about 3,100
-     - 2.86 mV
-     - 2.65 mV
+     - 2.85 mV
+     - 2.61 mV
      - ``delaybuf_0_clk`` (90.3, 159.0)
    * - cells along the south bank edges
      - about 3,100
-     - 1.96 mV
-     - 2.03 mV
+     - 1.95 mV
+     - 2.02 mV
      - ``delaybuf_41_clk`` (91.5, 41.9)
    * - bank clock gates and trees, north row
      - 284
-     - 0.77 mV
-     - 0.95 mV
-     - ``clkbuf_2_2_0_g_bank[2].u_bank.gated_clk`` (53.6, 138.0)
+     - 0.76 mV
+     - 0.91 mV
+     - ``clkbuf_2_2_0_g_bank[2].u_bank.gated_clk`` (53.6, 138.2)
    * - bank clock gates and trees, south row
      - 265
-     - 0.91 mV
-     - 0.84 mV
+     - 0.93 mV
+     - 0.85 mV
      - ``clkbuf_2_2_0_g_bank[6].u_bank.gated_clk`` (53.6, 39.1)
    * - clk trunk and SRAM clock chain
      - 283
-     - 2.86 mV
-     - 2.65 mV
+     - 2.85 mV
+     - 2.61 mV
      - ``delaybuf_0_clk`` (90.3, 159.0)
    * - whole partition
      -
-     - 2.86 mV
-     - 2.65 mV
+     - 2.85 mV
+     - 2.61 mV
      - ``delaybuf_0_clk`` (90.3, 159.0)
 
 The bank macros themselves stay near 0.65 mV. The worst node of both rails is ``delaybuf_0_clk``, one of the delay
@@ -356,7 +356,7 @@ spots.
 Top
 ---
 
-.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/21)
+.. list-table:: Drop at the top's hot spots at the virus power, all estimates (runs/29)
    :header-rows: 1
 
    * - Place
@@ -367,46 +367,45 @@ Top
    * - table macros
      - 4
      - 2.65 mV
-     - 2.49 mV
+     - 2.51 mV
      - the macros themselves
    * - cells beside the table macros
      - about 7,300
-     - 5.39 mV
-     - 4.50 mV
-     - ``wire6278`` (181.9, 91.8) on VDD, ``clkbuf_4_8_0_clk_regs`` (197.0, 181.2) on VSS
+     - 5.96 mV
+     - 7.31 mV
+     - ``clkbuf_4_3_0_clk_regs`` (121.7, 130.1)
    * - spoke buffers
      - 2
-     - 3.27 mV
-     - 2.78 mV
+     - 3.31 mV
+     - 2.81 mV
      - the macros themselves
    * - cells beside the spoke buffers
-     - about 800
-     - 3.88 mV
-     - 3.65 mV
+     - about 830
+     - 3.98 mV
+     - 3.75 mV
      - ``clkbuf_buffers_0`` (145.5, 89.1)
    * - macro clock branches
-     - 48
-     - 5.67 mV
-     - 7.51 mV
-     - ``wire6279`` (231.7, 121.0) on VDD, ``wire6280`` (231.7, 236.8) on VSS
+     - 43
+     - 5.98 mV
+     - 7.41 mV
+     - ``wire6295`` (231.7, 237.1)
    * - partition supply pins
      - 4
      - 5.16 mV
-     - 4.28 mV
+     - 4.27 mV
      - ``u_quad_nw`` on VDD, ``u_quad_ne`` on VSS
    * - whole top
      -
-     - 5.93 mV
-     - 7.51 mV
-     - ``clkbuf_leaf_39_clk_regs`` (115.9, 185.8) on VDD, ``wire6280`` on VSS
+     - 5.98 mV
+     - 7.41 mV
+     - ``wire6295`` (231.7, 237.1)
 
-The table macros and spoke buffers sit at 2.5 to 3.3 mV, below their neighbours. Beside the tables the worst cells are
-``wire6278``, a repeater of the partitions' clock branch just south of them, and a buffer of the register tree between
-the east tables. The top's largest drops lie on the partitions' clock branch in the channels between the spine and
-the partitions, and at the partitions' supply pins, through which 124 mW leaves the top's grid. ``wire6280`` is a
-BUFx16f SLVT repeater on that branch in the east channel, ahead of the delay buffers of the two north copies. The worst
-VDD node, ``clkbuf_leaf_39_clk_regs``, is a leaf of the register tree in the channel west of the spine, where it
-clocks the sweep control.
+The table macros and spoke buffers sit at 2.5 to 3.3 mV, below their neighbours. Beside the tables the worst cell
+on both rails is ``clkbuf_4_3_0_clk_regs``, a buffer of the register tree west of the tables that drives 14 leaf
+buffers and is the top's most powerful standard cell (0.038 mW). The top's largest drops lie on the partitions' clock
+branch in the channels between the spine and the partitions, and at the partitions' supply pins, through which
+124 mW leaves the top's grid. ``wire6295``, the worst node of both rails, is a BUFx16f SLVT repeater on that branch in
+the east channel, ahead of the NE copy's delay buffer.
 
 The top's grid (``flow/ravine_psc/pdn.tcl``) serves the spine as follows, and no strap was added for the hot spots.
 
@@ -420,7 +419,7 @@ The top's grid (``flow/ravine_psc/pdn.tcl``) serves the spine as follows, and no
 Estimates and what was not checked
 ==================================
 
-* The SRAM power is a fixed figure for each macro, 99.0 mW of the engine's 151.98 mW. Every power total, every drop
+* The SRAM power is a fixed figure for each macro, 99.0 mW of the engine's 151.86 mW. Every power total, every drop
   and every place where the macros' current passes rests on it.
 * The SRAM views are characterized at the typical corner only and carry a 10% derate in timing. The virus runs at the
   clock period that timing closed with those views, so the power figures rest on them as well.
@@ -429,4 +428,5 @@ Estimates and what was not checked
   virus, played by the partition's own bench, and the top counts all four copies at that figure.
 * The drop is static. Dynamic drop, current density and electromigration were not judged.
 * The bumps are ideal sources, so the package and the bumps' own resistance are left out.
-* The figures come from one run, the clean ``make signoff`` of commit 5d15c94 (runs/21).
+* The figures come from the sign-off runs of runs/29, in which the partition was built at 7291140 and the top at
+  a694794 in the same build folder, not from one clean ``make signoff`` of one commit.

@@ -829,7 +829,7 @@ uncertainty and 5% OCV derates on cells and nets. The SRAM views are typical onl
 Clock trees
 -----------
 
-Each level builds its own tree. The figures below are those of runs/21.
+Each level builds its own tree. The figures below are those of runs/29.
 
 * Each partition has its own tree from its ``clk`` pin, on M4 in the middle of its pin edge. The tree builder uses
   BUFx12f and estimates clock wires on M5, whose resistance is well below the platform's default estimate for clock
@@ -862,7 +862,7 @@ Each level builds its own tree. The figures below are those of runs/21.
   30 ps ahead of the earliest of them. Its BUFx4 delay cells stand evenly along its route from the port, north in a
   gap between the table macros.
 
-.. list-table:: Top tree at the tree stage, placement parasitics (runs/21)
+.. list-table:: Top tree at the tree stage, placement parasitics (runs/29)
    :header-rows: 1
 
    * - Group
@@ -875,41 +875,42 @@ Each level builds its own tree. The figures below are those of runs/21.
    * - registers
      - 5,092
      -
-     - 530.9 ps
-     - 351.4 ps
+     - 520.4 ps
+     - 344.7 ps
      -
      - 2
    * - table macros
      - 4
-     - 438.6 ps
-     - 440.8 ps
-     - 273.2 ps
-     - 78.2 ps
+     - 433.5 ps
+     - 441.4 ps
+     - 273.7 ps
+     - 71.0 ps
      - 8
    * - spoke buffers
      - 2
-     - 467.1 ps
-     - 475.7 ps
-     - 274.2 ps
-     - 77.2 ps
-     - 13
+     - 444.5 ps
+     - 451.6 ps
+     - 260.2 ps
+     - 84.4 ps
+     - 12
    * - partitions
      - 4
-     - 279.8 ps
-     - 277.0 ps
-     - 195.6 ps
-     - 155.8 ps
-     - 6
+     - 272.8 ps
+     - 263.4 ps
+     - 189.3 ps
+     - 155.3 ps
+     - 2
 
-At the tree stage the partitions' registers arrive within 5.4 ps of the top's at SS and 5.8 ps at FF, and the registers
-on the AXI ports between 26.4 and 31.8 ps after the top's mean at SS and between 18.5 and 23.6 ps at FF. Before the
+At the tree stage the partitions' registers arrive within 7.5 ps of the top's at SS and 6.8 ps at FF, and the 66
+registers on the AXI ports between 2.1 and 11.3 ps after the top's mean at SS and between 6.9 ps before and 2.3 ps
+after it at FF. Before the
 per-partition delay cells, the port buffer and the smaller clusters, the partitions came up to 23 ps late at SS and
 29 ps at FF, and the spoke input registers up to 140 ps late (runs/16).
 
-``pclk`` has a small tree of its own to the APB bridge at the north end, 76.4 ps at SS.
+``pclk`` has a small tree of its own to the APB bridge at the north end, 75.5 ps at SS.
 
 Registers on port paths sit within 5% of the period, 44.45 ps, of the mean clock arrival at every corner, the
-sign-off's rule for the kit. The top's worst is 28.5 ps at SS (runs/21).
+sign-off's rule for the kit. The top's worst is 27.5 ps at FF (runs/29).
 
 The top's sign-off times the partitions through their Liberty models, which leave out the paths inside them. Flat
 timing across the boundary is therefore checked from each level's final netlist and parasitics by our own script.
@@ -1109,7 +1110,7 @@ keep 8, the only value that keeps the requirements (runs/01).
 
 With BANKS = 8 the engine is about twice the estimate, and the partitions carry most of the difference.
 
-.. list-table:: Cell counts without the macros (runs/21)
+.. list-table:: Cell counts without the macros (runs/29)
    :header-rows: 1
 
    * - Level
@@ -1126,16 +1127,16 @@ With BANKS = 8 the engine is about twice the estimate, and the partitions carry 
      - 48,160
    * - ravine_psc
      - 14,000
-     - 21,106
-     - 18,934
+     - 21,309
+     - 19,135
      - 28,050
-     - 31,824
+     - 32,017
    * - engine with four partitions
      - 102,000
-     - 204,690
-     - 189,150
+     - 204,893
+     - 189,351
      -
-     - 224,464
+     - 224,657
 
 Placement adds the clock trees, hold buffers and repair buffers to the synthesized count. Taps, fill and decap are
 counted in neither.

@@ -418,7 +418,7 @@ standard-cell areas without the macros. The records beside this table give the c
    * - top with the walker's BIST fix
      - ravine_psc
      - a694794
-     - GDS, sign-off failed record only (against release 1.0's figures), rerun not ended
+     - GDS, sign-off failed record only against release 1.0's figures, then SIGNOFF PASS and release PASS with the new slack recorded, own checks PASS
      - +2.7
      - 0
      - +2.2

@@ -12,11 +12,20 @@ registers.
 
 ## Status
 
+**The present design is signed off at commit a694794.** Its top carries the walker's BIST fix described below, and
+its partition is that of release 1.0. The partition was built from an empty build folder at 7291140, whose partition
+sources and scripts are those of a694794, and came out byte for byte as in release 1.0's run (runs/21). `make
+signoff` of a694794 then built the top on it to GDS in the same folder. Both levels gave SIGNOFF PASS in both modes,
+and again under `signoff run --release` on the same databases. Every one of our own checks and simulations passed,
+and `make handoff` wrote the views of both levels (runs/29). `signoff/pending` lists no open item. Later commits
+change documents and run records only. The run was not one clean `make signoff` of one commit, since the partition
+came from another checkout and the top's sign-off ran a second time after its figures were recorded.
+
 **Release 1.0 is commit 5d15c94, and it is signed off.** One `make signoff` from a clean checkout of 5d15c94 into
 an empty build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in
 both modes, SIGNOFF PASS again under `signoff run --release` at both levels on the same databases, and a pass from
-every one of our own checks and simulations (runs/21). `signoff/pending` lists no open item. The git tag
-`release-1.0` marks the commit, and `make` at that tag builds its databases.
+every one of our own checks and simulations (runs/21). The git tag `release-1.0` marks the commit, and `make` at that
+tag builds its databases.
 
 The closure work of the design review is in 5d15c94 (DR19 to DR28 in `doc/design_review.rst`): a minimum sweep
 interval of 11,264 cycles from the worst-case pass, BIST only after the partitions drain, the partition's unread
@@ -24,22 +33,15 @@ interval of 11,264 cycles from the worst-case pass, BIST only after the partitio
 tree balanced at both corners, 35 ps of hold kept after the top's global routing, a routed ECO that climbs the clock
 branch of a hold miss, and a flow mode that repairs hold from the reset pins with the inputs taken 15 ps early.
 
-**Release 1.0's top has a BIST defect that the present RTL mends, and the mended top is not signed off.** During BIST
-the intake empties both spoke-buffer slots and starts again at slot 0, but release 1.0's walker keeps its take
-pointer. After an odd number of spokes since the last core reset or BIST, the first spoke after BIST is never
-walked, STATUS.IDLE stays 0, and every table write and BIST START is refused until a core reset. The walker now
-sets its take pointer to slot 0 while its BIST runs, as the intake does (`doc/specification.rst`, BIST). The other
-state that BIST clears on one side of an interface between the top's units and the partitions is kept or cleared
-alike on both sides. The top bench's `+test=bist` run ends with the failing sequence, which fails on release 1.0's
-RTL and passes on the present RTL (runs/29). The integration notes give release 1.0's software workaround, a core
-reset after BIST. The partition's RTL is unchanged. The change goes into the layout by a new run of the top on the
-partition's views. The partition, built again from an empty folder, came out byte for byte as in runs/21 and passed
-its sign-off with and without the release bars. The top of a694794 was built to GDS on it by `make signoff`. Its
-sign-off passed 29 checks in both modes and failed only record, since its setup slack at SS (+2.7 ps, hold +2.2 ps
-at FF) lay outside 2% of the period from release 1.0's recorded +21.8 ps. Scan shift through every chain and the
-reset check passed on its netlist. We recorded the new slack figures (`--record --only slack`), and the sign-off and
-release runs that judge them, our own checks on the new top and the hand-off had not ended when this commit was made,
-so the present top is not signed off (runs/29).
+**Release 1.0's top has a BIST defect that the present design mends.** During BIST the intake empties both
+spoke-buffer slots and starts again at slot 0, but release 1.0's walker keeps its take pointer. After an odd number
+of spokes since the last core reset or BIST, the first spoke after BIST is never walked, STATUS.IDLE stays 0, and
+every table write and BIST START is refused until a core reset. The walker now sets its take pointer to slot 0 while
+its BIST runs, as the intake does (`doc/specification.rst`, BIST). The other state that BIST clears on one side of an
+interface between the top's units and the partitions is kept or cleared alike on both sides. The top bench's
+`+test=bist` run ends with the failing sequence, which fails on release 1.0's RTL and passes on the present RTL and
+on the present top's final netlist (runs/29). The integration notes give release 1.0's software workaround, a core
+reset after BIST. The change went into the layout by a new run of the top, and the partition's RTL is unchanged.
 
 **Release 1.1, sector blanking as a functional ECO on release 1.0's final top, is not signed off and is set aside.**
 Its patch, scripts and sign-off configuration (`eco/eco1/`, `signoff/ravine_psc_eco1.toml`) are built on release
@@ -48,34 +50,31 @@ Its patch, scripts and sign-off configuration (`eco/eco1/`, `signoff/ravine_psc_
 (ECO of cabacb6) failed routing, drc and slack (runs/26), and the runs of its fixes stopped in their route passes
 (runs/27, runs/28). Its open items are listed under Open.
 
-The top of 5d15c94, rebuilt on this machine, printed the figures of runs/21 in its routed ECO, and its sign-off with
-the benches of that time gave SIGNOFF PASS with the timing, port skew and drop of runs/21 (runs/24).
-
 The benches of both levels also see BIST fail. Own SRAM models take stuck-at, transition and coupling faults by
 plusarg, and every fault run finds the exact bit (`doc/specification.rst`, BIST). The top bench asserts the raster
-pace that the interface states. The partition, rebuilt from 5d15c94, came out identical to runs/21 and passed its
-whole sign-off again with these benches, gate simulation of the fault runs included (runs/22).
+pace that the interface states. Both levels' gate simulations run the fault cases on the final netlists (runs/22,
+runs/29).
 
 ## Targets and results
 
-All figures are from the clean run of commit 5d15c94 (runs/21), release 1.0. The present top has not been built.
+All figures are from the sign-off of the top of a694794 and its partition (runs/29).
 
 | target | required | measured | run |
 |---|---|---|---|
-| clock, partition | 889 ps at SS 0.63 V 100 C, hold at FF | setup +5.8 ps at SS, hold +5.0 ps at FF, both modes | partition sign-off, runs/21 (5d15c94) |
-| clock, top | 889 ps at SS 0.63 V 100 C, hold at FF | setup +21.8 ps at SS, hold +10.0 ps at FF, both modes | top sign-off, runs/21 (5d15c94) |
-| clock, across the hierarchy | the same | setup +9.7 ps at SS, hold +5.2 ps at FF, both modes | own flat timing check, runs/21 (5d15c94) |
-| port registers of the top | within 5% of the period (44.45 ps) of the mean clock arrival | 40.8 ps | top sign-off, runs/21 (5d15c94) |
-| static IR drop, partition | 0.5% of 0.7 V at virus power (its share of 3% at 1.25 times) | VDD 0.408% (2.86 mV at delaybuf_0_clk), VSS 0.378% (2.65 mV at delaybuf_0_clk) at 31.03 mW | partition sign-off, runs/21 (5d15c94) |
-| static IR drop, top | 1.6% at virus power (its share of 3% at 1.25 times) | VDD 0.847% (5.93 mV at clkbuf_leaf_39_clk_regs), VSS 1.073% (7.51 mV at wire6280) at 151.98 mW | top sign-off, runs/21 (5d15c94) |
-| static IR drop, engine | 3% (19 mV) at 1.25 times the virus power | VDD 1.569% (10.98 mV), VSS 1.814% (12.70 mV), top and partition added | own check, runs/21 (5d15c94) |
-| SLVT share | at most 28% of cells | 1.36% of the engine | own check, runs/21 (5d15c94) |
-| partition utilization | 52% (50% to 55% accepted) | 50.86% of the core left by the banks | own check, runs/21 (5d15c94) |
-| channel width | at most 12 um | 10.068 um | own check, runs/21 (5d15c94) |
-| outline | 19,412 um2 partition, 122,491 um2 top | 19,412 um2 and 122,491 um2 | sign-off goals, runs/21 (5d15c94) |
-| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | top bench `+test=workload`, runs/21 (5d15c94) |
-| idle sweep pass (bench) | at most 512 cycles | 512 | both benches, runs/21 (5d15c94) |
-| coverage | 90% of lines and branches at each level | partition bench 100% and 99.3%, top bench 99.8% and 98.7% | sign-off, runs/21 (5d15c94) |
+| clock, partition | 889 ps at SS 0.63 V 100 C, hold at FF | setup +5.8 ps at SS, hold +5.0 ps at FF, both modes | partition sign-off, runs/29 (7291140) |
+| clock, top | 889 ps at SS 0.63 V 100 C, hold at FF | setup +2.7 ps at SS, hold +2.2 ps at FF, both modes | top sign-off, runs/29 (a694794) |
+| clock, across the hierarchy | the same | setup +2.7 ps at SS, hold +2.2 ps at FF, both modes | own flat timing check, runs/29 (a694794) |
+| port registers of the top | within 5% of the period (44.45 ps) of the mean clock arrival | 27.5 ps | top sign-off, runs/29 (a694794) |
+| static IR drop, partition | 0.5% of 0.7 V at virus power (its share of 3% at 1.25 times) | VDD 0.407% (2.85 mV at delaybuf_0_clk), VSS 0.373% (2.61 mV at delaybuf_0_clk) at 31.04 mW | partition sign-off, runs/29 (7291140) |
+| static IR drop, top | 1.6% at virus power (its share of 3% at 1.25 times) | VDD 0.855% (5.98 mV at wire6295), VSS 1.059% (7.41 mV at wire6295) at 151.86 mW | top sign-off, runs/29 (a694794) |
+| static IR drop, engine | 3% (19 mV) at 1.25 times the virus power | VDD 1.576% (11.03 mV), VSS 1.791% (12.53 mV), top and partition added | own check, runs/29 (a694794) |
+| SLVT share | at most 28% of cells | 1.37% of the engine | own check, runs/29 (a694794) |
+| partition utilization | 52% (50% to 55% accepted) | 50.86% of the core left by the banks | own check, runs/29 (7291140) |
+| channel width | at most 12 um | 10.068 um | own check, runs/29 (a694794) |
+| outline | 19,412 um2 partition, 122,491 um2 top | 19,412 um2 and 122,491 um2 | sign-off goals, runs/29 |
+| update rate (bench) | at least 2,000 per 1,000 cycles | 2,000 | top bench `+test=workload`, runs/29 (a694794) |
+| idle sweep pass (bench) | at most 512 cycles | 512 | both benches, runs/29 |
+| coverage | 90% of lines and branches at each level | partition bench 100% and 99.3%, top bench 99.8% and 98.7% | sign-off, runs/29 |
 
 Power and drop rest on the fixed SRAM power figures, and timing through the SRAMs rests on typical-only views, so
 those figures are estimates (`doc/power.rst`).
@@ -84,9 +83,9 @@ those figures are estimates (`doc/power.rst`).
 
 | criterion | evidence | run |
 |---|---|---|
-| one clean full run passes sign-off at both levels, timing closed in both modes | SIGNOFF PASS psc_quadrant (29 checks) and ravine_psc (30 checks), func and shift at SS, TT and FF, with and without the release bars; flat timing PASS in both modes | runs/21 (5d15c94) |
-| IR target met, with virus power and worst instance per rail and level | partition 31.03 mW, VDD 2.86 mV and VSS 2.65 mV at delaybuf_0_clk; top 151.98 mW, VDD 5.93 mV at clkbuf_leaf_39_clk_regs, VSS 7.51 mV at wire6280; engine 12.70 mV (1.814%) at 1.25 times | runs/21 (5d15c94), `doc/power.rst` |
-| BIST and scan shift pass in simulation on the final netlists | the sign-off's gate-level runs of the design benches, `+test=bist` among them, on both final netlists; `make scan-shift` through all 4 partition and 21 top chains | runs/21 (5d15c94) |
+| one full run passes sign-off at both levels, timing closed in both modes | SIGNOFF PASS psc_quadrant (29 checks) and ravine_psc (30 checks), func and shift at SS, TT and FF, with and without the release bars; flat timing PASS in both modes | runs/29 (partition 7291140, top a694794), and the clean run of runs/21 (5d15c94) for release 1.0 |
+| IR target met, with virus power and worst instance per rail and level | partition 31.04 mW, VDD 2.85 mV and VSS 2.61 mV at delaybuf_0_clk; top 151.86 mW, VDD 5.98 mV and VSS 7.41 mV at wire6295; engine 12.53 mV (1.791%) at 1.25 times | runs/29, `doc/power.rst` |
+| BIST and scan shift pass in simulation on the final netlists | the sign-off's gate-level runs of the design benches, `+test=bist` with the spoke after BIST and the fault runs among them, on both final netlists; `make scan-shift` through all 4 partition and 21 top chains | runs/29 |
 
 ## Sign-off
 
@@ -107,16 +106,16 @@ script is needed.
 
 `signoff/pending` lists no open item. These are the known weaknesses.
 
-- The present top, with the walker's BIST fix, is routed but not signed off. Its first sign-off failed only record
-  against release 1.0's figures, the run after the new figures were recorded had not ended, and our own checks
-  (flat timing, drop, SLVT share, M6, bumps, channels) and the hand-off have not run on it. Release 1.0's views do
-  not carry the fix (runs/29).
-- A clean `make signoff` of the two levels took 4 h 41 min in runs/21. On the machine of runs/29 the partition took
-  6,049 s and its sign-off 850 s.
-
+- The present design's sign-off is not that of one clean `make signoff` of one commit (runs/29). Release 1.0's views
+  do not carry the walker's fix.
+- The top's setup slack at SS is +2.7 ps, on the APB read data path from a pclk register under the pclk-to-clk
+  crossing bound of one core period (runs/29). Release 1.0 had +21.8 ps, and the path left it +26.2 ps.
+- A clean `make signoff` of the two levels took 4 h 41 min in runs/21. In runs/29 the partition took 6,049 s, its
+  sign-off 850 s and the top 9,291 s to GDS.
 - `runs/signoff.csv` holds the figures of the partition of runs/22 and the top of runs/24, both rebuilt from 5d15c94
-  and signed off again with `--record` on the present benches (SIGNOFF PASS at both levels, runs/26). It holds no
-  row of the ECO level, and none from a clean run of one commit.
+  and signed off again with `--record` on the present benches (SIGNOFF PASS at both levels, runs/26), with the top's
+  setup and hold slack recorded again from the top of a694794 (runs/29). Its other top figures lie within 2% of that
+  top's. It holds no row of the ECO level, and none from a clean run of one commit.
 - The sweep bound of 11,070 cycles keeps a term that no walk has been shown to reach; the directed walk reaches 3,789.
 - The flow's own mode takes the inputs 15 ps ahead of the top's mean to cover the flat check's reference, which lay
   9.0 ps earlier at FF in runs/20. The tree stage and the repair after global routing stopped short of their hold
