@@ -118,7 +118,9 @@ from the mean at worst.
 
 The release run failed the same way. Both runs judged against runs/signoff.csv, which held release 1.0's figures.
 We recorded the new slack figures with ``signoff run --record --only slack`` and ran the sign-off and the release run
-again on the same databases, each in its own folder with six jobs. Both passed in 50 minutes.
+again on the same databases, each in its own folder with six jobs. Both passed in 50 minutes. A run of the checks
+that give figures (``--record --only bench,size,placement,routing,power,slack,constrained,exceptions``) then wrote
+all 20 of the top's figures to runs/signoff.csv from this top.
 
 .. code-block:: text
 
@@ -196,7 +198,5 @@ Not done
 - The partition was built from the checkout at 7291140 and ``make signoff`` of a694794 continued in the same build
   folder. The top's second sign-off, the release run, our own checks, the hand-off and the pictures ran by hand.
   This is not one clean ``make signoff`` of one commit.
-- ``runs/signoff.csv`` took only the top's slack figures from this run. Its other top figures are those of runs/24,
-  within 2% of this run's.
 - The top's hold at FF (+2.2 ps) is on a scan input, ``u_table_walker.table_read_data[61]/SI``, and setup at SS
   keeps +2.7 ps. Neither was improved.

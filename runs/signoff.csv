@@ -21,7 +21,7 @@ ravine_psc,bench_sweep_cycles,512
 ravine_psc,bench_updates_per_kcycle,2000
 ravine_psc,bench_virus_end_ns,81247
 ravine_psc,bench_virus_start_ns,59232
-ravine_psc,cell_area_um2,4757.86
+ravine_psc,cell_area_um2,4787.28
 ravine_psc,core_area_um2,122303
 ravine_psc,die_area_um2,122491
 ravine_psc,excepted_endpoints,1758
@@ -29,8 +29,8 @@ ravine_psc,exceptions,10
 ravine_psc,hold_slack_ns,0.00224
 ravine_psc,max_delays_ns,10.889
 ravine_psc,period_ns,0.889
-ravine_psc,power_mw,152.015
+ravine_psc,power_mw,151.862
 ravine_psc,setup_slack_ns,0.00272
-ravine_psc,synth_cells,21106
+ravine_psc,synth_cells,21309
 ravine_psc,timed_endpoints,22245
-ravine_psc,wire_length_um,267655
+ravine_psc,wire_length_um,269777

@@ -112,10 +112,9 @@ script is needed.
   crossing bound of one core period (runs/29). Release 1.0 had +21.8 ps, and the path left it +26.2 ps.
 - A clean `make signoff` of the two levels took 4 h 41 min in runs/21. In runs/29 the partition took 6,049 s, its
   sign-off 850 s and the top 9,291 s to GDS.
-- `runs/signoff.csv` holds the figures of the partition of runs/22 and the top of runs/24, both rebuilt from 5d15c94
-  and signed off again with `--record` on the present benches (SIGNOFF PASS at both levels, runs/26), with the top's
-  setup and hold slack recorded again from the top of a694794 (runs/29). Its other top figures lie within 2% of that
-  top's. It holds no row of the ECO level, and none from a clean run of one commit.
+- `runs/signoff.csv` holds the figures of the partition of runs/22, rebuilt from 5d15c94 and byte for byte the
+  partition of runs/29, and of the top of a694794 (runs/29), recorded with `--record` on the present benches. It holds
+  no row of the ECO level, and none from a clean run of one commit.
 - The sweep bound of 11,070 cycles keeps a term that no walk has been shown to reach; the directed walk reaches 3,789.
 - The flow's own mode takes the inputs 15 ps ahead of the top's mean to cover the flat check's reference, which lay
   9.0 ps earlier at FF in runs/20. The tree stage and the repair after global routing stopped short of their hold
