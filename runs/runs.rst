@@ -426,3 +426,14 @@ standard-cell areas without the macros. The records beside this table give the c
      - 0
      - 4,787
      - 29
+   * - clean make signoff of both levels with the walker's BIST fix
+     - both
+     - db4f3a4
+     - GDS, partition SIGNOFF PASS and release PASS, top database byte for byte as runs/29, top sign-off not ended
+     - +2.7 (routed ECO)
+     - 0
+     - -0.7 at FF (routed ECO, flow's terms)
+     - 0
+     - 0
+     - 4,787
+     - 30
