@@ -23,12 +23,16 @@ Results
    SIGNOFF PASS psc_quadrant: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
    == top-build: passed in 11087 s
    == reset-x-check: passed in 291 s
+   == top-signoff: passed in 1324 s
+   SIGNOFF PASS ravine_psc: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   == scan-shift: passed in 1545 s
 
 The partition's views came out byte for byte as in runs/21 and runs/29 (md5 of ``psc_quadrant_slow.lib`` d4326409).
 The top's final database, DEF and netlist came out byte for byte as those that runs/29 signed off, and every stage's
 database hash in the flow's logs matched. The SPEF differs only in its date line. The GDS holds the same 13,761,396
 records, and only the dates of its library and its 179 structures differ. The routed ECO printed the figures of
-runs/29.
+runs/29, and the top's sign-off, with the locked limits beside the clone, gave the figures of runs/29
+(setup +2.7 ps at SS, hold +2.2 ps at FF, 151.86 mW).
 
 .. code-block:: text
 
@@ -55,5 +59,5 @@ runs/29.
 Not done
 --------
 
-- The top's sign-off, its release run, scan shift and our own checks in the clone were still running when this
-  record was written, and the end of the work stops them. The databases they judge are those that passed in runs/29.
+- The top's release run and our own checks in the clone were still running when this record was written, and the
+  end of the work stops them. The databases they judge are those that passed both in runs/29.

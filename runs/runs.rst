@@ -429,7 +429,7 @@ standard-cell areas without the macros. The records beside this table give the c
    * - clean make signoff of both levels with the walker's BIST fix
      - both
      - db4f3a4
-     - GDS, partition SIGNOFF PASS and release PASS, top database byte for byte as runs/29, top sign-off not ended
+     - GDS, top database byte for byte as runs/29, SIGNOFF PASS at both levels, partition release PASS, top release run and own checks not ended
      - +2.7 (routed ECO)
      - 0
      - -0.7 at FF (routed ECO, flow's terms)

@@ -21,8 +21,9 @@ and `make handoff` wrote the views of both levels (runs/29). `signoff/pending` l
 change documents and run records only. The run was not one clean `make signoff` of one commit, since the partition
 came from another checkout and the top's sign-off ran a second time after its figures were recorded. A clean `make
 signoff` of db4f3a4 then rebuilt both levels from an empty folder, and its partition views and the top's final
-database, DEF and netlist came out byte for byte as those signed off. Its partition passed sign-off with and without
-the release bars. Its top's sign-off had not ended when this was written (runs/30).
+database, DEF and netlist came out byte for byte as those signed off. Both levels gave SIGNOFF PASS there, the
+partition also under the release bars, and scan shift and the reset check passed. Its top's release run and our own
+checks had not ended when this was written (runs/30).
 
 **Release 1.0 is commit 5d15c94, and it is signed off.** One `make signoff` from a clean checkout of 5d15c94 into
 an empty build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in
@@ -110,7 +111,8 @@ script is needed.
 `signoff/pending` lists no open item. These are the known weaknesses.
 
 - The present design's sign-off is not that of one clean `make signoff` of one commit (runs/29). The clean run of
-  db4f3a4 rebuilt the same databases, but its top's sign-off, release run and our own checks did not end (runs/30).
+  db4f3a4 rebuilt the same databases and passed sign-off at both levels, but its top's release run and our own
+  checks did not end (runs/30).
   Release 1.0's views do not carry the walker's fix.
 - The top's setup slack at SS is +2.7 ps, on the APB read data path from a pclk register under the pclk-to-clk
   crossing bound of one core period (runs/29). Release 1.0 had +21.8 ps, and the path left it +26.2 ps.
