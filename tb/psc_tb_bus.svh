@@ -74,6 +74,12 @@
       apb_open = 1'b1;
   endtask
 
+  // An access takes at most a setup and an idle pclk cycle around an access phase of 8 pclk periods plus 6 clk
+  // periods.
+  function automatic longint apb_access_cycles();
+    return 6 + longint'($ceil(10.0 * pclk_period / clk_period));
+  endfunction
+
   task automatic apb_write_check(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] read_data;
     bit error;
@@ -123,8 +129,11 @@
     end
   endtask
 
+  // STATUS.INIT_DONE rises within 1,000 clk cycles of the release of rst_n.
+  localparam int INIT_DONE_LIMIT = 1000;
+
   task automatic wait_init_done(input string what);
-    wait_status(STATUS_INIT_DONE, 1'b1, 1000 + 200, what);
+    wait_status(STATUS_INIT_DONE, 1'b1, INIT_DONE_LIMIT + 200, what);
   endtask
 
   task automatic wait_idle(input string what);

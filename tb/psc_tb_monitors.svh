@@ -18,12 +18,17 @@
   // core reset ends.
   localparam int INIT_QUIET_CYCLES = 256;
   longint since_release = 0;
+  longint core_release_cycle = 0;
 
   always @(posedge clk) begin
     if (!rst_n)
       since_release = 0;
-    else if (since_release < INIT_QUIET_CYCLES)
-      since_release = since_release + 1;
+    else begin
+      if (since_release == 0)
+        core_release_cycle = cycle;
+      if (since_release < INIT_QUIET_CYCLES)
+        since_release = since_release + 1;
+    end
 
     if (core_reset_edges >= RESET_REACH_EDGES) begin
       assert (spoke_ready === 1'b0) else fail("s_axis_spoke_tready is not low during the core reset");

@@ -257,7 +257,22 @@
     apb_write_check(CTRL, 32'h1);
   endtask
 
+  // The walker sees a core reset through the synchronizer and its distribution register, and reads the index word of a
+  // spoke a few cycles after the spoke's last beat. Offsets up to 16 cover that cycle with margin, also behind a full
+  // beat FIFO.
+  localparam int INDEX_READ_OFFSETS = 16;
+
+  // A walk still running after the reset would send its first updates within this time of INIT_DONE, as the credits
+  // come back one a cycle.
+  localparam int STALE_WALK_CYCLES = 64;
+
+  function automatic int segment_entries(input logic [11:0] azimuth);
+    return int'(table_shadow[octant_spoke(azimuth)][25:13]);
+  endfunction
+
   task automatic run_reset_core();
+    string what;
+    logic [11:0] index_azimuth;
     bit dropped;
     logic [31:0] value;
     logic [31:0] updates_before;
@@ -268,6 +283,17 @@
     power_on(minimum_reset_ns());
     frame_zero();
     check_frame("first frame after a random start", 30000);
+
+    // FIRST INTERVAL
+    // The first interval begins when the partitions have finished their initialization, at least INIT_QUIET_CYCLES
+    // after the release and within INIT_DONE_LIMIT of it. The reads run on the fast pclk, so that all four fall in the
+    // last hundred cycles before the earliest close of the first pass.
+    pclk_period = pclk_fast;
+    expect_no_pass_by(core_release_cycle + INIT_QUIET_CYCLES + MIN_SWEEP_INTERVAL + IDLE_PASS_CYCLES,
+                      "first interval after the core reset");
+    expect_pass_by(core_release_cycle + INIT_DONE_LIMIT + MIN_SWEEP_INTERVAL + READ_PASS_CYCLES + SPINE_ROUND_TRIP,
+                   "first interval after the core reset");
+    pclk_period = 10.0;
 
     read_case("img");
     need_no_spokes();
@@ -338,6 +364,42 @@
       frame_from_model();
       check_frame($sformatf("one spoke after the walk was cut %0d", delay), 30000);
     end
+
+    // AT THE INDEX READ
+    // A core reset in any cycle around the walker's index read of a spoke must end that walk before it starts. The
+    // reads run on the fast pclk to keep each step short, and the resets on the 10 ns pclk that their minimum length
+    // assumes.
+    index_azimuth = case_spokes[0][11:0];
+    for (int n = 1; n < 16; n++) begin
+      if (segment_entries(case_spokes[n * SPOKE_WORDS][11:0]) > segment_entries(index_azimuth))
+        index_azimuth = case_spokes[n * SPOKE_WORDS][11:0];
+    end
+    if (segment_entries(index_azimuth) == 0)
+      fail("no img spoke of the loaded table has a segment to walk");
+    build_spoke(index_azimuth, 16'd1, 1'b0, 8'd255);
+    for (int offset = 0; offset <= INDEX_READ_OFFSETS; offset++) begin
+      what = $sformatf("core reset %0d clk cycles after a spoke's last beat", offset);
+      send_spoke_words(dropped);
+      if (dropped)
+        fail({what, ": spoke dropped before the reset"});
+      wait_cycles(offset);
+      core_reset(minimum_reset_ns());
+      wait_apb_served();
+      pclk_period = pclk_fast;
+      wait_init_done(what);
+      wait_cycles(STALE_WALK_CYCLES);
+      apb_read_check(UPDATES, value);
+      if (value !== 32'h0)
+        fail($sformatf("%s: UPDATES reads %0d with no spoke since the reset, expected 0", what, value));
+      apb_read_check(STATUS, value);
+      if (value[4:0] !== 5'b00011)
+        fail($sformatf("%s: STATUS %02h with no spoke since the reset, expected INIT_DONE and IDLE only", what,
+                       value[4:0]));
+      apb_write_check(CTRL, 32'h1);
+      pclk_period = 10.0;
+    end
+    clear_model();
+    reset_thresholds_model();
 
     // APB RESET IN TRAFFIC
     apb_read_check(SWEEP_INTERVAL, value);

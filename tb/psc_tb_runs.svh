@@ -344,6 +344,52 @@
     raster_mode = RASTER_FREE;
   endtask
 
+  // PASS TIMING
+  // With no updates and the raster output read continuously a pass spans at most 645 cycles (specification, Sweep
+  // timing). Any pass holds sweep_busy high for at least the 512 cycles of an idle one.
+  localparam int READ_PASS_CYCLES = 645;
+
+  // sweep_start and sweep_busy pass the spine and the partition edge both ways before SWEEP_CYCLES changes, a few
+  // cycles.
+  localparam int SPINE_ROUND_TRIP = 32;
+
+  // STATUS.BIST_DONE and the release of the interval timer both follow the end of the re-initialization after BIST,
+  // each through a few register stages.
+  localparam int BIST_END_SKEW = 32;
+
+  // The four reads start as late as lets the last of them end by the given cycle, so that they cover the whole span
+  // up to it.
+  task automatic expect_no_pass_by(input longint quiet_end, input string what);
+    logic [31:0] span;
+    longint reads;
+    reads = 4 * apb_access_cycles();
+    if (cycle + reads > quiet_end)
+      fail($sformatf("%s: at clk cycle %0d it is too late to read SWEEP_CYCLES by cycle %0d", what, cycle,
+                     quiet_end));
+    while (cycle + reads < quiet_end)
+      @(posedge clk);
+    for (int q = 0; q < 4; q++) begin
+      apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
+      if (span != 0)
+        fail($sformatf("%s: SWEEP_CYCLES_%0d reads %0d at clk cycle %0d, so a pass has closed, expected none by %0d",
+                       what, q, span, cycle, quiet_end));
+    end
+  endtask
+
+  // A pass that closes by the deadline shows in the first read that starts after it.
+  task automatic expect_pass_by(input longint deadline, input string what);
+    logic [31:0] span;
+    for (int q = 0; q < 4; q++) begin
+      do
+        apb_read_check(SWEEP_CYCLES + 12'(4 * q), span);
+      while (span == 0 && cycle < deadline + apb_access_cycles());
+      if (span == 0)
+        fail($sformatf("%s: SWEEP_CYCLES_%0d still reads 0 at clk cycle %0d, expected a pass closed by cycle %0d", what,
+                       q, cycle, deadline));
+    end
+    $display("%s: the first pass closed by clk cycle %0d, bound %0d", what, cycle, deadline);
+  endtask
+
   // BIST
   // Spoke 159 of the table has four entries. The lone-spoke phase walks it in octant 0 before BIST and in octant 2
   // after it.
@@ -354,10 +400,9 @@
   // of eight entries into its spoke buffer (2 + 8 + 1 cycles), the walker reads the index word and issues the two pairs
   // of a four-entry segment (4 + 2), each pair reaches its partition and bank queue 10 cycles after issue, and IDLE
   // rises 19 cycles after the last update enters its bank queue. That is 46 cycles, which the bound rounds up to 60.
-  // The ENABLE write and the last two STATUS reads come on top, each at most a setup and an idle pclk cycle around an
-  // access phase of 8 pclk periods plus 6 clk periods.
+  // The ENABLE write and the last two STATUS reads come on top.
   function automatic longint lone_spoke_idle_cycles();
-    return 60 + 3 * (6 + longint'($ceil(10.0 * pclk_period / clk_period)));
+    return 60 + 3 * apb_access_cycles();
   endfunction
 
   task automatic wait_lone_spoke_idle(input longint taken, input string what);
@@ -380,6 +425,9 @@
     logic [31:0] updates_after;
     longint start;
     longint taken;
+    longint poll_start;
+    longint bist_ended_after;
+    longint bist_ended_by;
     bit dropped;
     bit busy_seen;
     watchdog_cycles = 150000;
@@ -492,7 +540,25 @@
     apb_write_check(CTRL, 32'h0);
     wait_lone_spoke_idle(taken, "lone spoke before BIST");
     apb_write_check(BIST_CTRL, 32'h1);
-    wait_status(STATUS_BIST_DONE, 1'b1, 30000, "BIST after the lone spoke");
+    start = cycle;
+    if (start >= core_release_cycle + INIT_QUIET_CYCLES + MIN_SWEEP_INTERVAL)
+      fail($sformatf("BIST after the lone spoke started %0d clk cycles after the core reset, expected under %0d",
+                     start - core_release_cycle, INIT_QUIET_CYCLES + MIN_SWEEP_INTERVAL));
+
+    // BIST END
+    // BIST ended after the last STATUS read that shows BIST_DONE at 0 began, and before the first that shows it at 1
+    // ended.
+    bist_ended_after = start;
+    forever begin
+      poll_start = cycle;
+      apb_read_check(STATUS, status);
+      if (status[STATUS_BIST_DONE])
+        break;
+      bist_ended_after = poll_start;
+      if (cycle - start > 30000)
+        fail("BIST after the lone spoke: BIST_DONE not within 30,000 clk cycles of START");
+    end
+    bist_ended_by = cycle;
     apb_expect(STATUS, 32'h1f, 32'h0b, "after BIST after the lone spoke");
 
     // LONE SPOKE AFTER BIST
@@ -514,6 +580,15 @@
     wait_cycles(200);
     frame_from_model();
     check_frame("lone spoke after BIST", 30000);
+
+    // FIRST INTERVAL AFTER BIST
+    // BIST started within the first interval after the core reset and held the timer, so no pass has closed since the
+    // reset. The interval that begins when BIST ends closes its pass one interval and at least an idle pass later. Both
+    // lone spokes carry count 5, so no revolution step requests a pass, and the phase of the second one ends well
+    // inside that interval.
+    expect_no_pass_by(bist_ended_after - BIST_END_SKEW + MIN_SWEEP_INTERVAL + IDLE_PASS_CYCLES, "interval after BIST");
+    expect_pass_by(bist_ended_by + BIST_END_SKEW + MIN_SWEEP_INTERVAL + READ_PASS_CYCLES + SPINE_ROUND_TRIP,
+                   "interval after BIST");
   endtask
 
   // SWEEP BOUND
