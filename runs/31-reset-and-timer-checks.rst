@@ -89,12 +89,27 @@ closing by clk cycle 12,176 against a bound of 12,986 after the core reset, and 
 The CI dry run of fc590fe on a clean clone with an empty HOME passed 15 of 15 steps in 1,771 s, beside the partition
 build below, with the top's mutants (741 s) and coverage among them.
 
+Gate level
+----------
+
+We rebuilt both levels with ``make quadrant-finish quadrant-views top-finish`` in a clean clone of 3ce2618, whose RTL
+and scripts are those of fc590fe, and moved the clone to 87a9b27 after the top's synthesis. The partition took
+12,742 s beside the CI run and the bench work, and its views came out byte for byte as in runs/21 and runs/29 (md5 of
+``psc_quadrant_slow.lib`` d4326409). The top's synthesis gave 21,319 instances, the 21,309 cells of runs/29 and its
+ten macros. The sign-off's gate-level check on that synthesized netlist, ``signoff run signoff/ravine_psc.toml -j 4
+--only gatesim``, passed every run of the new bench.
+
+.. code-block:: text
+
+   pass synth/test=reset_core,verilator+rand+reset+2,verilator+seed+5 passes from seed1, seed2, seed3, ones
+   pass synth/test=bist passes from seed1, seed2, seed3, ones
+   error final/build files.odb: there is no file build/ravine_psc/results/asap7/ravine_psc/base/6_final.odb
+
 Not checked
 -----------
 
-- The top's gate-level runs of the new bench, on its synthesized and final netlists, have not run. We rebuilt both
-  levels from a clean clone of 3ce2618 on this machine for them, and the top's build had not ended when the work
-  stopped.
+- The runs of the new bench on the top's final netlist have not run, since the top's build was in its clock tree
+  stage when the work stopped. The gate-level check therefore ended in error, with 12 of 13 items passed.
 - The checks at the index read do not compare a frame after each reset. UPDATES counts every issued update, zero
   echoes included, so a walk that outlives the reset shows there.
 - The check after BIST needs the lone-spoke phase after BIST to end within the interval (about 8,800 of 11,700

@@ -18,14 +18,17 @@ sources and scripts are those of a694794, and came out byte for byte as in relea
 signoff` of a694794 then built the top on it to GDS in the same folder. Both levels gave SIGNOFF PASS in both modes,
 and again under `signoff run --release` on the same databases. Every one of our own checks and simulations passed,
 and `make handoff` wrote the views of both levels (runs/29). `signoff/pending` lists no open item. Later commits
-change documents and run records, except fc590fe, which adds three checks to the top bench and changes no RTL or
-script (runs/31). The new checks pass on the RTL and in CI, but the sign-off's gate-level runs of the new bench on the
-top's netlists have not run. The run was not one clean `make signoff` of one commit, since the partition
-came from another checkout and the top's sign-off ran a second time after its figures were recorded. A clean `make
+change documents and run records, except fc590fe, which changes the top bench (below). The run was not one clean
+`make signoff` of one commit, since the partition came from another checkout and the top's sign-off ran a second time after its figures were recorded. A clean `make
 signoff` of db4f3a4 then rebuilt both levels from an empty folder, and its partition views and the top's final
 database, DEF and netlist came out byte for byte as those signed off. Both levels gave SIGNOFF PASS there, the
 partition also under the release bars, and scan shift and the reset check passed. Its top's release run and our own
 checks had not ended when this was written (runs/30).
+
+**The top bench of fc590fe is newer than that sign-off.** It adds three checks (a core reset at the walker's index
+read, the first pass after the core reset and after BIST) and changes no RTL or script (runs/31). The new checks pass
+on the RTL, in CI and in the sign-off's gate-level runs on the top's synthesized netlist, but the new bench has not
+run on the top's final netlist.
 
 **Release 1.0 is commit 5d15c94, and it is signed off.** One `make signoff` from a clean checkout of 5d15c94 into
 an empty build folder, left alone until it ended, built both levels to GDS and gave SIGNOFF PASS at both levels in
@@ -135,8 +138,9 @@ script is needed.
   activity changes); at the top and at the ECO level, a fourth sweep grant in a row (only the timing of raster beats
   changes, which the interface leaves free). None is listed as kept. The inverted March element direction is now
   caught by the coupling-fault runs.
-- The top bench of fc590fe has not run at gate level. Its new checks (a core reset at the walker's index read, the
-  first pass after the core reset and after BIST) passed on the RTL and in CI only (runs/31).
+- The top bench of fc590fe has not run on the top's final netlist. Its new checks (a core reset at the walker's index
+  read, the first pass after the core reset and after BIST) passed on the RTL, in CI and on the synthesized netlist
+  (runs/31).
 - The top bench's runs take about 60 s on this machine, over the 40 s that keeps gate simulation and mutants quick.
   The top bench is at the limit of twelve runs, so the top's fault BIST follows `bist_drain` and the spoke after BIST
   follows the other phases of `bist` in one simulation.
