@@ -12,18 +12,18 @@ registers.
 
 ## Status
 
-**The present design is signed off at commit a694794.** Its top carries the walker's BIST fix described below, and
-its partition is that of release 1.0. The partition was built from an empty build folder at 7291140, whose partition
-sources and scripts are those of a694794, and came out byte for byte as in release 1.0's run (runs/21). `make
-signoff` of a694794 then built the top on it to GDS in the same folder. Both levels gave SIGNOFF PASS in both modes,
-and again under `signoff run --release` on the same databases. Every one of our own checks and simulations passed,
-and `make handoff` wrote the views of both levels (runs/29). `signoff/pending` lists no open item. Later commits
-change documents and run records, except fc590fe, which changes the top bench (below). The run was not one clean
-`make signoff` of one commit, since the partition came from another checkout and the top's sign-off ran a second
-time after its figures were recorded. A clean `make signoff` of db4f3a4 then rebuilt both levels from an empty folder, and its partition views and the top's final
-database, DEF and netlist came out byte for byte as those signed off. Both levels gave SIGNOFF PASS there, the
-partition also under the release bars, and scan shift and the reset check passed. Its top's release run and our own
-checks had not ended when this was written (runs/30).
+**The present design is signed off at commit a694794.** Its top carries the walker's BIST fix described below, and its
+partition is that of release 1.0. The partition was built from an empty build folder at 7291140, whose partition
+sources and scripts are those of a694794, and came out byte for byte as in release 1.0's run (runs/21). `make signoff`
+of a694794 then built the top on it to GDS in the same folder. Both levels gave SIGNOFF PASS in both modes, and again
+under `signoff run --release` on the same databases. Every one of our own checks and simulations passed, and `make
+handoff` wrote the views of both levels (runs/29). `signoff/pending` lists no open item. Later commits change
+documents and run records, except fc590fe, which changes the top bench (below). The run was not one clean `make
+signoff` of one commit, since the partition came from another checkout and the top's sign-off ran a second time after
+its figures were recorded. A clean `make signoff` of db4f3a4 then rebuilt both levels from an empty folder, and its
+partition views and the top's final database, DEF and netlist came out byte for byte as those signed off. Both levels
+gave SIGNOFF PASS there, the partition also under the release bars, and scan shift and the reset check passed. Its
+top's release run and our own checks had not ended when this was written (runs/30).
 
 **The top bench of fc590fe is newer than that sign-off.** It adds three checks (a core reset at the walker's index
 read, the first pass after the core reset and after BIST) and changes no RTL or script (runs/31). The new checks pass
